@@ -1,0 +1,16 @@
+// Two-register synchronizer
+
+module dir_sync (
+  input logic clk,
+  input logic in,
+  output logic out
+);
+
+  logic first_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= in;
+    out <= first_stage;
+  end
+
+endmodule
