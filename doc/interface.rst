@@ -1,0 +1,766 @@
+Interface
+=========
+
+You connect ``dir_top`` to four host heads, four DRAM channel controllers, an AXI4-Lite master,
+the VDD_DIR regulator, the clocks, the reset and the tester. This document gives what you see at
+those ports and at the ports of ``dir_slice``. The state each request moves a line to, and the
+memory command and completion that follow, are in the protocol table of the specification.
+
+
+Links
+-----
+
+Every link is valid/ready, with its payload on ``_data``. A transfer happens on a rising edge of the
+link's clock in a cycle in which valid and ready are both high.
+
+- A sender that raises valid keeps valid and data unchanged until the transfer. The block does the
+  same on every output.
+- Ready may rise and fall in any cycle and does not wait for valid.
+- Reserved bits are ignored on input and driven 0 on output.
+- Fields are listed from the least significant bit.
+
+The head and memory links, the slice links and every port of ``dir_slice`` are on ``clk_core``. The
+AXI4-Lite port, ``irq`` and ``pwr_dir_en`` are on ``clk_cfg``.
+
+
+Ports of dir_top
+----------------
+
+``<n>`` is a head (0 to 3) and ``<c>`` a channel (0 to 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 8 8 42
+
+   * - Port
+     - Edge
+     - Dir
+     - Width
+     - Carries
+   * - ``head<n>_req_valid``, ``_ready``, ``_data``
+     - north
+     - in
+     - 64
+     - M2S Req: MemRdS, MemRdA, MemRdI, MemInv, MemClnEvct
+   * - ``head<n>_rwd_valid``, ``_ready``, ``_data``
+     - north
+     - in
+     - 64
+     - M2S RwD header: MemWr, BIConflict
+   * - ``head<n>_rsp_valid``, ``_ready``, ``_data``
+     - north
+     - out
+     - 64
+     - S2M NDR: Cmp, Cmp-S, Cmp-E, BIConflictAck, error
+   * - ``head<n>_bisnp_valid``, ``_ready``, ``_data``
+     - north
+     - out
+     - 64
+     - S2M BISnp: BISnpInv
+   * - ``head<n>_birsp_valid``, ``_ready``, ``_data``
+     - north
+     - in
+     - 32
+     - M2S BIRsp: BIRspI
+   * - ``mem<c>_req_valid``, ``_ready``, ``_data``
+     - south
+     - out
+     - 64
+     - MemRd and MemWr commands, channels in slice order from the west
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - west
+     - both
+     - see below
+     - AXI4-Lite registers
+   * - ``irq``
+     - west
+     - out
+     - 1
+     - interrupt, active high
+   * - ``pwr_dir_en``
+     - west
+     - out
+     - 1
+     - VDD_DIR regulator enable, active high
+   * - ``pwr_dir_good``
+     - west
+     - in
+     - 1
+     - VDD_DIR power-good, asynchronous
+   * - ``clk_core``, ``clk_cfg``
+     - west
+     - in
+     - 1
+     - clocks
+   * - ``rst_n``
+     - west
+     - in
+     - 1
+     - reset, asynchronous, active low
+   * - ``scan_en``, ``scan_mode``
+     - west
+     - in
+     - 1
+     - scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - west
+     - in, out
+     - 20
+     - chains 0 to 3 in the top, ``4+4k`` to ``7+4k`` in slice ``k``
+
+The AXI4-Lite port has no protection signals. Its address is 12 bits and its data 32 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Signal
+     - Dir
+     - Width
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr``
+     - in, out, in
+     - 1, 1, 12
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata``, ``axi_wstrb``
+     - in, out, in, in
+     - 1, 1, 32, 4
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp``
+     - out, in, out
+     - 1, 1, 2
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr``
+     - in, out, in
+     - 1, 1, 12
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata``, ``axi_rresp``
+     - out, in, out, out
+     - 1, 1, 32, 2
+
+
+Head flits
+----------
+
+.. list-table:: ``head<n>_req_data`` and ``head<n>_rwd_data`` (64 bits)
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [3:0]
+     - opcode
+     - see Opcodes
+   * - [5:4]
+     - host
+     - host behind the head
+   * - [17:6]
+     - tag
+     - the host's request tag, returned in the NDR and carried to memory
+   * - [62:18]
+     - line
+     - 45-bit line address
+   * - [63]
+     - reserved
+     -
+
+.. list-table:: ``head<n>_rsp_data`` (64 bits)
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [3:0]
+     - opcode
+     - see Opcodes
+   * - [5:4]
+     - host
+     - host behind the head
+   * - [17:6]
+     - tag
+     - tag of the request that this NDR answers
+   * - [19:18]
+     - slice
+     - slice, and so channel, that answered. For an answer from the top, the slice hash of the line.
+   * - [63:20]
+     - zero
+     -
+
+.. list-table:: ``head<n>_bisnp_data`` (64 bits)
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [3:0]
+     - opcode
+     - 1, BISnpInv
+   * - [5:4]
+     - host
+     - host behind the head
+   * - [17:6]
+     - BI tag
+     - ``{5'b0, slice[1:0], entry[4:0]}``
+   * - [62:18]
+     - line
+     - 45-bit line address
+   * - [63]
+     - zero
+     -
+
+.. list-table:: ``head<n>_birsp_data`` (32 bits)
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [3:0]
+     - opcode
+     - 1, BIRspI
+   * - [5:4]
+     - host
+     - host behind the head
+   * - [17:6]
+     - BI tag
+     - as received in the BISnp
+   * - [31:18]
+     - reserved
+     -
+
+A BIRsp is always accepted. It is discarded when its opcode is not BIRspI, when BI tag bits [11:7]
+are not zero, when the entry it names is not waiting for that host, or when the traffic clamps of
+the slice it names are closed.
+
+.. list-table:: ``mem<c>_req_data`` (64 bits)
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [0]
+     - write
+     - 1 MemWr, 0 MemRd
+   * - [2:1]
+     - grant
+     - 0 untracked (pooled), 1 I, 2 S, 3 E
+   * - [6:3]
+     - host
+     - 4-bit host number ``{head, host behind head}``
+   * - [18:7]
+     - tag
+     - the request's tag
+   * - [63:19]
+     - line
+     - 45-bit line address
+
+Line data moves on the device's data path beside this block. The DRAM controller pairs write data
+with its command by host and tag, and returns read data to that host and tag.
+
+
+Opcodes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Link
+     - Value
+     - Name
+   * - ``req``
+     - 1, 2, 3, 4, 5
+     - MemRdS, MemRdA, MemRdI, MemInv, MemClnEvct
+   * - ``rwd``
+     - 1, 2
+     - MemWr, BIConflict
+   * - ``rsp``
+     - 1, 2, 3, 4, 5
+     - Cmp, Cmp-S, Cmp-E, BIConflictAck, error
+   * - ``bisnp``
+     - 1
+     - BISnpInv
+   * - ``birsp``
+     - 1
+     - BIRspI
+
+A Req or RwD with any other opcode is accepted and gets an error NDR from the top.
+
+
+Answers to requests
+-------------------
+
+Each Req and each RwD gets at most one NDR and causes at most one memory command. A shared MemRdI
+and a pooled read get no NDR unless they get the error NDR, because their data completes them.
+Every other request gets exactly one NDR.
+
+A request gets the error NDR in these cases and in no others:
+
+- its opcode is not listed above,
+- it is shared and bound for a slice whose traffic clamps are closed,
+- its lookup found a double-bit error or a state code above 3 in its set,
+- it is a MemWr to a line that another host holds,
+- it misses in a set whose four ways are all poisoned and is not a MemWr or MemClnEvct.
+
+A request that gets the error NDR changes no directory state, apart from the poisoning that its own
+lookup causes, and sends no memory command.
+
+A host must own a line before it writes it, keep at most one Req or MemWr for a line outstanding,
+answer every BISnpInv, and send BIRspI for a line it has written back only after that write's Cmp.
+A host that receives a BISnpInv while its own request for that line is outstanding sends BIConflict
+and waits for BIConflictAck before it answers. The directory is correct only for hosts that keep
+these rules.
+
+
+Ports of dir_slice
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 8 46
+
+   * - Port
+     - Dir
+     - Width
+     - Notes
+   * - ``clk_core``
+     - in
+     - 1
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous, active low, from the top's power controller
+   * - ``slice_id``
+     - in
+     - 2
+     - tied to ``k`` in the top
+   * - ``req_valid``, ``req_ready``, ``req_data``
+     - in, out, in
+     - 63
+     - Req flit
+   * - ``rwd_valid``, ``rwd_ready``, ``rwd_data``
+     - in, out, in
+     - 63
+     - RwD flit, same layout
+   * - ``rsp_valid``, ``rsp_ready``, ``rsp_data``
+     - out, in, out
+     - 20
+     - response flit
+   * - ``bisnp_valid``, ``bisnp_ready``, ``bisnp_data``
+     - out, in, out
+     - 54
+     - BISnp flit
+   * - ``birsp_valid``, ``birsp_ready``, ``birsp_data``
+     - in, out, in
+     - 9
+     - BIRsp flit. Ready is low only in reset.
+   * - ``mem_req_valid``, ``mem_req_ready``, ``mem_req_data``
+     - out, in, out
+     - 64
+     - memory command, the layout of ``mem<c>_req_data``
+   * - ``clear_done``
+     - out
+     - 1
+     - high once the clear after reset has finished. Low in reset and during the clear.
+   * - ``idle``
+     - out
+     - 1
+     - high when no lookup is in flight, no tracker entry is active, and the conflict queue, write
+       queues and output FIFOs are empty
+   * - ``ecc_corrected``
+     - out
+     - 1
+     - one-cycle pulse for a lookup that corrected a single-bit error
+   * - ``ecc_uncorrected``
+     - out
+     - 1
+     - one-cycle pulse for a lookup that found a double-bit error or a state code above 3
+   * - ``ecc_location``
+     - out
+     - 11
+     - ``{bank[1:0], set[6:0], way[1:0]}`` of the error, valid with either pulse. When both pulse
+       together, it gives the uncorrected error's location.
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable and clock-gate test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - the slice's four chains
+
+.. list-table:: Slice flits
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Flit
+     - Fields
+   * - ``req_data``, ``rwd_data``
+     - [3:0] opcode, [7:4] host, [19:8] tag, [62:20] line ``a[44:2]``
+   * - ``rsp_data``
+     - [3:0] opcode, [7:4] host, [19:8] tag
+   * - ``bisnp_data``
+     - [3:0] host, [8:4] entry, [53:9] full 45-bit line
+   * - ``birsp_data``
+     - [3:0] host, [8:4] entry
+
+The top converts between the two sets of flits.
+
+- A head Req or RwD becomes a slice flit with host ``{n, host}`` and line ``a[44:2]``.
+- A slice response goes to head ``host[3:2]``, with the slice field set to the slice's number.
+- A slice BISnp goes to head ``host[3:2]``, with BI tag ``{5'b0, slice, entry}``.
+- A head BIRsp goes to slice ``bi_tag[6:5]``, with host ``{n, host}`` and entry ``bi_tag[4:0]``.
+
+
+Order and contention
+--------------------
+
+Wherever two requests can meet on one line or one resource, the table gives the outcome, or says
+that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - Resource
+     - What meets
+     - Outcome
+   * - head ``req`` port
+     - a request whose head queue is full
+     - It waits in the port register and holds every later request of that head.
+   * - head queue
+     - requests of one head for one slice
+     - They leave in arrival order.
+   * - head queues
+     - requests of one head for different slices
+     - The order is free.
+   * - Req or RwD crossbar
+     - queue heads of several heads for one slice in one cycle
+     - Round-robin over the heads. The order between heads is free.
+   * - Req and RwD of one head
+     - a Req and a MemWr for one slice
+     - The order is free. RwD goes ahead of Req at S0.
+   * - slice input
+     - a resume, a replay, an RwD and a Req in one cycle
+     - One enters S0, in that priority. ``req_ready`` and ``rwd_ready`` are never high together.
+   * - tracker entry
+     - a Req for a line that an active entry holds as its line or victim, or that a waiting request
+       names
+     - The Req waits in the conflict queue, in arrival order per line.
+   * - tracker entry
+     - a MemWr for a line that an active entry holds as its line or victim
+     - It is judged by the MemWr rule on the entry's copy of the word and, if accepted, forwarded
+       with Cmp at once.
+   * - tracker entry
+     - a BIConflict for an active line
+     - It passes, and its BIConflictAck follows every NDR that the slice sent before.
+   * - tracker
+     - a Req when only the two RwD entries are free
+     - ``req_ready`` is low until an entry retires. MemWr still enters.
+   * - directory way
+     - a Req that hits a way held as a victim
+     - It waits in the conflict queue behind the entry that holds the victim.
+   * - directory way
+     - a victim whose line matches a lookup in S1 or S2
+     - That way is not chosen.
+   * - set
+     - a miss with no eligible way
+     - It waits in the conflict queue and replays when an entry holding a way of the set retires.
+   * - conflict queue
+     - a retirement and a new request for the retired line
+     - The oldest waiting request replays first. The new one queues behind it.
+   * - conflict queue
+     - a request that arrives after the entry it matched has retired
+     - It replays at once.
+   * - conflict queue
+     - a new Req when the queue cannot take it
+     - ``req_ready`` is low. RwD, replays and resumes go on.
+   * - bank port
+     - a read and a queued write in one cycle
+     - The read goes first, and the write waits for a cycle without a read.
+   * - bank
+     - a lookup whose set has a newer word in S3, in the write queue, or written since its read
+       began
+     - The lookup uses the newest word.
+   * - write queue
+     - lookups when a bank's queue could not take one more
+     - ``req_ready`` and ``rwd_ready`` are low.
+   * - slice output
+     - grants of one slice on one output
+     - They leave in the order in which they left S3.
+   * - slice outputs
+     - the NDR and the memory command of one lookup
+     - They leave independently. The order between them is free.
+   * - ``bisnp`` FIFO
+     - a full FIFO
+     - The back-invalidate unit waits. Lookups are not held.
+   * - BISnp of one entry
+     - BISnpInv to several hosts
+     - One per cycle, in an order that is free.
+   * - slice ``birsp``
+     - BIRsp from several heads for one slice
+     - Round-robin over the heads. The order is free.
+   * - response queue
+     - answers of one slice to one head
+     - They leave in the order the slice sent them.
+   * - head ``rsp`` arbiter
+     - the four slices' queues and the top's own answers
+     - Round-robin. The order between sources is free.
+   * - head ``bisnp`` arbiter
+     - BISnps of several slices for one head
+     - Round-robin. The order between slices is free, and one slice's BISnps to one head keep their
+       order.
+   * - a host
+     - a BISnpInv and the NDR of the host's own request for that line
+     - The order is free. BIConflict settles it.
+   * - memory channel merge
+     - a slice command and a pooled command in one cycle
+     - 2:1 round-robin. The order between them is free.
+   * - pooled path
+     - pooled requests of several heads for one channel
+     - Round-robin over the heads. From the launch register on, they keep their order.
+   * - memory channel
+     - a pooled and a shared command for one line
+     - Not ordered. Change the shared region only while no host holds a line of it.
+   * - clamp opening
+     - a shared request at the crossbar when the traffic clamps open or close
+     - The clamp state in the cycle it leaves the crossbar decides whether it goes to the slice or
+       gets the top's error NDR.
+   * - register write
+     - AW and W of one write
+     - Either may come first, or both together.
+   * - register
+     - a read and a write of one register
+     - A read whose AR transfer is no later than the write's last AW or W transfer returns the old
+       value. A read whose AR transfer follows the write's B transfer returns the new value. In
+       between, the order is free.
+   * - ``IRQ_STATUS``
+     - an event and a write that clears its bit, in one cycle
+     - The event wins and the bit stays set.
+   * - ``ECC_LOG<k>``
+     - an uncorrected error and the write that clears ``IRQ_STATUS[k]``, in one cycle
+     - The new error is logged.
+   * - ``ECC_COUNT<k>``
+     - a correction and a write, in one ``clk_cfg`` cycle
+     - The order is free. The count afterwards is 0 or 1.
+   * - ``PWR_CTRL``
+     - one write that sets ``iso`` and clears ``rail_on`` while ``iso`` is 0
+     - ``iso`` is set and ``rail_on`` stays 1. Clear ``rail_on`` with a second write.
+   * - ``PWR_CTRL``
+     - a power failure and a write to ``PWR_CTRL``, in one cycle
+     - ``iso`` reads 1 afterwards.
+
+
+Registers
+---------
+
+The registers are 32 bits wide at byte addresses on ``clk_cfg``. Address bits [1:0] are ignored.
+Reserved bits read 0 and ignore writes. A write to a read-only register is ignored and answered
+OKAY. An unmapped address answers SLVERR, and a read there returns 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 12 62
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - constant 0x4344_0001
+   * - 0x004
+     - CTRL
+     - RW
+     - [0] ``shared_en``, reset 0
+   * - 0x008
+     - SHARED_BASE
+     - RW
+     - line address bits [44:13] of the first shared granule, reset 0
+   * - 0x00C
+     - SHARED_LIMIT
+     - RW
+     - line address bits [44:13] of the last shared granule, inclusive, reset 0
+   * - 0x010
+     - PWR_CTRL
+     - RW
+     - [0] ``rail_on``, reset 0. [1] ``iso``, reset 1. Clearing ``rail_on`` is ignored while ``iso``
+       is 0, and the write's other bits still apply.
+   * - 0x014
+     - PWR_STATUS
+     - RO
+     - [0] power-good, synchronized. [1] slice reset asserted. [2] status clamps open. [3] traffic
+       clamps open. [7:4] ``clear_done`` of slices 3 to 0. [11:8] ``idle`` of slices 3 to 0. [12]
+       power failure latched, the same bit as ``IRQ_STATUS[4]``.
+   * - 0x018
+     - IRQ_STATUS
+     - W1C
+     - [3:0] uncorrected error in slice ``k``. [4] power-good lost while the traffic clamps were
+       open.
+   * - 0x01C
+     - IRQ_ENABLE
+     - RW
+     - [4:0] enables of ``IRQ_STATUS`` bits, reset 0
+   * - 0x020 + 4k
+     - ECC_LOG<k>
+     - RO
+     - [31] valid. [10:0] ``ecc_location`` of the first uncorrected error in slice ``k`` since
+       ``IRQ_STATUS[k]`` was last cleared.
+   * - 0x030 + 4k
+     - ECC_COUNT<k>
+     - RW
+     - [15:0] count of lookups in slice ``k`` that corrected a single-bit error, saturating at
+       0xFFFF. Any write clears it.
+
+A shared granule is 2\ :sup:`13` lines (512 KiB). A request is shared when ``shared_en`` is 1 and
+``SHARED_BASE <= a[44:13] <= SHARED_LIMIT``, and pooled otherwise. The decode is made in the head
+port register, so a write to these registers applies to requests that enter a port register after
+the write's B transfer. ``PWR_STATUS[3:1]`` show the power controller's own enables, before the
+override that ``scan_mode`` makes.
+
+``wstrb`` applies per byte. The port takes one write and one read at a time, and a write's AW and
+W may arrive in either order or together. BRESP and RRESP are 0 (OKAY) or 2 (SLVERR).
+
+``ECC_LOG<k>`` captures the location when an uncorrected error in slice ``k`` sets
+``IRQ_STATUS[k]`` from 0, and sets its valid bit. Clearing ``IRQ_STATUS[k]`` clears
+``ECC_LOG<k>``. ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a ``clk_cfg`` register, so it
+follows a change of either register one ``clk_cfg`` cycle later.
+
+
+Resets
+------
+
+The block has two resets. ``rst_n`` resets the whole block. The slice reset is driven by the top's
+power controller and resets the four slices. No port accepts a transfer while the logic behind it
+is in reset. Every ready output is low in reset, and a ready input of the block has no effect then.
+
+rst_n
+~~~~~
+
+``rst_n`` is asynchronous and active low. It passes a two-register synchronizer on ``clk_core``,
+and the synchronized reset is applied synchronously to every register on ``clk_core`` and
+``clk_cfg``.
+
+Hold ``rst_n`` low for at least 4 ``clk_core`` cycles (4 ns). The synchronizer's first register may
+miss the ``clk_core`` edge nearest each end of the pulse, where ``rst_n`` can change inside its
+setup and hold window. Four cycles span at least four rising edges, so at least two consecutive
+edges see ``rst_n`` low and the synchronized reset lasts at least two ``clk_core`` cycles. Two
+consecutive ``clk_core`` edges always include one rising edge of ``clk_cfg``, so every register on
+both clocks is reset. Every register resets in one edge of its own clock, so nothing needs
+longer.
+
+``rst_n`` alone does the following.
+
+- Every queue, FIFO, arbiter and pipeline stage of the top is emptied, and every register that has
+  a reset value takes it. The head buffers' contents are left as they are and no longer count.
+- A transfer between ``clk_core`` and ``clk_cfg`` that is under way is dropped on both sides.
+- ``PWR_CTRL`` returns to ``rail_on`` 0 and ``iso`` 1. The power controller asserts the slice reset,
+  closes every clamp and lowers ``pwr_dir_en``, so the regulator turns VDD_DIR off.
+- ``CTRL.shared_en`` returns to 0, so every request after the reset is pooled until software powers
+  the slices up again.
+- A request or register access that was accepted before the reset and not answered gets no answer.
+
+The synchronized reset takes effect two or three ``clk_core`` edges after ``rst_n`` falls, and a
+transfer in those cycles is lost with the rest of the state. It is released two or three edges after
+``rst_n`` rises. The registers on ``clk_cfg`` leave reset at the first ``clk_cfg`` edge after that,
+at most one ``clk_core`` cycle later. Every ready output may rise from the cycle after the release.
+With nothing queued, ``head<n>_req_ready``, ``head<n>_rwd_ready``, ``head<n>_birsp_ready``,
+``axi_awready``, ``axi_wready`` and ``axi_arready`` are high within 8 ``clk_core`` cycles after
+``rst_n`` rises, so an access offered in the first cycle after the reset ends is accepted.
+
+Slice reset
+~~~~~~~~~~~
+
+The slice reset is one synchronous, active-low signal on ``clk_core`` to all four slices. A slice in
+reset discards every lookup in flight and empties its tracker, conflict queue, write queues,
+output FIFOs and back-invalidate unit. Its directory contents are left as they are. Every valid and
+ready output of the slice is low, ``clear_done`` is low and ``idle`` is high.
+
+Every slice register resets in one ``clk_core`` edge, so the slice's own minimum reset is one
+cycle. The power controller holds it much longer. It asserts the reset before VDD_DIR comes up,
+holds it for 16 more ``clk_core`` cycles after the synchronized power-good rises, and then releases
+it. One of those edges resets every register once the rail is up, and the rest cover the rail's
+settling after the regulator reports power-good.
+
+After the release, the clear walker writes every set, and ``clear_done`` rises no later than 132
+``clk_core`` cycles after the release, 128 for the sets and up to four for start and finish.
+``birsp_ready`` is high from the cycle after the release. ``req_ready`` and ``rwd_ready`` stay low
+until ``clear_done`` is high. The traffic clamps open only after that, so the first shared request
+that reaches a slice arrives after its clear.
+
+A request that a slice had accepted when its reset was asserted gets no answer. In the power-down
+sequence none is left, because software waits for every ``idle`` bit. After a power failure, the
+hosts' own time-outs cover such requests, and the interrupt tells software.
+
+
+Power sequence
+--------------
+
+The power controller runs on ``clk_core`` and follows ``PWR_CTRL`` and the synchronized power-good.
+``pwr_dir_en`` follows ``rail_on`` from its register on ``clk_cfg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 14 46
+
+   * - State
+     - Slice reset
+     - Status clamps
+     - Traffic clamps
+     - Leaves when
+   * - off
+     - asserted
+     - closed
+     - closed
+     - ``rail_on`` is 1 and power-good is high, to hold
+   * - hold
+     - asserted
+     - closed
+     - closed
+     - the hold count given under Slice reset has passed, to clear. Power-good low or ``rail_on`` 0
+       return it to off.
+   * - clear
+     - released
+     - open
+     - closed
+     - ``iso`` is 0 while power-good and every ``clear_done`` are high, to on. Power-good low or
+       ``rail_on`` 0 return it to off.
+   * - on
+     - released
+     - open
+     - open
+     - ``iso`` is set, or power-good falls, to off
+
+``rst_n`` puts the controller in off. If power-good falls while the traffic clamps are open, the
+controller closes every clamp, asserts the slice reset, sets ``PWR_CTRL.iso`` and sets
+``IRQ_STATUS[4]``. Software then runs the power-up sequence again. A low pulse of power-good shorter
+than two ``clk_core`` cycles may be missed by the synchronizer.
+
+To power the slices down, follow these steps.
+
+1. Clear ``CTRL.shared_en`` once every host has released the shared region.
+2. Wait until ``PWR_STATUS[11:8]`` reads all ones, so every slice is idle.
+3. Set ``PWR_CTRL.iso``. Every clamp closes and the slice reset is asserted.
+4. Clear ``PWR_CTRL.rail_on``. ``pwr_dir_en`` falls.
+
+To power them up, follow these steps.
+
+1. Set ``PWR_CTRL.rail_on``. ``pwr_dir_en`` rises.
+2. Wait for ``PWR_STATUS[7:4]`` to read all ones. After power-good the controller holds the slice
+   reset, then opens the status clamps and releases the reset, and each slice clears its directory
+   and raises ``clear_done``.
+3. Clear ``PWR_CTRL.iso``. The traffic clamps open once power-good and every ``clear_done`` are
+   high, which ``PWR_STATUS[3]`` shows.
+4. Set ``CTRL.shared_en``.
+
+While the traffic clamps are closed, every shared Req and RwD bound for the slices is accepted and
+gets an error NDR from the top, and every BIRsp is discarded, so pooled traffic keeps moving.
+
+
+Scan
+----
+
+While ``scan_mode`` is high, every clamp is open and ``pwr_dir_en`` is high, whatever the registers
+hold, so shifting a pattern through the power registers never turns VDD_DIR off. ``scan_en`` shifts
+every chain. The integration notes list the chains.
