@@ -1,0 +1,181 @@
+// Conflict queue
+
+module dir_slice_conflict
+  import dir_pkg::*;
+  import dir_lookup_pkg::*;
+(
+  input logic clk,
+  input logic rst_n,
+
+  // Lookup in S0 and the tracker's decision on it
+  /* verilator lint_off UNUSEDSIGNAL */
+  input lookup_t s0_lookup,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input logic insert,
+  input logic requeue,
+  input logic release_slot,
+  input logic [TRACK_ENTRIES-1:0] entry_match,
+  input logic [TRACK_ENTRIES-1:0] allocate_grant,
+  input logic [TRACK_ENTRIES-1:0] retiring,
+  output logic match_any,
+
+  // Replay pick
+  input logic replay_take,
+  output logic replay_valid,
+  output lookup_t replay_lookup,
+
+  // Room and status
+  output logic free_one,
+  output logic free_two,
+  output logic empty
+);
+
+  localparam int Q = CQ_ENTRIES;
+
+  logic [Q-1:0] valid;
+  logic [Q-1:0] head;
+  logic [Q-1:0] ready;
+  logic [Q-1:0] picked;
+  logic [Q-1:0] has_next;
+  logic [Q-1:0][SLOT_W-1:0] next;
+  logic [Q-1:0][TRACK_ENTRIES-1:0] wait_mask;
+  logic [Q-1:0][3:0] opcode;
+  logic [Q-1:0][3:0] host;
+  logic [Q-1:0][REQ_TAG_W-1:0] request_tag;
+  logic [Q-1:0][SLICE_LINE_W-1:0] line;
+
+  logic [Q-1:0] line_match;
+  logic [Q-1:0] free_grant;
+  logic [SLOT_W-1:0] free_index;
+  logic free_any;
+  logic [Q-1:0] pick_grant;
+  logic [SLOT_W-1:0] pick_index;
+  logic pick_any;
+  logic load_pick;
+  lookup_t pick_next;
+  logic [SLOT_W-1:0] successor;
+  logic promote;
+
+  // Compare the line with every queued request
+  always_comb begin
+    for (int slot = 0; slot < Q; slot++)
+      line_match[slot] = valid[slot] && line[slot] == s0_lookup.line;
+  end
+
+  assign match_any = |line_match;
+
+  // Free slot for an insert
+  dir_slice_first #(.WIDTH(Q), .INDEX_W(SLOT_W)) u_first_free (
+    .request(~valid),
+    .grant(free_grant),
+    .index(free_index),
+    .any(free_any)
+  );
+
+  assign free_one = free_any;
+  assign free_two = |(~valid & ~free_grant);
+  assign empty = !(|valid);
+
+  // Replay pick among the heads whose entry has retired
+  dir_slice_first #(.WIDTH(Q), .INDEX_W(SLOT_W)) u_first_pick (
+    .request(valid & head & ready & ~picked),
+    .grant(pick_grant),
+    .index(pick_index),
+    .any(pick_any)
+  );
+
+  assign load_pick = pick_any && (!replay_valid || replay_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      replay_valid <= 1'b0;
+    else if (load_pick)
+      replay_valid <= 1'b1;
+    else if (replay_take)
+      replay_valid <= 1'b0;
+  end
+
+  // Select the picked slot's request
+  always_comb begin
+    pick_next = '0;
+    pick_next.kind = KIND_REPLAY;
+    pick_next.slot = pick_index;
+    for (int slot = 0; slot < Q; slot++) begin
+      if (pick_grant[slot]) begin
+        pick_next.opcode = pick_next.opcode | opcode[slot];
+        pick_next.host = pick_next.host | host[slot];
+        pick_next.tag = pick_next.tag | request_tag[slot];
+        pick_next.line = pick_next.line | line[slot];
+      end
+    end
+    pick_next.bank = line_bank(pick_next.line);
+    pick_next.set = line_set(pick_next.line);
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_pick)
+      replay_lookup <= pick_next;
+  end
+
+  // Next request for the line when a replay leaves the queue
+  assign successor = next[s0_lookup.slot];
+  assign promote = release_slot && has_next[s0_lookup.slot];
+
+  // Slot control
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < Q; slot++) begin
+      if (!rst_n) begin
+        valid[slot] <= 1'b0;
+        picked[slot] <= 1'b0;
+        ready[slot] <= 1'b0;
+        head[slot] <= 1'b0;
+        has_next[slot] <= 1'b0;
+      end else begin
+        if (insert && free_grant[slot]) begin
+          valid[slot] <= 1'b1;
+          head[slot] <= !match_any;
+          ready[slot] <= 1'b0;
+          picked[slot] <= 1'b0;
+          has_next[slot] <= 1'b0;
+          wait_mask[slot] <= entry_match;
+        end
+        if (insert && line_match[slot] && !has_next[slot]) begin
+          has_next[slot] <= 1'b1;
+          next[slot] <= free_index;
+        end
+        if (requeue && s0_lookup.slot == SLOT_W'(slot)) begin
+          ready[slot] <= 1'b0;
+          picked[slot] <= 1'b0;
+          wait_mask[slot] <= entry_match;
+        end
+        if (release_slot && s0_lookup.slot == SLOT_W'(slot)) begin
+          valid[slot] <= 1'b0;
+          picked[slot] <= 1'b0;
+          ready[slot] <= 1'b0;
+        end
+        if (promote && successor == SLOT_W'(slot)) begin
+          head[slot] <= 1'b1;
+          wait_mask[slot] <= allocate_grant;
+        end
+        if (load_pick && pick_grant[slot])
+          picked[slot] <= 1'b1;
+        if (valid[slot] && head[slot] && !picked[slot] && |(wait_mask[slot] & retiring)
+            && !((requeue || release_slot) && s0_lookup.slot == SLOT_W'(slot)))
+          ready[slot] <= 1'b1;
+      end
+    end
+  end
+
+  // Request fields
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < Q; slot++) begin
+      if (insert && free_grant[slot]) begin
+        opcode[slot] <= s0_lookup.opcode;
+        host[slot] <= s0_lookup.host;
+        request_tag[slot] <= s0_lookup.tag;
+        line[slot] <= s0_lookup.line;
+      end
+    end
+  end
+
+endmodule
