@@ -1,0 +1,27 @@
+include = ["signoff/dir_slice.limits.toml", "signoff/dir_slice.budget.toml"]
+design = "designs/dir_slice.json"
+
+[files]
+synth = "build/synth/dir_slice/dir_slice.v"
+
+[[mode]]
+name = "slices_on"
+sdc = ["constraints/dir_slice/slices_on.sdc"]
+
+[[mode]]
+name = "slices_off"
+sdc = ["constraints/dir_slice/slices_off.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/dir_slice/scan_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/dir_mem_fault_pkg.sv", "models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_en", "scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in scan flops, joins scan_en to them and to the clock gates, and stitches the four chains after the first global placement; scan_en is low in functional mode"
