@@ -1,0 +1,107 @@
+# Checks that stop a stage
+
+# Read the constraints and stop on a name that matches nothing or an unconstrained endpoint
+proc read_checked_constraints {files} {
+  utl::teeStringBegin
+  foreach file $files {
+    read_sdc $file
+  }
+  set messages [utl::teeStringEnd]
+
+  # Count the names that matched nothing, and the commands left empty by them
+  set unmatched {}
+  foreach line [split $messages "\n"] {
+    if {[regexp {^\[WARNING STA-\d+\] .*(not found|does nothing|matches nothing|no such)} $line]} {
+      lappend unmatched $line
+    }
+  }
+  if {[llength $unmatched] > 0} {
+    error "constraints: [llength $unmatched] names or commands match nothing"
+  }
+
+  # Stop on untimed endpoints and unclocked registers
+  if {![check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks]} {
+    error "constraints: check_setup found unconstrained endpoints or unclocked registers"
+  }
+  puts "constraints: every name matched and every endpoint is constrained"
+}
+
+# Connect every supply pin and stop on one left without its net
+proc check_supplies {nets} {
+  global_connect
+  set block [ord::get_db_block]
+  set open_pins 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isSpecial] && [lsearch {POWER GROUND} [$iterm getSigType]] < 0} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net == "NULL" || [lsearch $nets [$net getName]] < 0} {
+        incr open_pins
+        if {$open_pins <= 10} {
+          puts "supply: [$inst getName]/[[$iterm getMTerm] getName] is not on [join $nets { or }]"
+        }
+      }
+    }
+  }
+  if {$open_pins > 0} {
+    error "supply: $open_pins supply pins are unconnected"
+  }
+  puts "supply: every supply pin is on [join $nets { or }]"
+}
+
+# Stop on a macro that is unplaced, outside the core, off the grid or overlapping another
+proc check_macros {allowed_orientations} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set faults {}
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[lsearch {FIRM LOCKED COVER} [$inst getPlacementStatus]] < 0} {
+      lappend faults "$name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[lsearch $allowed_orientations [$inst getOrient]] < 0} {
+      lappend faults "$name has orientation [$inst getOrient]"
+    }
+    set box [$inst getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    foreach value [$inst getLocation] {
+      if {$value % $grid != 0} {
+        lappend faults "$name is off the manufacturing grid"
+      }
+    }
+    foreach {other other_corners} $boxes {
+      lassign $other_corners x0 y0 x1 y1
+      if {[lindex $corners 0] < $x1 && $x0 < [lindex $corners 2] && [lindex $corners 1] < $y1 && $y0 < [lindex $corners 3]} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+    lappend boxes $name $corners
+  }
+  foreach fault $faults {
+    puts "macro: $fault"
+  }
+  if {[llength $faults] > 0} {
+    error "macro: [llength $faults] illegal macros"
+  }
+  puts "macro: [expr {[llength $boxes] / 2}] macros placed, fixed, inside the core and apart"
+}
+
+# Stop on a supply net that the grid leaves open
+proc check_grid {nets} {
+  foreach net $nets {
+    if {[catch {check_power_grid -net $net} message]} {
+      error "grid: $net is not connected: $message"
+    }
+  }
+  puts "grid: [join $nets { and }] reach every cell and macro"
+}

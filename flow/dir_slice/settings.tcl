@@ -1,0 +1,73 @@
+# Slice layout settings
+
+# Setup
+set design dir_slice
+set macro_masters {fakeram7_128x64}
+set supply_nets {VDD VSS}
+
+# Floorplan
+# Cells and macros of the synthesized netlist over the core, before scan, taps and repair
+set core_utilization 0.56
+set core_margin 1.08
+
+# Empty while the RTL still changes, so the width follows each synthesis; a width in um freezes the outline
+set frozen_core_width ""
+
+# Macros
+# Banks are columns, ways are rows; the names come from the RTL's bank and way generate loops
+set macro_name_pattern {bank\D*(\d+).*way\D*(\d+)}
+set bank_columns 4
+set way_rows 4
+
+# Columns 0 and 1 face each other across channel A, 2 and 3 across channel B.
+# The kit's view has its pins on the west edge, so the columns with pins facing east are mirrored.
+set column_orientations {MY R0 MY R0}
+
+# One multiple of 2.16 um puts a macro on both the row grid and the M4 track grid of its pins
+set macro_grid 2.16
+set column_gap 2.16
+set north_band 12.96
+set south_band 8.64
+
+# Channels each take this share of the width left beside the macros, the centre the rest.
+# Rows shorter than the minimum beside a macro get no taps.
+set channel_share 0.2
+set minimum_row 14.0
+
+# Keep-out around each macro; equal to half the column gap, so no row survives between two macros
+set macro_halo 1.08
+
+# Pins
+set north_pins {req_* rwd_* rsp_* bisnp_* birsp_* clk_core rst_n slice_id* scan_* clear_done idle ecc_*}
+set south_pins {mem_req_*}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Taps
+# Twice this distance between taps of a row; the neighbouring rows are offset by it
+set tap_distance 24
+set tap_master TAPCELL_ASAP7_75t_R
+
+# Routing layers
+set signal_layers {M2 M5}
+set clock_layers {M4 M5}
+set grid_pin_layer M6
+
+# Power grid
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 4.32
+
+# Scan: four chains on the one clock
+set chains_by_clock {clk_core 4}
+set scan_never_last {}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_flop_swap {DFFHQN SDFH}
+
+# Placement
+set placement_density 0.66
