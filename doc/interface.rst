@@ -14,8 +14,8 @@ Every link is valid/ready, with its payload on ``_data``. A transfer happens on 
 link's clock in a cycle in which valid and ready are both high.
 
 - A sender that raises valid keeps valid and data unchanged until the transfer. The block does the
-  same on every output.
-- Ready may rise and fall in any cycle and does not wait for valid.
+  same on every output, except that a reset drops valid.
+- Ready may rise and fall in any cycle. Only the slice's ``rwd_ready`` waits for valid.
 - Reserved bits are ignored on input and driven 0 on output.
 - Fields are listed from the least significant bit.
 
@@ -226,9 +226,11 @@ Head flits
      - reserved
      -
 
-A BIRsp is always accepted. It is discarded when its opcode is not BIRspI, when BI tag bits [11:7]
-are not zero, when the entry it names is not waiting for that host, or when the traffic clamps of
-the slice it names are closed.
+``head<n>_birsp_ready`` depends on BIRsp traffic alone and never on requests, so a back-invalidate
+completes once its hosts answer. A BIRsp is discarded when its opcode is not BIRspI, when BI tag
+bits [11:7] are not zero, when the traffic clamps of the slice it names are closed, or when the
+entry it names is not waiting for that host. An entry waits for a host from the moment its BISnpInv
+to that host is sent until the first BIRspI from it.
 
 .. list-table:: ``mem<c>_req_data`` (64 bits)
    :header-rows: 1
@@ -283,7 +285,7 @@ Opcodes
      - 1
      - BIRspI
 
-A Req or RwD with any other opcode is accepted and gets an error NDR from the top.
+A Req or RwD with any other opcode is accepted and gets an error NDR.
 
 
 Answers to requests
@@ -297,18 +299,26 @@ A request gets the error NDR in these cases and in no others:
 
 - its opcode is not listed above,
 - it is shared and bound for a slice whose traffic clamps are closed,
-- its lookup found a double-bit error or a state code above 3 in its set,
-- it is a MemWr to a line that another host holds,
-- it misses in a set whose four ways are all poisoned and is not a MemWr or MemClnEvct.
+- its lookup found a double-bit error in its set,
+- it is a MemWr to a line that the directory records for another host,
+- it is a MemRdS, MemRdA, MemRdI or MemInv that misses in a set whose four ways are all poisoned.
 
 A request that gets the error NDR changes no directory state, apart from the poisoning that its own
-lookup causes, and sends no memory command.
+lookup causes, and sends no memory command. A miss in a set whose four ways are poisoned sends no
+BISnp either.
 
-A host must own a line before it writes it, keep at most one Req or MemWr for a line outstanding,
-answer every BISnpInv, and send BIRspI for a line it has written back only after that write's Cmp.
-A host that receives a BISnpInv while its own request for that line is outstanding sends BIConflict
-and waits for BIConflictAck before it answers. The directory is correct only for hosts that keep
-these rules.
+The directory is correct only for hosts that keep these rules.
+
+- A host owns a line, in E or as the only sharer in S, before it sends MemWr for it. The directory
+  checks this only while it holds the line's word, and forwards a MemWr to a poisoned line.
+- A host keeps at most one Req or MemWr for a line outstanding.
+- A host answers every BISnpInv with BIRspI. While its MemWr for that line is outstanding, it holds
+  the BIRspI back until the MemWr's Cmp.
+- A host that receives a BISnpInv while its own Req for that line is outstanding sends BIConflict
+  and waits for BIConflictAck before it answers. It sends BIConflict for no other reason.
+- On BIConflictAck, a host whose Req is still without its completion invalidates any copy it holds
+  and answers at once. A host whose Req has completed invalidates the line it was granted, writing
+  it back with MemWr first if it is dirty, and then answers.
 
 
 Ports of dir_slice
@@ -365,21 +375,21 @@ Ports of dir_slice
    * - ``idle``
      - out
      - 1
-     - high when no lookup is in flight, no tracker entry is active, and the conflict queue, write
-       queues and output FIFOs are empty
+     - high when no lookup is in flight or held, no tracker entry is active, and the conflict
+       queue, write queues and outputs are empty. High in reset and during the clear.
    * - ``ecc_corrected``
      - out
      - 1
-     - one-cycle pulse for a lookup that corrected a single-bit error
+     - one-cycle pulse for a lookup that corrected one or more single-bit errors
    * - ``ecc_uncorrected``
      - out
      - 1
-     - one-cycle pulse for a lookup that found a double-bit error or a state code above 3
+     - one-cycle pulse for a lookup that found a double-bit error
    * - ``ecc_location``
      - out
      - 11
-     - ``{bank[1:0], set[6:0], way[1:0]}`` of the error, valid with either pulse. When both pulse
-       together, it gives the uncorrected error's location.
+     - ``{bank[1:0], set[6:0], way[1:0]}`` of the error, valid with either pulse and held until
+       the next. When both pulse together, it gives the uncorrected error's location.
    * - ``scan_en``
      - in
      - 1
@@ -404,6 +414,14 @@ Ports of dir_slice
    * - ``birsp_data``
      - [3:0] host, [8:4] entry
 
+A lookup that is transferred at a slice input at edge ``t`` and admitted at once enters S0 at
+``t``. Its grant can drive ``rsp_valid`` and ``mem_req_valid`` from edge ``t+3`` and leave at edge
+``t+4``. A transfer that is not admitted at once waits in the port's holding register, and the
+port's ready falls until it has entered S0. ``rwd_ready`` is high only in a cycle after one in which
+``rwd_valid`` was high, and ``req_ready`` is low in that cycle. The exception is the cycle after an
+RwD transfer during which ``req_valid`` was high, which goes to the Req port. The two readies are
+never high together.
+
 The top converts between the two sets of flits.
 
 - A head Req or RwD becomes a slice flit with host ``{n, host}`` and line ``a[44:2]``.
@@ -426,8 +444,8 @@ that the order is free.
      - What meets
      - Outcome
    * - head ``req`` port
-     - a request whose head queue is full
-     - It waits in the port register and holds every later request of that head.
+     - requests when one of the head's four queues has fewer than two free places
+     - ``head<n>_req_ready`` is low, so every later request of that head waits, whatever its slice.
    * - head queue
      - requests of one head for one slice
      - They leave in arrival order.
@@ -439,10 +457,11 @@ that the order is free.
      - Round-robin over the heads. The order between heads is free.
    * - Req and RwD of one head
      - a Req and a MemWr for one slice
-     - The order is free. RwD goes ahead of Req at S0.
+     - The order is free. The slice's Req and RwD ports take turns, and RwD goes ahead of Req at S0.
    * - slice input
      - a resume, a replay, an RwD and a Req in one cycle
-     - One enters S0, in that priority. ``req_ready`` and ``rwd_ready`` are never high together.
+     - One enters S0, in that priority. A Req or RwD that does not enter waits in its holding
+       register.
    * - tracker entry
      - a Req for a line that an active entry holds as its line or victim, or that a waiting request
        names
@@ -455,23 +474,28 @@ that the order is free.
      - a BIConflict for an active line
      - It passes, and its BIConflictAck follows every NDR that the slice sent before.
    * - tracker
-     - a Req when only the two RwD entries are free
+     - a Req when only the two MemWr entries are free
      - ``req_ready`` is low until an entry retires. MemWr still enters.
    * - directory way
-     - a Req that hits a way held as a victim
-     - It waits in the conflict queue behind the entry that holds the victim.
+     - a Req that hits a way held as another entry's victim
+     - It keeps its entry and reads the set again after the next directory write or compare result
+       for that set, so it completes after the victim's entry has installed its line.
    * - directory way
      - a victim whose line matches a lookup in S1 or S2
      - That way is not chosen.
    * - set
      - a miss with no eligible way
-     - It waits in the conflict queue and replays when an entry holding a way of the set retires.
+     - It keeps its entry and reads the set again after the next directory write or compare result
+       for that set.
    * - conflict queue
      - a retirement and a new request for the retired line
      - The oldest waiting request replays first. The new one queues behind it.
    * - conflict queue
-     - a request that arrives after the entry it matched has retired
-     - It replays at once.
+     - a request matched in the cycle in which the entry it names retires
+     - It does not wait for that entry.
+   * - conflict queue
+     - ready replays of different lines
+     - The order is free.
    * - conflict queue
      - a new Req when the queue cannot take it
      - ``req_ready`` is low. RwD, replays and resumes go on.
@@ -484,7 +508,7 @@ that the order is free.
      - The lookup uses the newest word.
    * - write queue
      - lookups when a bank's queue could not take one more
-     - ``req_ready`` and ``rwd_ready`` are low.
+     - A Req or RwD waits in its holding register, and its port's ready falls until it enters.
    * - slice output
      - grants of one slice on one output
      - They leave in the order in which they left S3.
@@ -504,7 +528,7 @@ that the order is free.
      - answers of one slice to one head
      - They leave in the order the slice sent them.
    * - head ``rsp`` arbiter
-     - the four slices' queues and the top's own answers
+     - the four slices' queues for the head and the four channels' pooled answers
      - Round-robin. The order between sources is free.
    * - head ``bisnp`` arbiter
      - BISnps of several slices for one head
@@ -517,8 +541,9 @@ that the order is free.
      - a slice command and a pooled command in one cycle
      - 2:1 round-robin. The order between them is free.
    * - pooled path
-     - pooled requests of several heads for one channel
-     - Round-robin over the heads. From the launch register on, they keep their order.
+     - pooled Req and RwD of several heads for one channel
+     - Round-robin over the heads' Req and RwD queue heads. From the launch register on, they keep
+       their order.
    * - memory channel
      - a pooled and a shared command for one line
      - Not ordered. Change the shared region only while no host holds a line of it.
@@ -535,20 +560,19 @@ that the order is free.
        value. A read whose AR transfer follows the write's B transfer returns the new value. In
        between, the order is free.
    * - ``IRQ_STATUS``
-     - an event and a write that clears its bit, in one cycle
+     - an event and a write that clears its bit, in the ``clk_cfg`` cycle that begins as BVALID
+       rises
      - The event wins and the bit stays set.
    * - ``ECC_LOG<k>``
-     - an uncorrected error and the write that clears ``IRQ_STATUS[k]``, in one cycle
+     - an uncorrected error and the write that clears ``IRQ_STATUS[k]``, in the ``clk_cfg`` cycle
+       that begins as BVALID rises
      - The new error is logged.
    * - ``ECC_COUNT<k>``
-     - a correction and a write, in one ``clk_cfg`` cycle
-     - The order is free. The count afterwards is 0 or 1.
+     - a correction and a write, in the ``clk_cfg`` cycle that begins as BVALID rises
+     - Corrections in that cycle are counted after the clear.
    * - ``PWR_CTRL``
      - one write that sets ``iso`` and clears ``rail_on`` while ``iso`` is 0
      - ``iso`` is set and ``rail_on`` stays 1. Clear ``rail_on`` with a second write.
-   * - ``PWR_CTRL``
-     - a power failure and a write to ``PWR_CTRL``, in one cycle
-     - ``iso`` reads 1 afterwards.
 
 
 Registers
@@ -586,7 +610,7 @@ OKAY. An unmapped address answers SLVERR, and a read there returns 0.
      - PWR_CTRL
      - RW
      - [0] ``rail_on``, reset 0. [1] ``iso``, reset 1. Clearing ``rail_on`` is ignored while ``iso``
-       is 0, and the write's other bits still apply.
+       reads 0 before the write, and the write's other bits still apply.
    * - 0x014
      - PWR_STATUS
      - RO
@@ -611,7 +635,7 @@ OKAY. An unmapped address answers SLVERR, and a read there returns 0.
      - ECC_COUNT<k>
      - RW
      - [15:0] count of lookups in slice ``k`` that corrected a single-bit error, saturating at
-       0xFFFF. Any write clears it.
+       0xFFFF. Any write clears it, whatever its ``wstrb``.
 
 A shared granule is 2\ :sup:`13` lines (512 KiB). A request is shared when ``shared_en`` is 1 and
 ``SHARED_BASE <= a[44:13] <= SHARED_LIMIT``, and pooled otherwise. The decode is made in the head
@@ -625,7 +649,7 @@ W may arrive in either order or together. BRESP and RRESP are 0 (OKAY) or 2 (SLV
 ``ECC_LOG<k>`` captures the location when an uncorrected error in slice ``k`` sets
 ``IRQ_STATUS[k]`` from 0, and sets its valid bit. Clearing ``IRQ_STATUS[k]`` clears
 ``ECC_LOG<k>``. ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a ``clk_cfg`` register, so it
-follows a change of either register one ``clk_cfg`` cycle later.
+follows a change of either register at the next ``clk_cfg`` edge.
 
 
 Resets
@@ -638,9 +662,10 @@ is in reset. Every ready output is low in reset, and a ready input of the block 
 rst_n
 ~~~~~
 
-``rst_n`` is asynchronous and active low. It passes a two-register synchronizer on ``clk_core``,
-and the synchronized reset is applied synchronously to every register on ``clk_core`` and
-``clk_cfg``.
+``rst_n`` is asynchronous and active low. It passes a two-register synchronizer on ``clk_core``.
+The synchronizer's output turns every ready of the top off at once, and two more registers delay
+it before it is applied synchronously to every register on ``clk_core`` and ``clk_cfg``. No port
+therefore accepts a transfer in a cycle in which the logic behind it is in reset.
 
 Hold ``rst_n`` low for at least 4 ``clk_core`` cycles (4 ns). The synchronizer's first register may
 miss the ``clk_core`` edge nearest each end of the pulse, where ``rst_n`` can change inside its
@@ -661,33 +686,66 @@ longer.
   the slices up again.
 - A request or register access that was accepted before the reset and not answered gets no answer.
 
-The synchronized reset takes effect two or three ``clk_core`` edges after ``rst_n`` falls, and a
-transfer in those cycles is lost with the rest of the state. It is released two or three edges after
-``rst_n`` rises. The registers on ``clk_cfg`` leave reset at the first ``clk_cfg`` edge after that,
-at most one ``clk_core`` cycle later. Every ready output may rise from the cycle after the release.
+The edges below are counted from the change of ``rst_n``, and each comes one edge later when the
+synchronizer's first register misses the first edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - ``clk_core`` edge after ``rst_n`` falls
+     - What happens
+   * - 3
+     - Every ready on ``clk_core`` is low. A transfer at this edge or earlier is accepted and then
+       lost with the rest of the state.
+   * - 3 or 4
+     - The AXI4-Lite readies are low from the first ``clk_cfg`` edge. An access accepted at this
+       edge or earlier is lost.
+   * - 5
+     - The logic on ``clk_core`` is reset, and its outputs are known.
+   * - 5 or 6
+     - The logic on ``clk_cfg`` is reset, and its outputs are known.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - ``clk_core`` edge after ``rst_n`` rises
+     - What happens
+   * - 5
+     - The logic on ``clk_core`` leaves reset, and its readies may rise.
+   * - 5 or 6
+     - The logic on ``clk_cfg`` leaves reset, and the AXI4-Lite readies may rise.
+
 With nothing queued, ``head<n>_req_ready``, ``head<n>_rwd_ready``, ``head<n>_birsp_ready``,
-``axi_awready``, ``axi_wready`` and ``axi_arready`` are high within 8 ``clk_core`` cycles after
-``rst_n`` rises, so an access offered in the first cycle after the reset ends is accepted.
+``axi_awready``, ``axi_wready`` and ``axi_arready`` are therefore high by the seventh ``clk_core``
+edge after ``rst_n`` rises, so an access offered in the first cycle after the reset ends is
+accepted.
 
 Slice reset
 ~~~~~~~~~~~
 
 The slice reset is one synchronous, active-low signal on ``clk_core`` to all four slices. A slice in
-reset discards every lookup in flight and empties its tracker, conflict queue, write queues,
-output FIFOs and back-invalidate unit. Its directory contents are left as they are. Every valid and
-ready output of the slice is low, ``clear_done`` is low and ``idle`` is high.
+reset discards every lookup in flight and empties its holding registers, tracker, conflict queue,
+write queues, outputs and back-invalidate unit. Its directory contents are left as they are. Every
+valid and ready output of the slice is low, ``clear_done`` is low and ``idle`` is high.
 
-Every slice register resets in one ``clk_core`` edge, so the slice's own minimum reset is one
-cycle. The power controller holds it much longer. It asserts the reset before VDD_DIR comes up,
-holds it for 16 more ``clk_core`` cycles after the synchronized power-good rises, and then releases
-it. One of those edges resets every register once the rail is up, and the rest cover the rail's
-settling after the regulator reports power-good.
+The slice registers its ``rst_n`` once before it fans out. Its valid and ready outputs,
+``clear_done`` and ``idle`` take the port directly, so they change at the first ``clk_core`` edge
+that samples ``rst_n`` low, and the rest of the slice is reset one edge later. A transfer at that
+first edge is lost with the rest of the state. Every slice register resets in one edge, so the
+slice's own minimum reset is one cycle.
 
-After the release, the clear walker writes every set, and ``clear_done`` rises no later than 132
-``clk_core`` cycles after the release, 128 for the sets and up to four for start and finish.
-``birsp_ready`` is high from the cycle after the release. ``req_ready`` and ``rwd_ready`` stay low
-until ``clear_done`` is high. The traffic clamps open only after that, so the first shared request
-that reaches a slice arrives after its clear.
+The power controller holds the slice reset much longer. It asserts the reset before VDD_DIR comes
+up, and releases it 16 ``clk_core`` edges after the edge at which it leaves off for hold. One of
+those edges resets every register once the rail is up, and the rest cover the rail's settling after
+the regulator reports power-good.
+
+After the release, the clear walker writes every set. Counted from the first ``clk_core`` edge
+that samples ``rst_n`` high, ``birsp_ready`` is high from that edge and ``clear_done`` from the
+129th, 128 for the sets and one for the registered reset. ``req_ready`` and ``rwd_ready`` may rise
+from the 130th. The traffic clamps open only after that, so the first shared request that reaches
+a slice arrives after its clear.
 
 A request that a slice had accepted when its reset was asserted gets no answer. In the power-down
 sequence none is left, because software waits for every ``idle`` bit. After a power failure, the
@@ -730,12 +788,19 @@ The power controller runs on ``clk_core`` and follows ``PWR_CTRL`` and the synch
      - released
      - open
      - open
-     - ``iso`` is set, or power-good falls, to off
+     - ``iso`` is set, or power-good falls, to down
+   * - down
+     - asserted
+     - closed
+     - closed
+     - ``rail_on`` is 0, to off
 
-``rst_n`` puts the controller in off. If power-good falls while the traffic clamps are open, the
-controller closes every clamp, asserts the slice reset, sets ``PWR_CTRL.iso`` and sets
-``IRQ_STATUS[4]``. Software then runs the power-up sequence again. A low pulse of power-good shorter
-than two ``clk_core`` cycles may be missed by the synchronizer.
+``rst_n`` puts the controller in off. If power-good falls in on, the controller goes to down, which
+closes every clamp and asserts the slice reset, and sets ``IRQ_STATUS[4]``. It leaves ``PWR_CTRL``
+as it is. To recover, set ``iso``, clear ``rail_on`` in a second write, and run the power-up
+sequence again. A loss of power-good in hold or clear returns the controller to off without an
+interrupt. A low pulse of power-good shorter than two ``clk_core`` cycles may be missed by the
+synchronizer.
 
 To power the slices down, follow these steps.
 

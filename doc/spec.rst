@@ -104,18 +104,18 @@ A way of a bank is one 128x64 macro, and each row holds one 64-bit word.
      - 0 I, 1 S, 2 E, 3 poisoned. Codes 4 to 7 are never written.
    * - [52:37]
      - sharers
-     - bit ``h`` set when host ``h`` may hold the line
+     - in S, bit ``h`` set when host ``h`` may hold the line
    * - [56:53]
      - owner
-     - the host that holds the line in E
+     - in E, the host that holds the line
    * - [63:57]
      - check
      - SEC-DED check bits
 
 In S the sharer vector lists the hosts and the owner field is 0. In E the owner field names the
-owner and the sharer vector holds the owner's bit alone, so the back-invalidate unit takes its
-pending vector from the sharer vector in both states. A poisoned word has state 3 and every other
-data field 0. A line whose last sharer leaves goes to I.
+owner and the sharer vector is 0. The hosts of a line are therefore the sharer vector in S and the
+owner in E. A poisoned word has state 3 and every other data field 0. A line whose last sharer
+leaves goes to I. The cleared word is all zeros.
 
 Tag, state, sharers and owner make 57 data bits. Single-error correction of 57 bits needs ``r``
 check bits with 2\ :sup:`r` >= 57 + ``r`` + 1, which gives ``r`` = 6. Double-error detection adds
@@ -124,9 +124,11 @@ one more, so seven check bits fill the 64-bit word exactly.
 The code is a Hsiao code. Every column of its 7 x 64 parity-check matrix has odd weight, and no two
 columns are equal. A 7-bit vector of odd weight has 7 choices of weight 1, 35 of weight 3, 21 of
 weight 5 and 1 of weight 7, which is 64 in all. The matrix therefore uses every odd-weight column
-exactly once. The seven check bits take the columns of weight 1 and the 57 data bits the other 57
-columns. Only the order of the data columns is left to the encoder and decoder in the RTL. The
-testbench never depends on it, because it injects errors by flipping stored bits.
+exactly once. Check bit ``r`` is stored in word bit 57 + ``r`` and takes the column with bit ``r``
+alone. Data bit ``i`` takes the ``i``-th of the other 57 columns, counted in rising numeric order of
+the 7-bit values of weight 3, 5 and 7. Check bit ``r`` is the XOR of the data bits whose column has
+bit ``r`` set. A testbench that writes its own words into the macro model needs this order. Error
+injection by flipping stored bits does not.
 
 The following properties follow from that choice.
 
@@ -137,9 +139,9 @@ The following properties follow from that choice.
   is a double-bit error.
 - The all-zero word is a codeword with state I. The clear walker writes it, so a cleared directory
   reads without error.
-- Each row has an even number of ones, so the all-one word is also a codeword. It would decode
-  cleanly with state 7. To avoid trusting such a word, the slice treats a word whose state code is
-  above 3 exactly like a double-bit error.
+- Each row has an even number of ones, so the all-one word is also a codeword. It decodes cleanly
+  with state 7. The slice treats a word whose state code is above 3 as poisoned, so it never hits
+  and is never a victim. Such a word is not reported as an error.
 
 
 Protocol
@@ -307,9 +309,12 @@ hosts keep.
 A MemWr is accepted only from the owner of a line in E or from the only sharer of a line in S. It
 is then forwarded, the writer is removed and the writer gets Cmp. A MemWr to a line that another
 host holds gets an error NDR and nothing is written, because a completed write must never coexist
-with another host's old copy.
+with another host's old copy. A MemWr that misses is forwarded and completed. This includes a line
+whose word is poisoned, because its owner is no longer known and the write may be the owner's
+write-back. Owning a line before writing it is therefore a rule for the hosts, and the error NDR is
+a check that the directory makes only while it still holds the line's word.
 
-BIConflict comes from a host that received a BISnp while its own request for that line was
+BIConflict comes from a host that received a BISnp while its own Req for that line was
 outstanding. It passes S0 to S3 without a tracker entry or a directory read and is answered with
 BIConflictAck on the slice's ``rsp`` output, behind every NDR that the slice sent earlier. The top
 never reorders one slice's responses to one head, so the host sees the ack after any completion of
@@ -318,27 +323,35 @@ its request that the directory ordered first.
 Misses and victims
 ~~~~~~~~~~~~~~~~~~
 
-A MemRdS, MemRdA or MemInv that misses installs its line in a way of its set. It takes a way in I if
-one is eligible. In a full set it evicts a victim, which is back-invalidated at its sharers or owner
-before the new line is written over it. A way is not eligible while an active tracker entry holds
-it as its line or its victim, while its line matches a lookup in S1 or S2, or while it is poisoned.
-Which valid eligible way is evicted is free, and the testbench judges the eviction by the BISnps
-that the victim's hosts receive.
+A MemRdS, MemRdA or MemInv that misses installs its line in a way of its set. It takes an empty way
+that no other tracker entry holds, or, when it resumes after evicting, the victim way that it
+already holds. Otherwise it evicts a valid way, which is back-invalidated at its hosts before the
+new line is written over it. A way is not eligible as a victim while a tracker entry holds it, while
+a younger lookup in S1 or S2 names its line, or while it is poisoned. The younger-lookup compare
+uses the bank, the set and the low 10 tag bits, so a false match only passes a way over. Among the
+eligible ways, the slice starts from a pointer that moves on after each eviction. Which way is
+evicted is free for the testbench, which judges the eviction by the BISnps that the victim's hosts
+receive.
 
-A miss with no eligible way waits in the conflict queue and replays when any entry that holds a way
-of its set retires. If all four ways of its set are poisoned, it gets an error NDR.
+A miss with no eligible way keeps its tracker entry and waits, as described under Tracker. If all
+four ways of its set are poisoned, it gets an error NDR instead.
 
 Double-bit errors
 ~~~~~~~~~~~~~~~~~
 
 A double-bit error in any of the four words that a lookup reads gives that request an error NDR,
-whatever its opcode. The way is rewritten as poisoned, the error's bank, set and way are reported
-on the slice's status outputs, and the top raises the interrupt. A poisoned way never hits and is
-never a victim. Because its tag is lost, a later MemRdS, MemRdA, MemRdI or MemInv that misses in
-that set first sends BISnpInv for its own line to all 16 hosts, requester included, and then goes
-on as a miss. A MemWr or MemClnEvct that misses in a set with a poisoned way never triggers this
-broadcast. The MemWr is forwarded and completed at once under the MemWr rule, and the MemClnEvct
-gets Cmp. Only a directory clear removes the poison.
+whatever its opcode, MemWr included. The first way with the error is rewritten as poisoned, and a
+later lookup that reads another such way poisons that one in turn. The error's bank, set and way
+are reported on the slice's status outputs, and the top raises the interrupt. A poisoned way never
+hits and is never a victim.
+
+Because a poisoned way's tag is lost, a MemRdS, MemRdA, MemRdI or MemInv that misses in its set
+first sends BISnpInv for its own line to all 16 hosts, requester included, once per request. It
+then goes on as a miss. In a set whose four ways are poisoned, such a miss gets its error NDR at
+once, without the broadcast. A MemWr or MemClnEvct that misses in a set with a poisoned way never
+triggers the broadcast. The MemWr
+is forwarded and completed at once, and the MemClnEvct gets Cmp. Only a directory clear removes the
+poison.
 
 Pooled traffic
 ~~~~~~~~~~~~~~
@@ -370,8 +383,8 @@ where ``c`` is the slice hash of its line.
      - none
      - BIConflictAck
 
-Because a pooled write is completed only once it is in the channel's in-order
-path, every later request for that line reaches memory behind it.
+Because a pooled write is completed only once it is in the channel's in-order path, every later
+request for that line reaches memory behind it.
 
 
 Slice pipeline
@@ -389,18 +402,21 @@ handshake at a head port.
      - Logic that feeds it
    * - S0
      - 4
-     - input select. The bank read of the selected lookup is launched from S0.
+     - input select. An admitted lookup from a port enters S0 at the edge of its transfer. The
+       bank read of the selected lookup is launched from S0.
    * - S1
      - 5
      - tracker match of the line against every active entry's line and victim, free-entry choice
-       and allocation in the same cycle
+       and allocation in the same cycle, and insertion into the conflict queue
    * - S2
      - 6
-     - the bank's four words from the macros and their SEC-DED correction
+     - the bank's four words from the macros, their SEC-DED correction, and newer words taken from
+       the write queue and the staging register
    * - S3
      - 7
-     - newest-word selection, tag compare, way select, victim choice, next state and grant.
-       S3 drives the slice's outputs.
+     - tag compare, way select, victim choice, next state and grant. S3 is the first place of the
+       ``rsp`` and ``mem_req`` outputs, and the staging registers of the directory write and the
+       tracker update.
 
 The pipeline never stalls after S0. Every decision that needs room later is taken when a lookup
 enters S0.
@@ -408,92 +424,119 @@ enters S0.
 Input select
 ~~~~~~~~~~~~
 
-S0 takes at most one lookup per cycle, in this priority: a back-invalidate resume, then a replay
-from the conflict queue, then RwD, then Req. ``req_ready`` and ``rwd_ready`` are registered. A
-resume or replay that is waiting keeps both low for the cycle in which it enters, and an RwD that is
-waiting keeps ``req_ready`` low. The two are never high in the same cycle.
+S0 takes at most one lookup per cycle, in this priority: a resume of a waiting tracker entry, then
+a replay from the conflict queue, then RwD, then Req. A Req or RwD that is not admitted in the cycle
+of its transfer waits in a one-place holding register of its port and enters S0 from there.
+
+``req_ready`` and ``rwd_ready`` are registered, and the two ports take turns. In the cycle after
+``rwd_valid`` is high, ``rwd_ready`` may be high and ``req_ready`` is low, except that right after
+an RwD transfer with ``req_valid`` high the Req port gets the cycle. Each ready is low while its
+holding register is full or is about to be. ``req_ready`` is also low while no general tracker
+entry or no conflict-queue place is free, and ``rwd_ready`` while no tracker entry is free.
 
 Tracker
 ~~~~~~~
 
-In S1 a Req or MemWr that matches no active entry allocates a tracker entry. A BIConflict takes
-none, and a resume keeps its own. The last two free entries are kept for RwD, so a MemWr always
-finds an entry while Req lookups wait for back-invalidates.
+The tracker has 12 entries. Two of them serve only MemWr, and the other ten are general. In S1 a
+Req or replay whose line matches no active entry allocates a general entry. A MemWr that matches no
+active entry takes a MemWr entry when one is free, and a general entry otherwise. A BIConflict or a
+request with an unknown opcode takes none, and a resume keeps its own.
 
-An entry records its line, the way it hits or installs, its victim's line and way, the word as read
-and the back-invalidate pending vector. It retires when its directory write reaches the macro, or
-in S3 when it writes nothing and sends no BISnp.
+An entry records the request, the way it holds (the way it hits or installs, or its victim), its
+victim's tag, the hosts it has back-invalidated, and its state. It retires when its directory write
+reaches the macro. An entry that writes nothing retires one cycle after its compare. That is the
+case for an unchanged word, an error NDR without poisoning, and a MemClnEvct or MemRdI that changes
+nothing. Every retirement wakes the requests that wait for the entry.
+
+The compare stage's results take effect one cycle later. The directory write waits one cycle in a
+staging register before it enters its bank's write queue, and the tracker update (state, held way,
+victim and the start of a back-invalidate) is applied one cycle after the decision. The S1 match,
+the held-way and victim checks and the newest-word selection of the following lookups all see the
+two staging registers. The staged write counts against its bank's write-queue room. Grants are not
+delayed, because they enter their outputs in the cycle of the decision.
 
 A Req whose line matches an active entry's line or victim, or the line of a request waiting in the
-conflict queue, goes to the conflict queue without an entry. In S3 a Req that hits a way held as a
-victim, or that misses with no eligible way, gives up its entry and goes to the conflict queue as
-well.
+conflict queue, goes to the conflict queue without an entry.
 
-A MemWr whose line matches an active entry's line or victim is applied to that entry at once. It is
-judged by the MemWr rule on the entry's copy of the word. When it is accepted, it is forwarded, its
-host is removed from the entry's copy and it gets Cmp. Its host then answers the entry's BISnpInv,
-because it sends BIRspI only after that Cmp.
+A request that misses with no eligible way, or that hits a way held as another entry's victim,
+keeps its entry and waits. It resumes at S0 and reads its set again when a directory write of that
+set reaches a macro, or when the compare stage decides another lookup of that set. If a way of the
+set was released in the cycle of its own decision, or a way was passed over only because a younger
+lookup names its line, it resumes at once. While it waits, its entry holds its line, so later
+requests for that line queue behind it in arrival order.
+
+A MemWr whose line matches an active entry's line or victim takes no entry. It reads its set like
+any lookup and is judged in S3 by the MemWr rule on the newest copy of the word. That copy is the
+word that the entry read, because an entry writes nothing before its final write. When the MemWr
+is accepted, it is forwarded, its host is removed from the word and it gets Cmp. The entry reads
+the set again when it resumes, so it sees the change. The MemWr's host answers the entry's
+BISnpInv after that Cmp.
 
 Banks and write queues
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A bank's four macros are single-ported. A read takes the port first, and the bank's four-entry write
-queue writes in cycles without a read of that bank. A lookup writes its word back only when the
-word changes, so a host that reads a line it already shares costs no write.
+queue writes its oldest word in a cycle without a read or a clear of that bank. A lookup writes its
+word back only when the word changes or its hit way was corrected, so a host that reads a line it
+already shares costs no write.
 
-In S3 a lookup takes the newest copy of each way of its set. That copy may come from the write
-leaving S3 in that cycle, from the bank's write queue, or from a word written to that bank since the
-lookup's own read was launched. A
-retired entry's word is thus never lost to a lookup whose read was already under way.
+Every lookup uses the newest copy of each way of its set. In the cycle after its read, a word for
+that way in the bank's write queue or in the staging register replaces the word from the macro, so
+a word that leaves the queue after the read was launched is still seen. In S3 the word that the
+previous lookup's compare put into the staging register replaces it as well. A retired entry's word
+is thus never lost to a lookup whose read was already under way.
 
-At most one corrected word per lookup is written back, and only when the lookup writes nothing
-else. It uses the write-queue place that the lookup reserved. A word that is not written back is
-corrected again on its next read.
+A corrected hit way is rewritten with the lookup's word. A corrected word in another way is written
+back only when the lookup writes nothing else, in the write-queue place that the lookup was admitted
+with. A word that is not written back is corrected again on its next read.
 
 Conflict queue
 ~~~~~~~~~~~~~~
 
-The conflict queue holds 16 requests in arrival order per line. A request enters it in S3.
+The conflict queue holds 16 requests. A Req enters it at S1, in the cycle of its tracker match, so
+no retirement can fall between the match and the insertion. An entry that retires in that cycle is
+not matched.
 
-- When an entry retires, the oldest request waiting for its line, and every request waiting for its
-  victim's line, becomes ready to replay. So does every request waiting for a free way in a set in
-  which the entry held a way.
-- A request that reaches the queue after the entry it waits for has retired is ready to replay at
-  once, so no wake-up is lost.
-- A replay skips the conflict-queue compare. Its line stays reserved from the retirement until the
-  replay allocates, so new requests for that line queue behind it.
-- A replay keeps its place in the queue until S3. If it must wait again, for another entry or for a
-  free way, it keeps that place ahead of later requests for its line.
-- Ready replays enter S0 oldest first.
+- The requests for one line form a chain in arrival order. The first waits for the entries it
+  matched, its line's entry or the entry that holds its line as a victim, and becomes ready to
+  replay when one of them retires.
+- A replay skips the conflict-queue compare and is matched against the tracker only. If it matches
+  an active entry again, it keeps its place and waits for that entry. Otherwise it allocates an
+  entry in S1 and leaves the queue, and the next request of its chain waits for that entry.
+- The line thus stays reserved from the retirement until the replay allocates, so new requests for
+  it queue behind the replay.
+- Ready replays of different lines enter S0 in an order that is free.
 - RwD never enters the conflict queue.
 
 Outputs and admission
 ~~~~~~~~~~~~~~~~~~~~~
 
-The ``rsp`` and ``mem_req`` outputs each keep up to five grants, one in S3 and four in a FIFO. The
-oldest drives the link, which is the FIFO's head, or S3 when the FIFO is empty. A grant that the
-link does not take moves from S3 into the FIFO when the FIFO has room, and otherwise stays in S3.
+The ``rsp`` and ``mem_req`` outputs each have five places, S3 and four behind it, built as one
+five-entry FIFO that the compare stage writes. The oldest grant drives the link from a register.
 The ``bisnp`` output has a four-entry FIFO that the back-invalidate unit fills.
 
-A lookup needs at most one place on each output, one write-queue place in its bank and, for a new
-Req, one conflict-queue place. Since nothing stalls after S0, S0 admits a lookup only when each of
-these has room for every lookup that could still claim it. ``req_ready`` and ``rwd_ready`` are
-registered, so the count made in cycle ``t`` for cycle ``t+1`` includes the lookups in S0 to S3,
-the grants already queued, the lookup transferred in cycle ``t``, less a grant that leaves in cycle
-``t``, plus one for the lookup that may enter in cycle ``t+1``. For ``rsp`` and ``mem_req`` that sum
-must not exceed five. For a bank's write queue it must not exceed four for every bank, since the next
-lookup's bank is not yet known. For the conflict queue it counts new Req lookups only and must not
-exceed 16. A replay keeps its own place and needs no new one, and a resume needs none.
+A lookup needs at most one place on each of ``rsp`` and ``mem_req``, one write-queue place in its
+bank, a tracker entry when it allocates one and, for a new Req, one conflict-queue place. Since
+nothing stalls after S0, S0 admits a lookup only when each of these has room for it and for every
+lookup in S0 to S2 that could still claim it.
 
-The five places follow from the loop. A lookup accepted at the end of cycle ``t`` is in S0 in
-``t+1`` and in S3 in ``t+4``, and the earliest its grant can leave is the end of ``t+4``. Its place
-is then free for the count made in ``t+4``, which admits a lookup at the end of ``t+5``. One lookup
-per cycle thus keeps five places in use, four lookups in S0 to S3 and one being transferred. S3
-and a four-entry FIFO give exactly five.
+- On ``rsp`` and on ``mem_req``, the grants held, the lookups in S0 to S2 and the new one must not
+  exceed five. A grant that leaves in the same cycle is not counted, so no port ready reaches the
+  admission logic.
+- In a bank, the words queued, the staged write, the lookups in S0 to S2 that may write that bank
+  and the new one must not exceed four, or five in a cycle in which the queue writes a word. A
+  resume, a replay and a lookup from a holding register are checked against their own bank. A flit
+  taken straight from its port is checked against every bank, so its address selects nothing on
+  that path.
+- A Req or replay needs a general tracker entry beyond the one that a lookup in S0 takes, and a
+  MemWr any entry beyond it.
+- A new Req needs a conflict-queue place beyond the one that a Req in S0 may take. A replay keeps
+  its own place, and a resume needs none.
 
-A lookup that needs a new tracker entry is admitted only while enough entries are free for it and
-for every lookup in S0 that also needs one, and a Req only while more than the two RwD entries
-remain.
+The five places follow from the loop. A lookup admitted at the end of cycle ``t`` is in S0 in
+``t+1``, and its grant is in S3 in ``t+4``, from where it leaves at the end of ``t+4`` at the
+earliest. The counts made in cycles ``t`` to ``t+4`` all include it. One lookup per cycle thus
+keeps five places in use, and S3 with four behind it gives exactly five.
 
 The ``bisnp`` output is not part of the count. Only the back-invalidate unit fills it, and that
 unit waits for room. Conflict-queue room is needed only by new Req lookups. RwD, replays and
@@ -503,13 +546,17 @@ cannot block the MemWr or the resume that would drain it.
 Back-invalidate unit
 ~~~~~~~~~~~~~~~~~~~~
 
-An entry that needs a back-invalidate loads its pending vector (the sharers, the owner, the
-victim's hosts, or all 16 hosts in a poisoned set). The unit sends one BISnpInv per cycle, for any
-entry and host with a pending bit not yet sent, when the ``bisnp`` FIFO has room. The BISnp carries
-the slice and entry number as its BI tag. Each BIRspI clears its host's bit. A BIRsp for a host
-whose bit is clear is discarded. BIRsp is always accepted, so a back-invalidate depends only on the
-hosts answering and never on M2S Req progress. When an entry's vector is empty, it resumes at S0,
-reads its set again and is granted in S3.
+An entry that needs a back-invalidate loads its pending vector: the other hosts of its line, the
+victim's hosts, or all 16 hosts in a set with a poisoned way. The unit picks one entry and host per
+cycle with a BISnpInv still to send, into a send register that waits for room in the ``bisnp``
+FIFO. The order is free at the ports. The BISnp carries the slice and entry number as its BI tag.
+
+BIRsp is always accepted, so a back-invalidate depends only on the hosts answering and never on
+M2S Req progress. A BIRspI counts only when its entry is back-invalidating and the BISnpInv to its
+host has been sent and not yet answered. Any other BIRsp is discarded. When every host has answered,
+the entry resumes at S0, reads its set again and is granted in S3. Hosts that it has
+back-invalidated count as removed when it resumes, and a victim way that it already holds is reused
+without a second back-invalidate.
 
 Clear walker
 ~~~~~~~~~~~~
@@ -525,31 +572,47 @@ Top
 Each head's M2S Req enters a port register, where the slice hash and the shared-region decode are
 computed. The head's ``fakeregfile_128x64`` holds four queues of 32 entries, one for each slice and
 its channel, so a request waiting for a busy slice never blocks one for another. Each queue has a
-head register, which a request enters directly from the port register when the queue is empty. A
-refill never reads the row that is being written in the same cycle, since the register file then
-returns the old word. RwD headers use a four-entry register queue per head and slice.
+head register, which a request enters directly from the port register when the queue is empty and
+no read of the register file is returning. The read is chosen from registered state alone, and it
+never reads the row that is being written in the same cycle, since the register file then returns
+the old word. ``head<n>_req_ready`` is high only while every one of the head's four queues can take
+two more requests. RwD headers pass a port register into a four-entry register queue per head and
+slice, and ``head<n>_rwd_ready`` is high only while each of these holds at most two. Shared and
+pooled requests share these queues.
 
-For each slice, a registered 4:1 round-robin crossbar takes shared Req from the four heads' queue
-heads, and another takes RwD. Pooled requests go through a round-robin per channel to a launch
-register in the north band, cross the slice row on M7 to a register in the south strip, and enter a
-2:1 round-robin with the slice's ``mem_req`` in front of the channel's port register.
+For each slice, a 4:1 round-robin crossbar takes shared Req from the four heads' queue heads into a
+register that drives the slice's ``req`` input, and another does the same for RwD. For each
+channel, a round-robin over the heads' Req and RwD queue heads takes pooled requests into a launch
+register in the north band. A pooled command crosses the slice row on M7 into a three-entry queue
+in the south strip, which the launch side fills against credits. It then meets the slice's
+``mem_req`` in a 2:1 round-robin in front of the channel's port register. A slice command that
+loses the round-robin or meets a full port waits in a register there.
+
+The top makes the pooled answers (Cmp for MemWr and MemClnEvct, Cmp-E for MemInv, BIConflictAck,
+and error NDRs) when the launch round-robin grants the request, which for a MemWr is the moment it
+enters the channel's in-order path. Each channel keeps one answer place per head, and a request
+that needs an answer waits until its place is free.
 
 Each slice's ``rsp`` output passes its clamp into four response queues in the north band above the
-slice, one for each head. A per-head 5:1 round-robin arbiter takes from the four slices' queues for
-that head and from the top's own completions (pooled, error and clamped-slice answers) into the
-head's ``rsp`` port register. The top raises a slice's ``rsp_ready`` only when all four of that
-slice's queues have room, so a response to a busy head holds only its own slice, and never the
-responses that other slices send to idle heads. ``bisnp`` passes its clamp into a register above
-the slice and a per-head 4:1 round-robin arbiter. BIRsp goes from each head to the slice that its
-BI tag names, through a 4:1 round-robin arbiter per slice.
+slice, one for each head. The top raises a slice's ``rsp_ready`` only when all four of that slice's
+queues have room, so a response to a busy head holds only its own slice, and never the responses
+that other slices send to idle heads. A per-head 8:1 round-robin takes from the four slices' queues
+for that head and from the four channels' pooled answers into a two-entry queue whose oldest entry
+drives ``head<n>_rsp``. ``bisnp`` passes its clamp into a two-entry queue above the slice, and a
+per-head 4:1 round-robin takes from these into a two-entry queue that drives ``head<n>_bisnp``.
+
+Each head's BIRsp enters a two-entry queue. A BIRsp whose opcode is not BIRspI or whose BI tag bits
+[11:7] are not zero is dropped as it arrives. The rest go to the slice that their BI tag names,
+through a 4:1 round-robin and a register per slice.
 
 Every slice output enters top logic through a clamp in one of two groups. The status clamps cover
 ``clear_done``, ``idle`` and the ECC outputs. The traffic clamps cover all other outputs, the scan
 outputs included. A closed clamp drives 0.
 
-While a slice's traffic clamps are closed, the top answers for it. Every Req and RwD bound for it
-is accepted and gets an error NDR, and every BIRsp bound for it is discarded. Pooled traffic behind
-it in the same head queue keeps moving.
+While a slice's traffic clamps are closed, the top answers for it. A shared Req or RwD that reaches
+the slice's crossbar register gets an error NDR through that slice's response queue for its head,
+Req before RwD when both are for one head. Every BIRsp bound for the slice is discarded. Pooled
+traffic behind it in the same head queue keeps moving.
 
 
 Sizes
@@ -557,23 +620,29 @@ Sizes
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 18 52
+   :widths: 34 16 50
 
    * - Structure
      - Depth
      - Set by
    * - tracker, per slice
-     - 16, two kept for RwD
-     - occupancy below, then cell count (12 to 24 accepted)
+     - 12, two for MemWr only
+     - cell count at first synthesis, within 12 to 24
    * - conflict queue, per slice
      - 16
      - one request from every host for one line
-   * - output FIFO, per output
+   * - ``rsp`` and ``mem_req`` outputs, per slice
+     - 5
+     - S3 and four behind it, the places of the admission loop
+   * - ``bisnp`` FIFO, per slice
      - 4
-     - with S3, the five places of the admission loop
+     - the unit waits for room, so its depth only smooths bursts
+   * - holding register, per slice ``req`` and ``rwd`` input
+     - 1
+     - one transfer that admission did not take
    * - write queue, per bank
      - 4
-     - one place for each lookup in S0 to S3
+     - one place for each lookup in S0 to S2 and the staged write
    * - head queue, per head and slice
      - 32
      - 128 rows of the head buffer shared by four slices
@@ -583,13 +652,27 @@ Sizes
    * - response queue, per slice and head
      - 4
      - two for one stream at full rate, two for collisions
+   * - BISnp queue, per slice
+     - 2
+     - one arriving and one leaving per cycle
+   * - ``rsp`` and ``bisnp`` port queue, per head
+     - 2
+     - one arriving and one leaving per cycle
+   * - BIRsp queue, per head
+     - 2
+     - one arriving and one leaving per cycle
+   * - pooled queue, per channel
+     - 3
+     - the credit loop from the launch register, used in the cycle the credit returns
+   * - pooled answers, per channel and head
+     - 1
+     - one answer at a time, while the next request waits in its head queue
 
-A lookup holds its tracker entry from S1 until it retires. That is three cycles (S1 to S3) when it
-writes nothing, and one or two more at random banks when it does. At one lookup per cycle, three to
-five entries hold lookups in flight, and the rest of the 14 that Req may use hold requests waiting
-for back-invalidates. The entry number has 5 bits in the BI tag, which covers 24 entries. The count
-is a package constant. It is set after the first synthesis to bring ``dir_slice`` nearest 26,000
-cells, and the synthesis run records the count it gives (to be measured).
+A lookup holds its tracker entry from its allocation in S1 until it retires, and another lookup can
+take the entry five cycles after the allocation when nothing delays the write. A write waits longer
+while its bank is read. At one lookup per cycle about five of the ten general entries therefore hold
+lookups in flight, and the rest hold requests that wait for back-invalidates or for a way. The entry
+number has 5 bits in the BI tag, which covers 24 entries.
 
 Sixteen hosts each keep at most one request per line, so the conflict queue can hold every other
 host's request for one line while the first is served.
@@ -598,6 +681,45 @@ A response queue receives at most one entry per cycle from its slice and gives o
 its head. Because ``rsp_ready`` is registered, a queue with one entry arriving and one leaving
 needs two places to stay ready. The other two places absorb cycles in which several slices answer
 the same head. The workload run shows whether four are enough (to be measured).
+
+
+Size at first synthesis
+-----------------------
+
+The tracker count is the package constant ``TRACK_ENTRIES``, set from the first synthesis of the
+trial netlist. That run gave the following slice sizes, with the sixteen macros counted. Each entry
+costs about 740 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30
+
+   * - Tracker entries
+     - ``dir_slice`` cells
+   * - 12
+     - 28,262
+   * - 14
+     - 29,742
+   * - 16
+     - 31,320
+   * - 18
+     - 32,632
+   * - 20
+     - 34,166
+   * - 22
+     - 35,577
+   * - 24
+     - 37,025
+
+Twelve entries bring the slice nearest its estimate, so ``TRACK_ENTRIES`` is 12. No smaller count
+is accepted, so the slice stays above the estimate.
+
+The top's own logic, without the slices, gave 37,404 cells in the same run, far above its estimate.
+The plan's register queues are the cause, because the estimate did not count them. The RwD queues
+alone hold about 4,080 registers, and the head registers, the response queues per slice and head
+and the channel merges add more. Every register also costs two cells, a flip-flop and an inverter,
+because ASAP7's scan flip-flops have only an inverted output. The design keeps every function, and
+no logic is added or removed to approach the estimate.
 
 
 Hit latency
@@ -671,9 +793,14 @@ alternate rising edges of ``clk_core``. Which ones is unknown to the design. Pat
 clocks are synchronous and timed over one ``clk_core`` cycle, so they need no synchronizer, and the
 constraints time both clocks together.
 
-A signal from ``clk_cfg`` to ``clk_core`` is a level. An event from ``clk_core`` to ``clk_cfg`` is
-held until ``clk_cfg`` has seen it, either as a sticky bit or stretched over two ``clk_core``
-cycles. The slices use ``clk_core`` only. ``rst_n`` and ``pwr_dir_good`` are asynchronous and pass a
+The control registers live on ``clk_cfg`` and reach ``clk_core`` as levels. ``IRQ_STATUS``,
+``ECC_LOG<k>``, ``ECC_COUNT<k>`` and the status that ``PWR_STATUS`` shows live on ``clk_core``, and
+``clk_cfg`` reads them as levels, so no event crosses from ``clk_core`` to ``clk_cfg``. A write that
+clears one of them reaches ``clk_core`` as a pulse one ``clk_cfg`` cycle long, and ``clk_core``
+acts on it only in the first of its two cycles. The register block lets at least three ``clk_cfg``
+cycles pass between two such pulses. ``irq`` comes from a ``clk_cfg`` register.
+
+The slices use ``clk_core`` only. ``rst_n`` and ``pwr_dir_good`` are asynchronous and pass a
 two-register synchronizer on ``clk_core``. No register has an asynchronous reset, because no ASAP7
 scan flip-flop has one.
 
@@ -750,10 +877,10 @@ The outline is set from the first synthesis. The core holds the cells and the ma
 utilization, so its area is the synthesized cell area plus 5,778 um\ :sup:`2` for the sixteen
 macros (16.72 um by 21.6 um each), divided by 0.56. The width follows from the four columns
 (66.9 um), the two decoder channels and the centre, and the height from the area. At an assumed
-0.14 um\ :sup:`2` per cell, 26,000 cells take about 3,600 um\ :sup:`2`, which gives a core near
-130 um square. Four such slices and their channels are about 550 um wide, and the longest response
-path, from slice 3 to head 0, about 415 um. The floorplan run gives the real outline (to be
-measured). The utilization of 56% is deliberately high, to keep the die small.
+0.14 um\ :sup:`2` per cell, the slice's cells at first synthesis take about 4,000 um\ :sup:`2`,
+which gives a core near 130 um square. Four such slices and their channels are about 550 um wide,
+and the longest response path, from slice 3 to head 0, about 415 um. The floorplan run gives the
+real outline (to be measured). The utilization of 56% is deliberately high, to keep the die small.
 
 
 Power grid and IR drop
@@ -772,8 +899,8 @@ to the top's 1.6% as well.
 
 Peak is four slices at one lookup per cycle with every line shared by 16 hosts, so the power
 workload of each level is that case. The estimate counts 3 mW for each directory macro and each
-head buffer. The logic counts about 0.4 uW per cell, which is about 0.8 fF switched per cell and
-cycle at 0.7 V and 1.0 GHz.
+head buffer. The logic counts about 0.4 uW per cell at the cell counts of the first synthesis,
+which is about 0.8 fF switched per cell and cycle at 0.7 V and 1.0 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -786,14 +913,14 @@ cycle at 0.7 V and 1.0 GHz.
      - Current at 1.25 times peak
    * - VDD_DIR (four slices)
      - 64 x 3 mW = 192 mW
-     - 42 mW
-     - 234 mW
-     - 417 mA
+     - 45 mW
+     - 237 mW
+     - 424 mA
    * - VDD (top)
      - 4 x 3 mW = 12 mW
-     - 6 mW
-     - 18 mW
-     - 33 mA
+     - 15 mW
+     - 27 mW
+     - 48 mA
 
 At peak each bank is read one cycle in four, so counting every macro at 3 mW is conservative. The
 power run on the workload's activity replaces the logic estimate (to be measured).
@@ -819,7 +946,7 @@ Targets
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 20 30 18
+   :widths: 26 20 26 28
 
    * - Item
      - Target
@@ -836,7 +963,7 @@ Targets
    * - SLVT share
      - at most 28% of cells at each level
      - synthesis and placement runs
-     - to be measured
+     - 6.7% slice, 2.9% top, at first synthesis of the trial netlist
    * - slice utilization
      - 56%
      - slice floorplan run
@@ -846,13 +973,13 @@ Targets
      - IR analysis of each level
      - to be measured
    * - slice cells
-     - nearest 26,000
-     - first synthesis of ``dir_slice``
-     - to be measured
+     - nearest the estimate, within the accepted tracker counts
+     - first synthesis of the trial netlist
+     - 12 entries, see Size at first synthesis
    * - top cells
-     - about 16,000
-     - first synthesis of ``dir_top``
-     - to be measured
+     - about the estimate
+     - first synthesis of the trial netlist
+     - far above, with its cause under Size at first synthesis
 
 Synthesis maps to LVT, RVT and SLVT cells and holds SLVT to the share above at each level. The
 throughput is the least of the four slices over the sustained window. The hit latency is the
@@ -863,14 +990,33 @@ command and the completion.
 Protocol models
 ---------------
 
-Two small models check the protocol before the slice's protocol logic is written. The message model
-runs two hosts, one or two lines and a one-way set, so that evictions happen, with every request,
-BISnp and BIRsp on separate channels. A message that a state does not expect is an error. The
-pipeline model runs one bank cycle by cycle, with the tracker, the conflict queue, the write queue
-and S0 to S3, and only the stalls and bypasses stated above. Both check single ownership, that no
-read follows a lost write-back, order and deadlock. Their results and what each leaves out are
-recorded with the models (to be measured), and each counterexample is a directed test in the
-testbench.
+Two small models check the protocol. The message model runs two hosts, two lines and a one-way
+set, so that evictions happen, with every request, BISnp and BIRsp on separate channels. A message
+that a state does not expect is an error. The pipeline model runs one bank cycle by cycle, with the
+tracker, the conflict queue, the write queue and S0 to S3, and only the stalls and bypasses of the
+plan as fixed. Both check single ownership, that no read follows a lost write-back, order and
+deadlock. The notes beside the models give each run, its result and what each model leaves out.
+Both models pass with the rules of this specification while the hosts keep the host rules. Each
+fault they showed is a row of the design review and becomes a directed test of the slice bench.
+
+The models found three rules that the plan did not state. The slice keeps them.
+
+- An entry that writes nothing still wakes its waiters when it retires.
+- A wake-up is never lost for a lookup that is on its way to the conflict queue. The slice inserts
+  into the queue in the cycle of the tracker match, and a replay is matched again in S1.
+- A MemWr to a poisoned line cannot be refused, because its owner is unknown. Owning a line before
+  writing it is a host rule, and the MemWr error NDR is a best-effort check.
+
+Their writer also had to fix the host rules that the interface specification lists: BIConflict
+only for an outstanding Req, BIRspI held back until the Cmp of the host's own MemWr for that line,
+and the host's answer to BIConflictAck.
+
+The slice differs from the models in these points.
+
+- A request that waits for a way, or for the entry that holds its line as a victim, keeps its
+  tracker entry in the slice. The models put it in the conflict queue.
+- Ready replays of different lines leave the slice's conflict queue in slot order. The models take
+  the oldest first.
 
 
 Risks
@@ -878,7 +1024,7 @@ Risks
 
 The tracker match compares a 43-bit line with every entry's line and victim and allocates in the
 same cycle. It is the first unit written and timed. The four macros of a bank deliver 256 bits to
-four decoders, so each decoder stands beside its macro's pins, and S3 holds the newest-word
+four decoders, so each decoder stands beside its macro's pins, and S3 holds the last newest-word
 selection, compare, way select and next state in one cycle. The clamp and the merge sit inside the
 hit latency, so they are single gates next to the port registers. The crossbars and response
 arbiters carry 64-bit buses across up to three slice widths in one cycle, and the pooled path
