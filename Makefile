@@ -16,3 +16,84 @@ BUILD := build
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Continuous integration
+# Steps that share no inputs run side by side under make -j; each logs to build/ci/logs and
+# leaves its verdict and time in build/ci/results for ci-report.
+CI_DIR := $(BUILD)/ci
+CI_THREADS ?= 4
+CI_MAKE = $(MAKE) --no-print-directory SYNTH_THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS) \
+  EQUIVALENCE_THREADS=$(CI_THREADS)
+
+# Mutants join once both benches pass
+CI_SIGNOFF_GROUPS := lock,design,bench
+
+# The later steps read the placed slice, so make must not rebuild or rehash it from several jobs at once
+CI_SLICE_BUILT := -o $(BUILD)/dir_slice/1_floorplan.odb -o $(BUILD)/dir_slice/4_place.odb
+
+# CI builds no slice views for the three corners that the top's configuration names, so the top's
+# early run sees the slices without views and judges no path through them.
+CI_NO_SLICE_VIEWS := $(CI_DIR)/no-slice-views
+
+CI_STEPS := bench-slice bench-top synth-slice flow-slice flow-checks-fail equivalence-place \
+  early-slice synth-top early-top
+
+ci-step-bench-slice: private CI_COMMAND = signoff run signoff/dir_slice.toml --only $(CI_SIGNOFF_GROUPS) \
+  -j $(CI_THREADS) --out $(CI_DIR)/signoff-dir_slice
+ci-step-bench-top: private CI_COMMAND = signoff run signoff/dir_top.toml --only $(CI_SIGNOFF_GROUPS) \
+  -j $(CI_THREADS) --out $(CI_DIR)/signoff-dir_top
+ci-step-synth-slice: private CI_COMMAND = $(CI_MAKE) synth-slice
+ci-step-flow-slice: private CI_COMMAND = $(CI_MAKE) ci-flow-slice
+ci-step-flow-checks-fail: private CI_COMMAND = $(CI_MAKE) $(CI_SLICE_BUILT) check-floorplan-slice-fails \
+  check-flow-slice-fails
+ci-step-equivalence-place: private CI_COMMAND = $(CI_MAKE) $(CI_SLICE_BUILT) equivalence-place-slice-fails
+ci-step-early-slice: private CI_COMMAND = $(CI_MAKE) $(CI_SLICE_BUILT) early-slice
+ci-step-synth-top: private CI_COMMAND = $(CI_MAKE) synth-top
+ci-step-early-top: private CI_COMMAND = rm -rf $(CI_NO_SLICE_VIEWS) && mkdir -p $(CI_NO_SLICE_VIEWS) && \
+  signoff run signoff/dir_top.toml --early $(BUILD)/synth/dir_top/dir_top.v \
+  -D slice_views=$(CI_NO_SLICE_VIEWS) -j $(CI_THREADS) --out $(CI_DIR)/signoff-early-dir_top
+
+ci-step-flow-slice: ci-step-synth-slice
+ci-step-flow-checks-fail ci-step-equivalence-place ci-step-early-slice: ci-step-flow-slice
+ci-step-early-top: ci-step-synth-top
+
+.PHONY: ci-start ci-report $(addprefix ci-step-,$(CI_STEPS))
+
+# Forget the verdicts of an earlier run
+ci-start:
+	@rm -rf $(CI_DIR)/results $(CI_DIR)/logs
+	@mkdir -p $(CI_DIR)/results $(CI_DIR)/logs
+
+# Run one step, its lines marked with its name; the pipe loses the exit code, so a file keeps it
+$(addprefix ci-step-,$(CI_STEPS)): | ci-start
+	@echo "ci: $(@:ci-step-%=%) started: $(CI_COMMAND)"
+	@step=$(@:ci-step-%=%); \
+	start=$$(date +%s); \
+	{ $(CI_COMMAND); echo $$? > $(CI_DIR)/logs/$$step.status; } 2>&1 \
+	  | tee $(CI_DIR)/logs/$$step.log | sed -u "s/^/$$step: /"; \
+	status=$$(cat $(CI_DIR)/logs/$$step.status 2>/dev/null || echo 1); \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ "$$status" = 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict $$seconds" > $(CI_DIR)/results/$$step; \
+	echo "ci: $$step $$verdict in $$seconds s"; \
+	[ "$$status" = 0 ]
+
+# List the longest chain first, since make -j starts prerequisites in this order where it can
+CI_ORDER := synth-slice flow-slice early-slice equivalence-place flow-checks-fail synth-top early-top \
+  bench-top bench-slice
+
+ci: $(addprefix ci-step-,$(CI_ORDER))
+	@$(MAKE) --no-print-directory ci-report
+
+# A step without a verdict did not run, because a step that it needs failed, and counts as failed
+ci-report:
+	@passed=0; failed=0; \
+	echo "ci: step                 result  seconds"; \
+	for step in $(CI_STEPS); do \
+	  if [ -f $(CI_DIR)/results/$$step ]; then read verdict seconds < $(CI_DIR)/results/$$step; \
+	  else verdict=FAIL; seconds="-  (not run)"; fi; \
+	  printf 'ci: %-20s %-7s %s\n' $$step $$verdict "$$seconds"; \
+	  if [ "$$verdict" = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
