@@ -8,6 +8,10 @@ package dir_lookup_pkg;
   localparam int DATA_W = 57;
   localparam int CHECK_W = 7;
 
+  // The compare stage writes rsp and mem_req grants straight into their FIFOs, whose entries therefore
+  // hold the S3 place as well: with S3 and four queued grants, five places cover the admission loop.
+  localparam int OUTPUT_PLACES = OUT_FIFO_DEPTH + 1;
+
   // Lookup kinds
   typedef enum logic [2:0] {
     KIND_REQ = 3'd0,
@@ -83,12 +87,9 @@ package dir_lookup_pkg;
     logic [ENTRY_W-1:0] entry;
   } word_write_t;
 
-  // Tag part of a slice line
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [TAG_W-1:0] line_tag(input logic [SLICE_LINE_W-1:0] line);
-    return line[SLICE_LINE_W-1:SLICE_LINE_W-TAG_W];
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
+  // Lowest tag bit of a slice line, and the tag bits that the victim choice compares
+  localparam int TAG_LOW = SLICE_LINE_W - TAG_W;
+  localparam int NEAR_W = 10;
 
   // Bank and set of a slice line
   function automatic logic [1:0] line_bank(input logic [SLICE_LINE_W-1:0] line);
@@ -100,16 +101,15 @@ package dir_lookup_pkg;
   endfunction
 
   // Host vector of a directory word
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [HOSTS-1:0] word_hosts(input dir_data_t data);
+  function automatic logic [HOSTS-1:0] word_hosts(input logic [2:0] state, input logic [HOSTS-1:0] sharers,
+                                                  input logic [3:0] owner);
     logic [HOSTS-1:0] hosts;
     hosts = '0;
-    if (data.state == DIR_S)
-      hosts = data.sharers;
-    if (data.state == DIR_E)
-      hosts[data.owner] = 1'b1;
+    if (state == DIR_S)
+      hosts = sharers;
+    if (state == DIR_E)
+      hosts[owner] = 1'b1;
     return hosts;
   endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage

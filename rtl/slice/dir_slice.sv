@@ -35,14 +35,13 @@ module dir_slice
   output logic [10:0] ecc_location,
 
   // Scan inputs are wired when the chains are stitched
-  /* verilator lint_off UNUSEDSIGNAL */
   input logic scan_en,
   input logic [3:0] scan_in,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0] scan_out
 );
 
   logic clk;
+  logic reset_n;
   logic [1:0] slice_number;
   logic run;
   logic clear;
@@ -116,15 +115,15 @@ module dir_slice
   logic [2:0] rsp_count;
   logic [2:0] mem_count;
   logic [2:0] bisnp_count;
-  logic rsp_pop;
-  // The back-invalidate unit counts room without the pop
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic bisnp_pop;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic mem_pop;
   logic idle_next;
 
   assign clk = clk_core;
+
+  // Register the reset once before it fans out. The port registers also take the port's reset, so that
+  // every ready and valid falls at the first edge of a reset, one edge before the rest of the slice.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // Register the tied slice number, so that no port path enters the BISnp and command logic
   always_ff @(posedge clk) begin
@@ -137,18 +136,20 @@ module dir_slice
   // Clear walker
   dir_slice_clear u_clear (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
+    .port_rst_n(rst_n),
     .clear(clear),
     .clear_set(clear_set),
     .clear_done(clear_done)
   );
 
-  assign run = rst_n && clear_done;
+  assign run = reset_n && clear_done;
 
   // Input select and S0
   dir_slice_input u_input (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
+    .port_rst_n(rst_n),
     .run(run),
     .req_valid(req_valid),
     .req_ready(req_ready),
@@ -169,16 +170,17 @@ module dir_slice
     .queue_free_one(queue_free_one),
     .queue_free_two(queue_free_two),
     .rsp_count(rsp_count),
-    .rsp_pop(rsp_pop),
     .mem_count(mem_count),
-    .mem_pop(mem_pop),
     .bank_count(bank_count),
     .bank_drain(bank_drain),
     .s1_valid(s1_valid),
-    .s1_lookup(s1_lookup),
+    .s1_kind(s1_lookup.kind),
+    .s1_bank(s1_lookup.bank),
     .s2_valid(s2_valid),
-    .s2_lookup(s2_lookup),
-    .staged_write(staged_write),
+    .s2_kind(s2_lookup.kind),
+    .s2_bank(s2_lookup.bank),
+    .staged_valid(staged_write.valid),
+    .staged_bank(staged_write.bank),
     .s0_valid(s0_valid),
     .s0_lookup(s0_lookup),
     .idle(input_idle)
@@ -187,7 +189,7 @@ module dir_slice
   // Tracker, S1
   dir_slice_tracker u_tracker (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .s0_valid(s0_valid),
     .s0_lookup(s0_lookup),
     .queue_match_any(queue_match_any),
@@ -225,8 +227,12 @@ module dir_slice
   // Conflict queue
   dir_slice_conflict u_conflict (
     .clk(clk),
-    .rst_n(rst_n),
-    .s0_lookup(s0_lookup),
+    .rst_n(reset_n),
+    .s0_opcode(s0_lookup.opcode),
+    .s0_host(s0_lookup.host),
+    .s0_tag(s0_lookup.tag),
+    .s0_line(s0_lookup.line),
+    .s0_slot(s0_lookup.slot),
     .insert(queue_insert),
     .requeue(queue_requeue),
     .release_slot(queue_release),
@@ -252,7 +258,7 @@ module dir_slice
 
     dir_slice_bank u_bank (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(reset_n),
       .read(bank_read[bank]),
       .read_set(s0_lookup.set),
       .clear(clear),
@@ -270,8 +276,8 @@ module dir_slice
   // Correction and forwarding, S2
   dir_slice_read u_read (
     .clk(clk),
-    .rst_n(rst_n),
-    .s0_lookup(s0_lookup),
+    .rst_n(reset_n),
+    .s0_bank(s0_lookup.bank),
     .s1_valid(s1_valid),
     .s1_lookup(s1_lookup),
     .read_data(read_data),
@@ -279,7 +285,11 @@ module dir_slice
     .queue_slots(queue_slots),
     .entry_bank(entry_bank),
     .entry_set(entry_set),
-    .staged_write(staged_write),
+    .staged_valid(staged_write.valid),
+    .staged_bank(staged_write.bank),
+    .staged_set(staged_write.set),
+    .staged_way(staged_write.way),
+    .staged_data(staged_write.data),
     .s2_valid(s2_valid),
     .s2_lookup(s2_lookup),
     .s2_words(s2_words),
@@ -293,7 +303,7 @@ module dir_slice
   // Compare, next state and grant, S3
   dir_slice_lookup u_lookup (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .slice_id(slice_number),
     .s2_valid(s2_valid),
     .s2_lookup(s2_lookup),
@@ -304,9 +314,13 @@ module dir_slice
     .s2_tag_match(s2_tag_match),
     .s2_follows(s2_follows),
     .s0_valid(s0_valid),
-    .s0_lookup(s0_lookup),
+    .s0_bank(s0_lookup.bank),
+    .s0_set(s0_lookup.set),
+    .s0_near(s0_lookup.line[TAG_LOW+NEAR_W-1:TAG_LOW]),
     .s1_valid(s1_valid),
-    .s1_lookup(s1_lookup),
+    .s1_bank(s1_lookup.bank),
+    .s1_set(s1_lookup.set),
+    .s1_near(s1_lookup.line[TAG_LOW+NEAR_W-1:TAG_LOW]),
     .active(active),
     .retiring(retiring),
     .entry_held_valid(entry_held_valid),
@@ -326,10 +340,12 @@ module dir_slice
   // Back-invalidate unit
   dir_slice_backinv u_backinv (
     .clk(clk),
-    .rst_n(rst_n),
-    .run(run),
+    .rst_n(reset_n),
+    .port_rst_n(rst_n),
     .slice_id(slice_number),
-    .update(update),
+    .arm(update.valid && update.state == ENTRY_BACKINV),
+    .arm_entry(update.entry),
+    .arm_hosts(update.snoop_hosts),
     .snooping(snooping),
     .entry_bank(entry_bank),
     .entry_set(entry_set),
@@ -346,53 +362,51 @@ module dir_slice
     .idle(backinv_idle)
   );
 
-  // Output FIFOs
-  dir_slice_fifo #(.WIDTH(20), .DEPTH(OUT_FIFO_DEPTH)) u_rsp_fifo (
+  // Output FIFOs, written by the compare stage and the back-invalidate unit
+  dir_slice_fifo #(.WIDTH(20), .DEPTH(OUTPUT_PLACES)) u_rsp_fifo (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
+    .port_rst_n(rst_n),
     .push(rsp_push),
     .push_data(rsp_push_data),
     .ready(rsp_ready),
     .valid(rsp_valid),
     .data(rsp_data),
-    .count(rsp_count),
-    .pop(rsp_pop)
+    .count(rsp_count)
   );
 
   dir_slice_fifo #(.WIDTH(54), .DEPTH(OUT_FIFO_DEPTH)) u_bisnp_fifo (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
+    .port_rst_n(rst_n),
     .push(bisnp_push),
     .push_data(bisnp_push_data),
     .ready(bisnp_ready),
     .valid(bisnp_valid),
     .data(bisnp_data),
-    .count(bisnp_count),
-    .pop(bisnp_pop)
+    .count(bisnp_count)
   );
 
-  dir_slice_fifo #(.WIDTH(64), .DEPTH(OUT_FIFO_DEPTH)) u_mem_fifo (
+  dir_slice_fifo #(.WIDTH(64), .DEPTH(OUTPUT_PLACES)) u_mem_fifo (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
+    .port_rst_n(rst_n),
     .push(mem_push),
     .push_data(mem_push_data),
     .ready(mem_req_ready),
     .valid(mem_req_valid),
     .data(mem_req_data),
-    .count(mem_count),
-    .pop(mem_pop)
+    .count(mem_count)
   );
 
   // Idle when nothing is in flight, held or queued
-  assign idle_next = clear_done && input_idle && !s1_valid && !s2_valid && !resume_valid && !replay_valid
+  assign idle_next = input_idle && !s1_valid && !s2_valid && !resume_valid && !replay_valid
                      && !staged_write.valid && !(|active) && queue_empty && !(|queue_valid) && backinv_idle
                      && !rsp_valid && !bisnp_valid && !mem_req_valid;
 
+  // High in reset and during the clear
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      idle <= 1'b0;
-    else
-      idle <= idle_next;
+    idle <= !rst_n || !reset_n || idle_next;
   end
 
 endmodule

@@ -6,13 +6,13 @@ module dir_slice_backinv
 (
   input logic clk,
   input logic rst_n,
-  input logic run,
+  input logic port_rst_n,
   input logic [1:0] slice_id,
 
   // Arming from the compare stage
-  /* verilator lint_off UNUSEDSIGNAL */
-  input entry_update_t update,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input logic arm,
+  input logic [ENTRY_W-1:0] arm_entry,
+  input logic [HOSTS-1:0] arm_hosts,
 
   // Tracker entries
   input logic [TRACK_ENTRIES-1:0] snooping,
@@ -46,9 +46,6 @@ module dir_slice_backinv
   logic entry_any;
   logic [HOSTS-1:0] host_grant;
   logic [3:0] host_index;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic host_any;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic send_valid;
   logic [ENTRY_W-1:0] send_entry;
   logic [3:0] send_host;
@@ -88,7 +85,7 @@ module dir_slice_backinv
     .request(entry_hosts),
     .grant(host_grant),
     .index(host_index),
-    .any(host_any)
+    .any()
   );
 
   // Send register, which waits for room in the BISnp FIFO
@@ -130,15 +127,17 @@ module dir_slice_backinv
   assign bisnp_data.entry = send_entry;
   assign bisnp_data.line = send_line;
 
+  // Accept every BIRsp from the cycle after a reset ends
+  always_ff @(posedge clk) begin
+    birsp_ready <= port_rst_n;
+  end
+
   // BIRsp register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      birsp_ready <= 1'b0;
+    if (!rst_n)
       response_valid <= 1'b0;
-    end else begin
-      birsp_ready <= run;
+    else
       response_valid <= birsp_valid && birsp_ready;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -158,9 +157,9 @@ module dir_slice_backinv
   // Snoop vectors
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < T; entry++) begin
-      if (update.valid && update.state == ENTRY_BACKINV && update.entry == ENTRY_W'(entry)) begin
-        to_send[entry] <= update.snoop_hosts;
-        pending[entry] <= update.snoop_hosts;
+      if (arm && arm_entry == ENTRY_W'(entry)) begin
+        to_send[entry] <= arm_hosts;
+        pending[entry] <= arm_hosts;
       end else begin
         if (pick && entry_grant[entry])
           to_send[entry] <= to_send[entry] & ~host_grant;

@@ -19,13 +19,15 @@ module dir_slice_bank
   output logic [WAYS-1:0][63:0] read_data
 );
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  word_write_t head;
-  /* verilator lint_on UNUSEDSIGNAL */
+  dir_data_t head_data;
+  logic [1:0] head_way;
+  logic [SET_W-1:0] head_set;
   logic [CHECK_W-1:0] head_check;
 
   // Write the head word in a cycle without a read or a clear
-  assign head = queue_slots[0];
+  assign head_data = queue_slots[0].data;
+  assign head_way = queue_slots[0].way;
+  assign head_set = queue_slots[0].set;
   assign drain = queue_valid[0] && !read && !clear;
 
   dir_slice_write_queue u_queue (
@@ -40,7 +42,7 @@ module dir_slice_bank
   );
 
   dir_secded_encode u_encode (
-    .data(head.data),
+    .data(head_data),
     .check(head_check)
   );
 
@@ -51,10 +53,10 @@ module dir_slice_bank
     logic [SET_W-1:0] address;
     logic [63:0] write_data;
 
-    assign enable = read || clear || (drain && head.way == 2'(way));
+    assign enable = read || clear || (drain && head_way == 2'(way));
     assign write = !read;
-    assign address = read ? read_set : (clear ? clear_set : head.set);
-    assign write_data = clear ? 64'd0 : {head_check, head.data};
+    assign address = read ? read_set : (clear ? clear_set : head_set);
+    assign write_data = clear ? 64'd0 : {head_check, head_data};
 
     dir_sram_128x64 u_way (
       .clk(clk),

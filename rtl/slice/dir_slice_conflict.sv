@@ -8,9 +8,11 @@ module dir_slice_conflict
   input logic rst_n,
 
   // Lookup in S0 and the tracker's decision on it
-  /* verilator lint_off UNUSEDSIGNAL */
-  input lookup_t s0_lookup,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input logic [3:0] s0_opcode,
+  input logic [3:0] s0_host,
+  input logic [REQ_TAG_W-1:0] s0_tag,
+  input logic [SLICE_LINE_W-1:0] s0_line,
+  input logic [SLOT_W-1:0] s0_slot,
   input logic insert,
   input logic requeue,
   input logic release_slot,
@@ -59,7 +61,7 @@ module dir_slice_conflict
   // Compare the line with every queued request
   always_comb begin
     for (int slot = 0; slot < Q; slot++)
-      line_match[slot] = valid[slot] && line[slot] == s0_lookup.line;
+      line_match[slot] = valid[slot] && line[slot] == s0_line;
   end
 
   assign match_any = |line_match;
@@ -118,8 +120,8 @@ module dir_slice_conflict
   end
 
   // Next request for the line when a replay leaves the queue
-  assign successor = next[s0_lookup.slot];
-  assign promote = release_slot && has_next[s0_lookup.slot];
+  assign successor = next[s0_slot];
+  assign promote = release_slot && has_next[s0_slot];
 
   // Slot control
   always_ff @(posedge clk) begin
@@ -143,12 +145,12 @@ module dir_slice_conflict
           has_next[slot] <= 1'b1;
           next[slot] <= free_index;
         end
-        if (requeue && s0_lookup.slot == SLOT_W'(slot)) begin
+        if (requeue && s0_slot == SLOT_W'(slot)) begin
           ready[slot] <= 1'b0;
           picked[slot] <= 1'b0;
           wait_mask[slot] <= entry_match;
         end
-        if (release_slot && s0_lookup.slot == SLOT_W'(slot)) begin
+        if (release_slot && s0_slot == SLOT_W'(slot)) begin
           valid[slot] <= 1'b0;
           picked[slot] <= 1'b0;
           ready[slot] <= 1'b0;
@@ -160,7 +162,7 @@ module dir_slice_conflict
         if (load_pick && pick_grant[slot])
           picked[slot] <= 1'b1;
         if (valid[slot] && head[slot] && !picked[slot] && |(wait_mask[slot] & retiring)
-            && !((requeue || release_slot) && s0_lookup.slot == SLOT_W'(slot)))
+            && !((requeue || release_slot) && s0_slot == SLOT_W'(slot)))
           ready[slot] <= 1'b1;
       end
     end
@@ -170,10 +172,10 @@ module dir_slice_conflict
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < Q; slot++) begin
       if (insert && free_grant[slot]) begin
-        opcode[slot] <= s0_lookup.opcode;
-        host[slot] <= s0_lookup.host;
-        request_tag[slot] <= s0_lookup.tag;
-        line[slot] <= s0_lookup.line;
+        opcode[slot] <= s0_opcode;
+        host[slot] <= s0_host;
+        request_tag[slot] <= s0_tag;
+        line[slot] <= s0_line;
       end
     end
   end

@@ -7,19 +7,21 @@ module dir_slice_fifo #(
 ) (
   input logic clk,
   input logic rst_n,
+  input logic port_rst_n,
   input logic push,
   input logic [WIDTH-1:0] push_data,
   input logic ready,
   output logic valid,
   output logic [WIDTH-1:0] data,
-  output logic [COUNT_W-1:0] count,
-  output logic pop
+  output logic [COUNT_W-1:0] count
 );
 
   logic [DEPTH-1:0][WIDTH-1:0] slots;
+  logic [DEPTH-1:0][WIDTH-1:0] shifted;
   logic [COUNT_W-1:0] fill;
   logic [COUNT_W-1:0] fill_next;
   logic [COUNT_W-1:0] write_position;
+  logic pop;
 
   assign data = slots[0];
   assign count = fill;
@@ -27,36 +29,37 @@ module dir_slice_fifo #(
   assign write_position = fill - COUNT_W'(pop);
   assign fill_next = write_position + COUNT_W'(push);
 
+  // Each slot's successor, zero behind the last
+  assign shifted = slots >> WIDTH;
+
   // Shift toward the head on a pop. The free slot behind the last word takes the input in every cycle,
   // so that the late push signal reaches only the count, and the port's ready only the last select.
   always_ff @(posedge clk) begin
     for (int position = 0; position < DEPTH; position++) begin
-      if (pop) begin
-        if (COUNT_W'(position + 1) == fill)
-          slots[position] <= push_data;
-        else if (position < DEPTH - 1)
-          slots[position] <= slots[position+1];
-      end else if (COUNT_W'(position) == fill) begin
+      if (COUNT_W'(position) == write_position)
         slots[position] <= push_data;
-      end
+      else if (pop)
+        slots[position] <= shifted[position];
     end
   end
 
-  // Count the words, with the port's valid in a register of its own
+  // Count the words
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       fill <= '0;
-      valid <= 1'b0;
-    end else begin
+    else
       fill <= fill_next;
-      valid <= fill_next != '0;
-    end
+  end
+
+  // Drive the port's valid from a register of its own, low from the first edge of a reset
+  always_ff @(posedge clk) begin
+    valid <= port_rst_n && rst_n && fill_next != '0;
   end
 
   // Never push into a full FIFO
   always_ff @(posedge clk) begin
     if (rst_n && push)
-      assert (fill - COUNT_W'(pop) < COUNT_W'(DEPTH));
+      assert (write_position < COUNT_W'(DEPTH));
   end
 
 endmodule

@@ -5,6 +5,7 @@ module dir_slice_grant
 (
   input logic [3:0] opcode,
   output logic install,
+  output logic respond,
   output logic [3:0] response,
   output logic memory_read,
   output logic [1:0] grant
@@ -13,6 +14,7 @@ module dir_slice_grant
   // Decode the opcode
   always_comb begin
     install = 1'b0;
+    respond = 1'b1;
     response = RSP_ERR;
     memory_read = 1'b0;
     grant = GRANT_I;
@@ -34,7 +36,9 @@ module dir_slice_grant
         response = RSP_CMP_E;
         grant = GRANT_E;
       end
+      // The read data completes a MemRdI, so it gets no NDR
       OP_MEMRDI: begin
+        respond = 1'b0;
         response = RSP_CMP;
         memory_read = 1'b1;
       end

@@ -6,6 +6,7 @@ module dir_slice_input
 (
   input logic clk,
   input logic rst_n,
+  input logic port_rst_n,
   input logic run,
 
   // Ports
@@ -32,20 +33,19 @@ module dir_slice_input
   input logic queue_free_one,
   input logic queue_free_two,
   input logic [2:0] rsp_count,
-  input logic rsp_pop,
   input logic [2:0] mem_count,
-  input logic mem_pop,
   input logic [BANKS-1:0][2:0] bank_count,
   input logic [BANKS-1:0] bank_drain,
 
   // Lookups in flight
   input logic s1_valid,
-  input lookup_t s1_lookup,
+  input lookup_kind_t s1_kind,
+  input logic [1:0] s1_bank,
   input logic s2_valid,
-  input lookup_t s2_lookup,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input word_write_t staged_write,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input lookup_kind_t s2_kind,
+  input logic [1:0] s2_bank,
+  input logic staged_valid,
+  input logic [1:0] staged_bank,
 
   // S0 register
   output logic s0_valid,
@@ -85,6 +85,7 @@ module dir_slice_input
   logic take_req;
   logic req_skid_next;
   logic rwd_skid_next;
+  logic rwd_turn;
 
   // Build a lookup from a port flit
   function automatic lookup_t from_port(input slice_req_t flit, input logic rwd);
@@ -104,12 +105,9 @@ module dir_slice_input
   endfunction
 
   // Lookups that may write a directory word
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic writes_word(input lookup_t lookup);
-    return lookup.kind == KIND_REQ || lookup.kind == KIND_REPLAY || lookup.kind == KIND_RESUME
-           || lookup.kind == KIND_WRITE;
+  function automatic logic writes_word(input lookup_kind_t kind);
+    return kind == KIND_REQ || kind == KIND_REPLAY || kind == KIND_RESUME || kind == KIND_WRITE;
   endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
   assign req_port = from_port(req_data, 1'b0);
   assign rwd_port = from_port(rwd_data, 1'b1);
@@ -124,18 +122,16 @@ module dir_slice_input
   always_comb begin
     in_flight = 3'(s0_valid) + 3'(s1_valid) + 3'(s2_valid);
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_in_flight[bank] = 3'(s0_valid && writes_word(s0_lookup) && s0_lookup.bank == 2'(bank))
-                             + 3'(s1_valid && writes_word(s1_lookup) && s1_lookup.bank == 2'(bank))
-                             + 3'(s2_valid && writes_word(s2_lookup) && s2_lookup.bank == 2'(bank))
-                             + 3'(staged_write.valid && staged_write.bank == 2'(bank));
+      bank_in_flight[bank] = 3'(s0_valid && writes_word(s0_lookup.kind) && s0_lookup.bank == 2'(bank))
+                             + 3'(s1_valid && writes_word(s1_kind) && s1_bank == 2'(bank))
+                             + 3'(s2_valid && writes_word(s2_kind) && s2_bank == 2'(bank))
+                             + 3'(staged_valid && staged_bank == 2'(bank));
     end
   end
 
-  // Room for one more lookup, counting the word that leaves in this cycle; the port's ready selects last
-  assign rsp_room = (4'(rsp_count) + 4'(in_flight) < 4'(OUT_FIFO_DEPTH))
-                    || (rsp_pop && 4'(rsp_count) + 4'(in_flight) == 4'(OUT_FIFO_DEPTH));
-  assign mem_room = (4'(mem_count) + 4'(in_flight) < 4'(OUT_FIFO_DEPTH))
-                    || (mem_pop && 4'(mem_count) + 4'(in_flight) == 4'(OUT_FIFO_DEPTH));
+  // Room for one more lookup even if no grant leaves, so that no port ready reaches admission
+  assign rsp_room = 4'(rsp_count) + 4'(in_flight) < 4'(OUTPUT_PLACES);
+  assign mem_room = 4'(mem_count) + 4'(in_flight) < 4'(OUTPUT_PLACES);
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++)
@@ -192,13 +188,22 @@ module dir_slice_input
     if (!rst_n) begin
       req_skid_valid <= 1'b0;
       rwd_skid_valid <= 1'b0;
-      req_ready <= 1'b0;
-      rwd_ready <= 1'b0;
     end else begin
       req_skid_valid <= req_skid_next;
       rwd_skid_valid <= rwd_skid_next;
-      req_ready <= run && !req_skid_next && free_general_one && queue_free_one;
-      rwd_ready <= run && !rwd_skid_next && free_total_one;
+    end
+  end
+
+  // Open one port at a time. An RwD that waits takes the next cycle, unless it was just taken while a Req waits.
+  assign rwd_turn = rwd_valid && !(rwd_fire && req_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_ready <= 1'b0;
+      rwd_ready <= 1'b0;
+    end else begin
+      req_ready <= port_rst_n && run && !rwd_turn && !req_skid_next && free_general_one && queue_free_one;
+      rwd_ready <= port_rst_n && run && rwd_turn && !rwd_skid_next && free_total_one;
     end
   end
 

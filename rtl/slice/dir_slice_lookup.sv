@@ -19,12 +19,14 @@ module dir_slice_lookup
   input logic s2_follows,
 
   // Younger lookups, whose lines are not chosen as victims
-  /* verilator lint_off UNUSEDSIGNAL */
   input logic s0_valid,
-  input lookup_t s0_lookup,
+  input logic [1:0] s0_bank,
+  input logic [SET_W-1:0] s0_set,
+  input logic [NEAR_W-1:0] s0_near,
   input logic s1_valid,
-  input lookup_t s1_lookup,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input logic [1:0] s1_bank,
+  input logic [SET_W-1:0] s1_set,
+  input logic [NEAR_W-1:0] s1_near,
 
   // Ways held by tracker entries
   input logic [TRACK_ENTRIES-1:0] active,
@@ -46,11 +48,8 @@ module dir_slice_lookup
 );
 
   localparam logic [HOSTS-1:0] ALL_HOSTS = '1;
-  localparam int NEAR_W = 10;
 
-  /* verilator lint_off UNUSEDSIGNAL */
   lookup_t lookup;
-  /* verilator lint_on UNUSEDSIGNAL */
   word_write_t last_write;
   word_write_t write;
   entry_update_t update;
@@ -79,10 +78,6 @@ module dir_slice_lookup
   logic s0_same_set;
   logic s1_same_set;
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [WAYS-1:0] corrected_grant;
-  logic [WAYS-1:0] uncorrected_grant;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0] corrected_index;
   logic [1:0] uncorrected_index;
   logic any_corrected;
@@ -98,6 +93,7 @@ module dir_slice_lookup
   logic [HOSTS-1:0] miss_snoop;
   dir_data_t miss_next;
   logic install;
+  logic respond;
   logic [3:0] response;
   logic memory_read;
   logic [1:0] grant;
@@ -118,11 +114,12 @@ module dir_slice_lookup
   dir_data_t victim_word;
   logic [HOSTS-1:0] victim_hosts;
   logic victim_has_hosts;
+  logic may_broadcast;
   logic broadcast;
   logic own_write;
 
   assign lookup = s2_lookup;
-  assign lookup_tag = line_tag(lookup.line);
+  assign lookup_tag = lookup.line[SLICE_LINE_W-1:TAG_LOW];
   assign requester_bit = HOSTS'(1) << lookup.host;
   assign reads = s2_valid && (lookup.kind == KIND_REQ || lookup.kind == KIND_REPLAY
                               || lookup.kind == KIND_RESUME || lookup.kind == KIND_WRITE);
@@ -157,14 +154,14 @@ module dir_slice_lookup
 
   dir_slice_first #(.WIDTH(WAYS), .INDEX_W(2)) u_first_corrected (
     .request(corrected),
-    .grant(corrected_grant),
+    .grant(),
     .index(corrected_index),
     .any(any_corrected)
   );
 
   dir_slice_first #(.WIDTH(WAYS), .INDEX_W(2)) u_first_uncorrected (
     .request(uncorrected),
-    .grant(uncorrected_grant),
+    .grant(),
     .index(uncorrected_index),
     .any(any_uncorrected)
   );
@@ -195,13 +192,13 @@ module dir_slice_lookup
   assign set_event = set_retiring || (staged_update.valid && s2_follows);
 
   // Lines of the two younger lookups. Only the low tag bits are compared: a false match only skips a way.
-  assign s0_same_set = s0_valid && s0_lookup.bank == lookup.bank && s0_lookup.set == lookup.set;
-  assign s1_same_set = s1_valid && s1_lookup.bank == lookup.bank && s1_lookup.set == lookup.set;
+  assign s0_same_set = s0_valid && s0_bank == lookup.bank && s0_set == lookup.set;
+  assign s1_same_set = s1_valid && s1_bank == lookup.bank && s1_set == lookup.set;
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      near[way] = (s0_same_set && words[way].tag[NEAR_W-1:0] == line_tag(s0_lookup.line)[NEAR_W-1:0])
-                  || (s1_same_set && words[way].tag[NEAR_W-1:0] == line_tag(s1_lookup.line)[NEAR_W-1:0]);
+      near[way] = (s0_same_set && words[way].tag[NEAR_W-1:0] == s0_near)
+                  || (s1_same_set && words[way].tag[NEAR_W-1:0] == s1_near);
     end
   end
 
@@ -213,7 +210,7 @@ module dir_slice_lookup
     logic [HOSTS-1:0] next_sharers;
     logic [3:0] next_owner;
 
-    assign way_all_hosts[way] = word_hosts(words[way]);
+    assign way_all_hosts[way] = word_hosts(words[way].state, words[way].sharers, words[way].owner);
     assign holders = way_all_hosts[way] & ~lookup.invalidated;
     assign state = holders == '0 ? DIR_I : words[way].state;
     assign way_foreign[way] = (way_all_hosts[way] & ~requester_bit) != '0;
@@ -252,6 +249,7 @@ module dir_slice_lookup
   dir_slice_grant u_grant (
     .opcode(lookup.opcode),
     .install(install),
+    .respond(respond),
     .response(response),
     .memory_read(memory_read),
     .grant(grant)
@@ -309,9 +307,9 @@ module dir_slice_lookup
                                                          live[1] && way_all_hosts[1] != '0, live[0] && way_all_hosts[0] != '0});
 
   // A miss in a set with a poisoned way first invalidates the line at every host
-  assign broadcast = !hit && (|poisoned) && lookup.invalidated != ALL_HOSTS
-                     && (lookup.opcode == OP_MEMRDS || lookup.opcode == OP_MEMRDA
-                         || lookup.opcode == OP_MEMRDI || lookup.opcode == OP_MEMINV);
+  assign may_broadcast = lookup.opcode == OP_MEMRDS || lookup.opcode == OP_MEMRDA
+                         || lookup.opcode == OP_MEMRDI || lookup.opcode == OP_MEMINV;
+  assign broadcast = !hit && (|poisoned) && lookup.invalidated != ALL_HOSTS && may_broadcast;
 
   // Decide the outcome
   always_comb begin
@@ -391,6 +389,10 @@ module dir_slice_lookup
       end else if (request && hit && (held_victim & hit_way) != '0) begin
         // The line is another entry's victim: wait until that entry retires
         update.state = set_event ? ENTRY_READY : ENTRY_WAIT_SET;
+      end else if (request && !hit && all_poisoned && may_broadcast) begin
+        // Fail a miss in a set with no way left, without a broadcast
+        rsp_push = 1'b1;
+        rsp_data.opcode = RSP_ERR;
       end else if (request && broadcast) begin
         update.state = ENTRY_BACKINV;
         update.snoop_hosts = ALL_HOSTS;
@@ -419,7 +421,7 @@ module dir_slice_lookup
         update.held_victim = 1'b1;
       end else if (request) begin
         // Grant, and install the line or update its word
-        rsp_push = 1'b1;
+        rsp_push = respond;
         mem_push = memory_read;
         if (install && !hit) begin
           own_write = 1'b1;
@@ -429,7 +431,7 @@ module dir_slice_lookup
           update.held_valid = 1'b1;
           update.held_way = way_choice;
         end else if (hit) begin
-          own_write = 1'b1;
+          own_write = own_changed;
           write.valid = own_changed;
           update.state = own_changed ? ENTRY_WRITE : ENTRY_RETIRE;
           update.held_valid = own_changed;

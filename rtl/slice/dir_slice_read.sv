@@ -6,18 +6,17 @@ module dir_slice_read
 (
   input logic clk,
   input logic rst_n,
-  // Only the bank of the lookup in S0 is read here
-  /* verilator lint_off UNUSEDSIGNAL */
-  input lookup_t s0_lookup,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input logic [1:0] s0_bank,
   input logic s1_valid,
   input lookup_t s1_lookup,
   input logic [BANKS-1:0][WAYS-1:0][63:0] read_data,
   input logic [BANKS-1:0][WRITE_QUEUE_DEPTH-1:0] queue_valid,
   input word_write_t [BANKS-1:0][WRITE_QUEUE_DEPTH-1:0] queue_slots,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input word_write_t staged_write,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input logic staged_valid,
+  input logic [1:0] staged_bank,
+  input logic [SET_W-1:0] staged_set,
+  input logic [1:0] staged_way,
+  input dir_data_t staged_data,
   input logic [TRACK_ENTRIES-1:0][1:0] entry_bank,
   input logic [TRACK_ENTRIES-1:0][SET_W-1:0] entry_set,
   output logic s2_valid,
@@ -45,13 +44,13 @@ module dir_slice_read
   logic [TRACK_ENTRIES-1:0] other_set;
   logic [TAG_W-1:0] lookup_tag;
 
-  assign lookup_tag = line_tag(s1_lookup.line);
+  assign lookup_tag = s1_lookup.line[SLICE_LINE_W-1:TAG_LOW];
 
   // Bank select, one register per way to keep the fan-out of each small
   always_ff @(posedge clk) begin
     for (int way = 0; way < WAYS; way++) begin
       for (int bank = 0; bank < BANKS; bank++)
-        bank_select[way][bank] <= s0_lookup.bank == 2'(bank);
+        bank_select[way][bank] <= s0_bank == 2'(bank);
     end
   end
 
@@ -95,9 +94,8 @@ module dir_slice_read
           end
         end
       end
-      if (staged_write.valid && staged_write.bank == s1_lookup.bank && staged_write.set == s1_lookup.set
-          && staged_write.way == 2'(way)) begin
-        queued[way] = staged_write.data;
+      if (staged_valid && staged_bank == s1_lookup.bank && staged_set == s1_lookup.set && staged_way == 2'(way)) begin
+        queued[way] = staged_data;
         forwarded[way] = 1'b1;
       end
       queued_match[way] = queued[way].tag == lookup_tag;

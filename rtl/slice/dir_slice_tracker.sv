@@ -56,6 +56,7 @@ module dir_slice_tracker
   localparam logic [T-1:0] RWD_MASK = {{RWD_ENTRIES{1'b1}}, {(T-RWD_ENTRIES){1'b0}}};
 
   entry_state_t [T-1:0] state;
+  entry_state_t [T-1:0] state_next;
   logic [T-1:0][3:0] opcode;
   logic [T-1:0][3:0] host;
   logic [T-1:0][REQ_TAG_W-1:0] request_tag;
@@ -80,6 +81,7 @@ module dir_slice_tracker
   logic [T-1:0] wake;
   logic [T-1:0] line_match;
   logic match_any;
+  logic [TAG_W-1:0] s0_tag;
   logic staged_victim_match;
   logic allocate;
   logic [ENTRY_W-1:0] allocate_index;
@@ -140,16 +142,18 @@ module dir_slice_tracker
   assign free_total_one = any_general || any_rwd;
   assign free_total_two = (any_general && any_rwd) || free_general_two || (&(free & RWD_MASK | ~RWD_MASK));
 
+  assign s0_tag = s0_lookup.line[SLICE_LINE_W-1:TAG_LOW];
+
   // Match the victim that the compare stage chose last cycle, which the entry does not hold yet
   assign staged_victim_match = update.valid && update.victim_valid && update.bank == s0_lookup.bank
-                               && update.set == s0_lookup.set && update.victim_tag == line_tag(s0_lookup.line);
+                               && update.set == s0_lookup.set && update.victim_tag == s0_tag;
 
   // Match the line against every entry's line and victim
   always_comb begin
     for (int entry = 0; entry < T; entry++) begin
       line_match[entry] = entry_bank[entry] == s0_lookup.bank && entry_set[entry] == s0_lookup.set
-                          && (line_tag(entry_line[entry]) == line_tag(s0_lookup.line)
-                              || (victim_valid[entry] && entry_victim_tag_q[entry] == line_tag(s0_lookup.line)));
+                          && (entry_line[entry][SLICE_LINE_W-1:TAG_LOW] == s0_tag
+                              || (victim_valid[entry] && entry_victim_tag_q[entry] == s0_tag));
       entry_match[entry] = (active[entry] && !retiring[entry] && line_match[entry])
                            || (staged_victim_match && update.entry == ENTRY_W'(entry));
     end
@@ -265,45 +269,53 @@ module dir_slice_tracker
       resume_lookup <= resume_next;
   end
 
-  // Entry state
-  always_ff @(posedge clk) begin
+  // Next entry state; an entry keeps its state unless an event moves it
+  always_comb begin
     for (int entry = 0; entry < T; entry++) begin
-      if (!rst_n) begin
-        state[entry] <= ENTRY_FREE;
-      end else if (allocate && allocate_grant[entry]) begin
-        state[entry] <= ENTRY_PIPE;
+      state_next[entry] = state[entry];
+      if (allocate && allocate_grant[entry]) begin
+        state_next[entry] = ENTRY_PIPE;
       end else if (update.valid && update.entry == ENTRY_W'(entry)) begin
-        state[entry] <= (update.state == ENTRY_WAIT_SET && wake[entry]) ? ENTRY_READY : update.state;
+        state_next[entry] = (update.state == ENTRY_WAIT_SET && wake[entry]) ? ENTRY_READY : update.state;
       end else begin
         case (state[entry])
           ENTRY_BACKINV: begin
             if (snoop_finished[entry])
-              state[entry] <= ENTRY_READY;
+              state_next[entry] = ENTRY_READY;
           end
           ENTRY_WAIT_SET: begin
             if (wake[entry])
-              state[entry] <= ENTRY_READY;
+              state_next[entry] = ENTRY_READY;
           end
           ENTRY_READY: begin
             if (load_resume && grant_ready[entry])
-              state[entry] <= ENTRY_PICKED;
+              state_next[entry] = ENTRY_PICKED;
           end
           ENTRY_PICKED: begin
             if (resume_take && resume_lookup.entry == ENTRY_W'(entry))
-              state[entry] <= ENTRY_PIPE;
+              state_next[entry] = ENTRY_PIPE;
           end
           ENTRY_WRITE: begin
             if (retiring[entry])
-              state[entry] <= ENTRY_FREE;
+              state_next[entry] = ENTRY_FREE;
           end
           ENTRY_RETIRE: begin
-            state[entry] <= ENTRY_FREE;
+            state_next[entry] = ENTRY_FREE;
           end
           default: begin
+            state_next[entry] = state[entry];
           end
         endcase
       end
     end
+  end
+
+  // Entry state
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      state <= '{default: ENTRY_FREE};
+    else
+      state <= state_next;
   end
 
   // Entry contents. The free entry that a lookup in S0 would take is written whether or not it is taken,

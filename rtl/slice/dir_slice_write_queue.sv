@@ -18,6 +18,7 @@ module dir_slice_write_queue
 
   logic [2:0] fill;
   logic [2:0] write_position;
+  word_write_t [DEPTH-1:0] shifted;
 
   assign count = fill;
   assign write_position = fill - 3'(pop);
@@ -28,13 +29,16 @@ module dir_slice_write_queue
       valid[position] = 3'(position) < fill;
   end
 
+  // Each slot's successor, zero behind the last
+  assign shifted = slots >> $bits(word_write_t);
+
   // Shift toward the head on a pop; the free slot behind the last word takes the input in every cycle
   always_ff @(posedge clk) begin
     for (int position = 0; position < DEPTH; position++) begin
       if (3'(position) == write_position)
         slots[position] <= push_write;
-      else if (pop && position < DEPTH - 1)
-        slots[position] <= slots[position+1];
+      else if (pop)
+        slots[position] <= shifted[position];
     end
   end
 
