@@ -3,7 +3,7 @@
 package dir_pkg;
 
   // Sizing
-  localparam int TRACK_ENTRIES = 16;
+  localparam int TRACK_ENTRIES = 12;
   localparam int RWD_ENTRIES = 2;
   localparam int ENTRY_W = 5;
   localparam int CQ_ENTRIES = 16;
