@@ -59,6 +59,8 @@ module dir_slice
   logic [TRACK_ENTRIES-1:0] s2_other_set;
   logic [WAYS-1:0] s2_tag_match;
   logic s2_follows;
+  logic s0_first_read;
+  logic s1_first_read;
 
   logic resume_valid;
   lookup_t resume_lookup;
@@ -300,6 +302,13 @@ module dir_slice
     .s2_follows(s2_follows)
   );
 
+  // Younger lookups that may hit a way for the first time. A resume never does: its line is either in a
+  // way that its own entry holds or not in the set, so a resume must not make a waiter retry.
+  assign s0_first_read = s0_valid && (s0_lookup.kind == KIND_REQ || s0_lookup.kind == KIND_REPLAY
+                                      || s0_lookup.kind == KIND_WRITE);
+  assign s1_first_read = s1_valid && (s1_lookup.kind == KIND_REQ || s1_lookup.kind == KIND_REPLAY
+                                      || s1_lookup.kind == KIND_WRITE);
+
   // Compare, next state and grant, S3
   dir_slice_lookup u_lookup (
     .clk(clk),
@@ -313,11 +322,11 @@ module dir_slice
     .s2_other_set(s2_other_set),
     .s2_tag_match(s2_tag_match),
     .s2_follows(s2_follows),
-    .s0_valid(s0_valid),
+    .s0_valid(s0_first_read),
     .s0_bank(s0_lookup.bank),
     .s0_set(s0_lookup.set),
     .s0_near(s0_lookup.line[TAG_LOW+NEAR_W-1:TAG_LOW]),
-    .s1_valid(s1_valid),
+    .s1_valid(s1_first_read),
     .s1_bank(s1_lookup.bank),
     .s1_set(s1_lookup.set),
     .s1_near(s1_lookup.line[TAG_LOW+NEAR_W-1:TAG_LOW]),

@@ -50,6 +50,14 @@ module dir_slice_conflict
   logic [Q-1:0] free_grant;
   logic [SLOT_W-1:0] free_index;
   logic free_any;
+  logic [Q-1:0] pickable;
+  logic [Q-1:0] pickable_above;
+  logic [Q-1:0] pick_grant_above;
+  logic [Q-1:0] pick_grant_lowest;
+  logic [SLOT_W-1:0] pick_index_above;
+  logic [SLOT_W-1:0] pick_index_lowest;
+  logic pick_any_above;
+  logic [SLOT_W-1:0] last_pick;
   logic [Q-1:0] pick_grant;
   logic [SLOT_W-1:0] pick_index;
   logic pick_any;
@@ -78,13 +86,30 @@ module dir_slice_conflict
   assign free_two = |(~valid & ~free_grant);
   assign empty = !(|valid);
 
-  // Replay pick among the heads whose entry has retired
+  // Replay pick among the heads whose entry has retired, in round-robin order from the slot after the last pick
+  assign pickable = valid & head & ready & ~picked;
+
+  always_comb begin
+    for (int slot = 0; slot < Q; slot++)
+      pickable_above[slot] = pickable[slot] && SLOT_W'(slot) > last_pick;
+  end
+
+  dir_slice_first #(.WIDTH(Q), .INDEX_W(SLOT_W)) u_first_pick_above (
+    .request(pickable_above),
+    .grant(pick_grant_above),
+    .index(pick_index_above),
+    .any(pick_any_above)
+  );
+
   dir_slice_first #(.WIDTH(Q), .INDEX_W(SLOT_W)) u_first_pick (
-    .request(valid & head & ready & ~picked),
-    .grant(pick_grant),
-    .index(pick_index),
+    .request(pickable),
+    .grant(pick_grant_lowest),
+    .index(pick_index_lowest),
     .any(pick_any)
   );
+
+  assign pick_grant = pick_any_above ? pick_grant_above : pick_grant_lowest;
+  assign pick_index = pick_any_above ? pick_index_above : pick_index_lowest;
 
   assign load_pick = pick_any && (!replay_valid || replay_take);
 
@@ -117,6 +142,13 @@ module dir_slice_conflict
   always_ff @(posedge clk) begin
     if (load_pick)
       replay_lookup <= pick_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      last_pick <= '0;
+    else if (load_pick)
+      last_pick <= pick_index;
   end
 
   // Next request for the line when a replay leaves the queue

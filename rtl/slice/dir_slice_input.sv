@@ -79,6 +79,10 @@ module dir_slice_input
   logic replay_admit;
   logic rwd_admit;
   logic req_admit;
+  logic rwd_first;
+  logic resume_ready;
+  logic replay_ready;
+  logic replay_turn;
   logic take_resume;
   logic take_replay;
   logic take_rwd;
@@ -153,11 +157,27 @@ module dir_slice_input
   assign req_admit = run && rsp_room && mem_room && general_room && queue_room
                      && (req_skid_valid ? bank_room[req_skid.bank] : (&bank_room));
 
-  // Resume, replay, RwD, Req
-  assign take_resume = resume_valid && resume_admit;
-  assign take_replay = !take_resume && replay_valid && replay_admit;
+  // Resume, replay, RwD, Req. An RwD that already waited a cycle in its holding register goes first, so that
+  // restarts can never hold back the BIConflict or MemWr on which a back-invalidate depends. Resume and replay
+  // take turns while both wait.
+  assign rwd_first = rwd_skid_valid && rwd_admit;
+  assign resume_ready = resume_valid && resume_admit;
+  assign replay_ready = replay_valid && replay_admit;
+  assign take_resume = !rwd_first && resume_ready && !(replay_turn && replay_ready);
+  assign take_replay = !rwd_first && !take_resume && replay_ready;
   assign take_rwd = !take_resume && !take_replay && rwd_source_valid && rwd_admit;
   assign take_req = !take_resume && !take_replay && !take_rwd && req_source_valid && req_admit;
+
+  // Give the replay the next turn after a resume went ahead of it
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      replay_turn <= 1'b0;
+    else if (take_resume && replay_ready)
+      replay_turn <= 1'b1;
+    else if (take_replay)
+      replay_turn <= 1'b0;
+  end
+
   assign resume_take = take_resume;
   assign replay_take = take_replay;
 

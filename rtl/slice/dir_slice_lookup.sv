@@ -73,6 +73,7 @@ module dir_slice_lookup
   logic [WAYS-1:0] held_victim;
   logic [WAYS-1:0] own_victim;
   logic set_retiring;
+  logic staged_release;
   logic set_event;
   logic [WAYS-1:0] near;
   logic s0_same_set;
@@ -188,8 +189,20 @@ module dir_slice_lookup
     end
   end
 
-  // A way of the set may be released in this cycle, so a lookup that finds none retries instead of waiting
-  assign set_event = set_retiring || (staged_update.valid && s2_follows);
+  // Find a staged result of the set that gives up a way or victim that its entry held
+  always_comb begin
+    staged_release = 1'b0;
+    for (int entry = 0; entry < TRACK_ENTRIES; entry++) begin
+      if (staged_update.entry == ENTRY_W'(entry) && entry_held_valid[entry]
+          && !(staged_update.held_valid && staged_update.held_way == entry_held_way[entry]
+               && staged_update.held_victim == entry_held_victim[entry]))
+        staged_release = 1'b1;
+    end
+  end
+
+  // A way of the set may be released in this cycle, so a lookup that finds none retries instead of waiting.
+  // Another waiter's failed compare releases nothing and does not count.
+  assign set_event = set_retiring || (staged_update.valid && s2_follows && staged_release);
 
   // Lines of the two younger lookups. Only the low tag bits are compared: a false match only skips a way.
   assign s0_same_set = s0_valid && s0_bank == lookup.bank && s0_set == lookup.set;

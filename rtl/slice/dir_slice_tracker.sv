@@ -71,6 +71,13 @@ module dir_slice_tracker
   logic [T-1:0] grant_general;
   logic [T-1:0] grant_rwd;
   logic [T-1:0] grant_ready;
+  logic [T-1:0] ready_above;
+  logic [T-1:0] grant_above;
+  logic [T-1:0] grant_lowest;
+  logic [ENTRY_W-1:0] index_above;
+  logic [ENTRY_W-1:0] index_lowest;
+  logic any_above;
+  logic [ENTRY_W-1:0] last_resume;
   logic [ENTRY_W-1:0] index_general;
   logic [ENTRY_W-1:0] index_rwd;
   logic [ENTRY_W-1:0] index_ready;
@@ -78,6 +85,8 @@ module dir_slice_tracker
   logic any_rwd;
   logic any_ready;
   logic [T-1:0] bank_retire;
+  logic [BANKS-1:0] bank_frees;
+  logic update_releases;
   logic [T-1:0] wake;
   logic [T-1:0] line_match;
   logic match_any;
@@ -114,11 +123,30 @@ module dir_slice_tracker
       retiring[entry] = retire_vector[entry] || (state[entry] == ENTRY_WRITE && bank_retire[entry]);
   end
 
-  // Wake an entry waiting for its set on a write there, or when the compare stage's result for the set is applied
+  // Find writes that free a way: a retiring entry's write releases its way, and an invalid word leaves one empty
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++)
+      bank_frees[bank] = bank_drain[bank] && (bank_head[bank].retire || bank_head[bank].data.state == DIR_I);
+  end
+
+  // Find an applied result that gives up a way or a victim that its entry held
+  always_comb begin
+    update_releases = 1'b0;
+    for (int entry = 0; entry < T; entry++) begin
+      if (update.valid && update.entry == ENTRY_W'(entry) && entry_held_valid[entry]
+          && !(update.held_valid && update.held_way == entry_held_way[entry]
+               && update.held_victim == entry_held_victim[entry]))
+        update_releases = 1'b1;
+    end
+  end
+
+  // Wake set waiters only when a way of their set becomes free. A waiter's own failed compare frees nothing,
+  // so waiters never wake each other. The wake also reaches an entry whose wait is still in the staging register.
   always_comb begin
     for (int entry = 0; entry < T; entry++) begin
-      wake[entry] = (bank_drain[entry_bank[entry]] && bank_head[entry_bank[entry]].set == entry_set[entry])
-                    || (update.valid && update.bank == entry_bank[entry] && update.set == entry_set[entry]);
+      wake[entry] = (bank_frees[entry_bank[entry]] && bank_head[entry_bank[entry]].set == entry_set[entry])
+                    || (update_releases && update.entry != ENTRY_W'(entry)
+                        && update.bank == entry_bank[entry] && update.set == entry_set[entry]);
     end
   end
 
@@ -223,13 +251,28 @@ module dir_slice_tracker
     end
   end
 
-  // Resume pick
+  // Resume pick in round-robin order: the first ready entry above the last one picked, else the first one
+  always_comb begin
+    for (int entry = 0; entry < T; entry++)
+      ready_above[entry] = ready_vector[entry] && ENTRY_W'(entry) > last_resume;
+  end
+
+  dir_slice_first #(.WIDTH(T), .INDEX_W(ENTRY_W)) u_first_ready_above (
+    .request(ready_above),
+    .grant(grant_above),
+    .index(index_above),
+    .any(any_above)
+  );
+
   dir_slice_first #(.WIDTH(T), .INDEX_W(ENTRY_W)) u_first_ready (
     .request(ready_vector),
-    .grant(grant_ready),
-    .index(index_ready),
+    .grant(grant_lowest),
+    .index(index_lowest),
     .any(any_ready)
   );
+
+  assign grant_ready = any_above ? grant_above : grant_lowest;
+  assign index_ready = any_above ? index_above : index_lowest;
 
   assign load_resume = any_ready && (!resume_valid || resume_take);
 
@@ -267,6 +310,13 @@ module dir_slice_tracker
   always_ff @(posedge clk) begin
     if (load_resume)
       resume_lookup <= resume_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      last_resume <= '0;
+    else if (load_resume)
+      last_resume <= index_ready;
   end
 
   // Next entry state; an entry keeps its state unless an event moves it
