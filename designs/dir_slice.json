@@ -51,12 +51,13 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=backpressure +seed=3",
-      "+test=ecc +seed=4",
-      "+test=directed +seed=5",
-      "+test=stream +seed=6",
-      "+test=reset +seed=7",
-      "+test=reset_random_start +seed=8 +verilator+rand+reset+2",
-      "+test=throughput +seed=9"
+      "+test=backpressure +seed=4",
+      "+test=ecc +seed=5",
+      "+test=directed +seed=6",
+      "+test=stream +seed=7",
+      "+test=reset +seed=8",
+      "+test=reset_random_start +seed=9 +verilator+rand+reset+2",
+      "+test=throughput +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

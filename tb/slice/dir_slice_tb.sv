@@ -1,0 +1,1068 @@
+// Directory slice testbench
+
+module dir_slice_tb;
+
+  import dir_pkg::*;
+  import dir_ref_pkg::*;
+  import slice_tb_pkg::*;
+
+  // Latest clear_done after the release of a slice reset: 128 sets, and up to four cycles to start and finish
+  localparam int CLEAR_CYCLES_MAX = SETS + 4;
+
+  // Shortest slice reset, in clk_core cycles
+  localparam int SLICE_RESET_MIN_CYCLES = 1;
+
+  // Clock
+  real period_ns;
+  logic clk_core;
+
+  initial begin
+    clk_core = 1'b0;
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // Slice ports
+  logic rst_n = 1'b0;
+  logic [1:0] slice_number = 2'd0;
+  logic req_valid = 1'b0;
+  logic req_ready;
+  slice_req_t req_data = '0;
+  logic rwd_valid = 1'b0;
+  logic rwd_ready;
+  slice_req_t rwd_data = '0;
+  logic rsp_valid;
+  logic rsp_ready = 1'b0;
+  slice_rsp_t rsp_data;
+  logic bisnp_valid;
+  logic bisnp_ready = 1'b0;
+  slice_bisnp_t bisnp_data;
+  logic birsp_valid = 1'b0;
+  logic birsp_ready;
+  slice_birsp_t birsp_data = '0;
+  logic mem_req_valid;
+  logic mem_req_ready = 1'b0;
+  mem_cmd_t mem_req_data;
+  logic clear_done;
+  logic idle;
+  logic ecc_corrected;
+  logic ecc_uncorrected;
+  logic [10:0] ecc_location;
+  logic scan_en = 1'b0;
+  logic [3:0] scan_in = '0;
+  logic [3:0] scan_out;
+
+  dir_slice dut (
+    .clk_core(clk_core),
+    .rst_n(rst_n),
+    .slice_id(slice_number),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .rwd_valid(rwd_valid),
+    .rwd_ready(rwd_ready),
+    .rwd_data(rwd_data),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .rsp_data(rsp_data),
+    .bisnp_valid(bisnp_valid),
+    .bisnp_ready(bisnp_ready),
+    .bisnp_data(bisnp_data),
+    .birsp_valid(birsp_valid),
+    .birsp_ready(birsp_ready),
+    .birsp_data(birsp_data),
+    .mem_req_valid(mem_req_valid),
+    .mem_req_ready(mem_req_ready),
+    .mem_req_data(mem_req_data),
+    .clear_done(clear_done),
+    .idle(idle),
+    .ecc_corrected(ecc_corrected),
+    .ecc_uncorrected(ecc_uncorrected),
+    .ecc_location(ecc_location),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name;
+  int seed_value;
+  longint unsigned cycle_limit = 200000;
+  int rsp_stall_percent = 0;
+  int bisnp_stall_percent = 0;
+  int mem_stall_percent = 0;
+  int stall_burst_per_mille = 0;
+  int stall_burst_cycles = 0;
+  bit ecc_expected = 1'b0;
+  bit drive_enable = 1'b0;
+  bit rsp_hold = 1'b0;
+
+  // Driver state
+  txn_c req_current;
+  txn_c rwd_current;
+  birsp_item_t birsp_current;
+  bit birsp_loaded = 1'b0;
+  int burst_left = 0;
+
+  // Port history for the checks
+  int reset_edges = 0;
+  bit clearing = 1'b0;
+  bit cleared_once = 1'b0;
+  longint unsigned release_cycle = 0;
+  longint unsigned clear_done_cycle = 0;
+  int clear_cycles_seen = -1;
+  bit last_rsp_stalled = 1'b0;
+  bit last_bisnp_stalled = 1'b0;
+  bit last_mem_stalled = 1'b0;
+  slice_rsp_t last_rsp_data;
+  slice_bisnp_t last_bisnp_data;
+  mem_cmd_t last_mem_data;
+  bit last_outputs_valid = 1'b0;
+
+  // Throughput counters
+  longint unsigned accepted_requests = 0;
+
+  // One clock edge: sample, check, step the hosts, drive
+  always @(posedge clk_core) begin
+    cycle++;
+    check_reset_and_clear();
+    if (rst_n && reset_edges == 0) begin
+      monitor_inputs();
+      monitor_outputs();
+      check_outputs_held();
+      check_idle();
+      check_ecc_pulses();
+      step_snoops();
+      step_hosts();
+      if (flush_dirty)
+        step_flush();
+    end
+    drive_inputs();
+    drive_readies();
+    if (cycle >= cycle_limit)
+      watchdog_expired();
+  end
+
+  // Reset and clear as the interface specification states them: in reset every valid and ready is low,
+  // clear_done low and idle high; birsp_ready is high from the cycle after the release; req_ready and
+  // rwd_ready stay low, and no output is valid, until clear_done, which rises 128 to 132 cycles after
+  // the release
+  task automatic check_reset_and_clear();
+    if (!rst_n) begin
+      reset_edges++;
+      if (reset_edges >= 2) begin
+        if (req_ready || rwd_ready || birsp_ready)
+          error_once("ready in reset", $sformatf("ready high in reset: req %0b rwd %0b birsp %0b", req_ready, rwd_ready, birsp_ready));
+        if (rsp_valid || bisnp_valid || mem_req_valid)
+          error_once("valid in reset", $sformatf("valid high in reset: rsp %0b bisnp %0b mem_req %0b", rsp_valid, bisnp_valid, mem_req_valid));
+        if (clear_done)
+          error_once("clear_done in reset", "clear_done high in reset");
+        if (!idle)
+          error_once("idle in reset", "idle low in reset");
+      end
+      clearing = 1'b0;
+      return;
+    end
+    if (reset_edges > 0) begin
+      if (req_ready || rwd_ready || birsp_ready || rsp_valid || bisnp_valid || mem_req_valid || clear_done || !idle)
+        error_once("release values", $sformatf("outputs not at reset values at the release: ready %0b%0b%0b valid %0b%0b%0b clear_done %0b idle %0b",
+                                               req_ready, rwd_ready, birsp_ready, rsp_valid, bisnp_valid, mem_req_valid,
+                                               clear_done, idle));
+      reset_edges = 0;
+      clearing = 1'b1;
+      release_cycle = cycle;
+      return;
+    end
+    if (!birsp_ready)
+      error_once("birsp_ready", "birsp_ready low outside reset");
+    if (clearing) begin
+      if (clear_done) begin
+        clearing = 1'b0;
+        cleared_once = 1'b1;
+        clear_done_cycle = cycle;
+        $display("cycle %0d: clear_done %0d cycles after the release", cycle, int'(cycle - release_cycle));
+        if (int'(cycle - release_cycle) < SETS || int'(cycle - release_cycle) > CLEAR_CYCLES_MAX)
+          error($sformatf("clear_done came %0d cycles after the release, expected %0d to %0d", int'(cycle - release_cycle),
+                          SETS, CLEAR_CYCLES_MAX));
+        if (clear_cycles_seen >= 0 && clear_cycles_seen != int'(cycle - release_cycle))
+          error($sformatf("clear took %0d cycles, earlier %0d: the count is not fixed", int'(cycle - release_cycle),
+                          clear_cycles_seen));
+        clear_cycles_seen = int'(cycle - release_cycle);
+      end else begin
+        if (req_ready || rwd_ready)
+          error_once("ready in clear", $sformatf("ready high during the clear: req %0b rwd %0b", req_ready, rwd_ready));
+        if (rsp_valid || bisnp_valid || mem_req_valid)
+          error_once("valid in clear", $sformatf("valid high during the clear: rsp %0b bisnp %0b mem_req %0b", rsp_valid,
+                                                 bisnp_valid, mem_req_valid));
+        if (int'(cycle - release_cycle) > CLEAR_CYCLES_MAX + 64) begin
+          error("clear_done never rose after the release");
+          clearing = 1'b0;
+        end
+      end
+    end else if (cleared_once && !clear_done) begin
+      error_once("clear_done fell", "clear_done fell outside reset");
+    end
+  endtask
+
+  // Transfers on the input ports
+  task automatic monitor_inputs();
+    if (req_ready && rwd_ready)
+      error_once("both readies", "req_ready and rwd_ready high in one cycle");
+    if (req_valid && req_ready && req_current != null) begin
+      on_accept(req_current);
+      accepted_requests++;
+      req_current = null;
+    end
+    if (rwd_valid && rwd_ready && rwd_current != null) begin
+      on_accept(rwd_current);
+      rwd_current = null;
+    end
+    if (birsp_valid && birsp_ready && birsp_loaded) begin
+      on_birsp_sent(birsp_current);
+      birsp_loaded = 1'b0;
+    end
+  endtask
+
+  // Transfers on the output ports
+  task automatic monitor_outputs();
+    if (rsp_valid && rsp_ready)
+      check_conflict_order(on_response(rsp_data));
+    if (mem_req_valid && mem_req_ready)
+      on_memory(mem_req_data);
+    if (bisnp_valid && bisnp_ready)
+      on_bisnp(bisnp_data);
+  endtask
+
+  // BIConflictAck after any completion that the slice ordered first
+  task automatic check_conflict_order(input txn_c txn);
+    txn_c request;
+    if (txn == null)
+      return;
+    if (!txn.rwd || txn.opcode != OP_BICONFLICT || txn.snoop_id == 0)
+      return;
+    if (!snoops.exists(txn.snoop_id))
+      return;
+    if (snoops[txn.snoop_id].request_id == 0 || !txns.exists(snoops[txn.snoop_id].request_id))
+      return;
+    request = txns[snoops[txn.snoop_id].request_id];
+    if (!is_memrdi(request) && !request.responded && request.memory_seen && request.memory_cycle < txn.accept_cycle)
+      error($sformatf("BIConflictAck to host %0d for line %h before the completion of its %s, whose memory command left at cycle %0d",
+                      txn.host, txn.line, op_name(request.rwd, request.opcode), request.memory_cycle));
+  endtask
+
+  // Outputs hold while valid and not ready
+  task automatic check_outputs_held();
+    if (last_rsp_stalled && (!rsp_valid || rsp_data != last_rsp_data))
+      error($sformatf("rsp changed while stalled: %0h became valid %0b %0h", last_rsp_data, rsp_valid, rsp_data));
+    if (last_bisnp_stalled && (!bisnp_valid || bisnp_data != last_bisnp_data))
+      error($sformatf("bisnp changed while stalled: %0h became valid %0b %0h", last_bisnp_data, bisnp_valid,
+                      bisnp_data));
+    if (last_mem_stalled && (!mem_req_valid || mem_req_data != last_mem_data))
+      error($sformatf("mem_req changed while stalled: %0h became valid %0b %0h", last_mem_data, mem_req_valid,
+                      mem_req_data));
+    last_rsp_stalled = rsp_valid && !rsp_ready;
+    last_bisnp_stalled = bisnp_valid && !bisnp_ready;
+    last_mem_stalled = mem_req_valid && !mem_req_ready;
+    last_rsp_data = rsp_data;
+    last_bisnp_data = bisnp_data;
+    last_mem_data = mem_req_data;
+  endtask
+
+  // idle low while the slice holds work
+  task automatic check_idle();
+    bit outputs_valid;
+    longint unsigned oldest;
+    oldest = cycle;
+    foreach (open_key[key]) begin
+      txn_c txn;
+      txn = txns[open_key[key]];
+      if (txn.accepted && !txn.completed && txn.accept_cycle < oldest)
+        oldest = txn.accept_cycle;
+    end
+    outputs_valid = rsp_valid || bisnp_valid || mem_req_valid;
+    if (idle && oldest + 2 <= cycle)
+      error_once("idle busy", $sformatf("idle high while a request accepted at cycle %0d is not complete", oldest));
+    if (idle && outputs_valid && last_outputs_valid)
+      error_once("idle output", "idle high while an output holds a transfer");
+    last_outputs_valid = outputs_valid;
+  endtask
+
+  // ECC pulses only where a test injects an error
+  task automatic check_ecc_pulses();
+    if (ecc_corrected) begin
+      ecc_corrected_pulses++;
+      last_ecc_location = ecc_location;
+      $display("cycle %0d: ecc_corrected at bank %0d set %0d way %0d", cycle, ecc_location[10:9], ecc_location[8:2],
+               ecc_location[1:0]);
+    end
+    if (ecc_uncorrected) begin
+      ecc_uncorrected_pulses++;
+      last_ecc_location = ecc_location;
+      $display("cycle %0d: ecc_uncorrected at bank %0d set %0d way %0d", cycle, ecc_location[10:9],
+               ecc_location[8:2], ecc_location[1:0]);
+    end
+    if ((ecc_corrected || ecc_uncorrected) && !ecc_expected)
+      error_once("ecc pulse", "ECC pulse with no error injected");
+  endtask
+
+  // Offer the next queued transfer on each input port
+  task automatic drive_inputs();
+    if (!drive_enable) begin
+      req_valid <= 1'b0;
+      rwd_valid <= 1'b0;
+      birsp_valid <= 1'b0;
+      return;
+    end
+    if (req_current == null && req_queue.size() > 0 && req_queue[0].not_before <= cycle)
+      req_current = req_queue.pop_front();
+    if (rwd_current == null && rwd_queue.size() > 0 && rwd_queue[0].not_before <= cycle)
+      rwd_current = rwd_queue.pop_front();
+    if (!birsp_loaded && birsp_queue.size() > 0 && birsp_queue[0].not_before <= cycle) begin
+      birsp_current = birsp_queue.pop_front();
+      birsp_loaded = 1'b1;
+    end
+    req_valid <= req_current != null;
+    if (req_current != null)
+      req_data <= flit_of(req_current);
+    rwd_valid <= rwd_current != null;
+    if (rwd_current != null)
+      rwd_data <= flit_of(rwd_current);
+    birsp_valid <= birsp_loaded;
+    if (birsp_loaded) begin
+      slice_birsp_t flit;
+      flit.host = birsp_current.host;
+      flit.entry = birsp_current.entry;
+      birsp_data <= flit;
+    end
+  endtask
+
+  function automatic slice_req_t flit_of(input txn_c txn);
+    slice_req_t flit;
+    flit.opcode = txn.opcode;
+    flit.host = txn.host;
+    flit.tag = txn.tag;
+    flit.line = txn.line;
+    return flit;
+  endfunction
+
+  // Random back-pressure, with bursts that fill the output FIFOs
+  task automatic drive_readies();
+    if (burst_left > 0) begin
+      burst_left--;
+    end else if (stall_burst_per_mille > 0 && chance(stall_burst_per_mille)) begin
+      burst_left = 1 + int'(random_below(stall_burst_cycles));
+    end
+    rsp_ready <= !rsp_hold && burst_left == 0 && int'(random_below(100)) >= rsp_stall_percent;
+    bisnp_ready <= burst_left == 0 && int'(random_below(100)) >= bisnp_stall_percent;
+    mem_req_ready <= burst_left == 0 && int'(random_below(100)) >= mem_stall_percent;
+  endtask
+
+  task automatic watchdog_expired();
+    error($sformatf("watchdog: run %s still going at cycle %0d", test_name, cycle));
+    report_open(20);
+    finish_run();
+  endtask
+
+  // Verdict
+  task automatic finish_run();
+    $display("summary: cycles %0d, requests %0d, completions %0d, errors returned %0d, BISnps %0d, BIConflicts %0d, writebacks %0d, memory reads %0d, writes %0d, eviction BISnps %0d, broadcasts %0d",
+             cycle, requests_sent, completions, errors_seen, snoops_seen, conflicts_sent, writebacks_sent,
+             memory_reads, memory_writes, evictions, broadcasts);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish(0);
+  endtask
+
+  // Wait tasks, at the falling edge so that tests never race the monitors
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  // Slice reset of a given length, then the clear
+  task automatic reset_slice(input int length);
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    drive_enable = 1'b0;
+    req_current = null;
+    rwd_current = null;
+    birsp_loaded = 1'b0;
+    last_rsp_stalled = 1'b0;
+    last_bisnp_stalled = 1'b0;
+    last_mem_stalled = 1'b0;
+    last_outputs_valid = 1'b0;
+    forget_all();
+    repeat (length) @(negedge clk_core);
+    rst_n = 1'b1;
+    drive_enable = 1'b1;
+  endtask
+
+  task automatic wait_clear();
+    longint unsigned start;
+    start = cycle;
+    while (!clear_done || clearing) begin
+      @(negedge clk_core);
+      if (cycle > start + CLEAR_CYCLES_MAX + 100) begin
+        error("clear_done did not rise");
+        return;
+      end
+    end
+  endtask
+
+  // Wait until nothing is open at the bench, then for idle
+  task automatic wait_drained(input int limit, input string phase);
+    longint unsigned start;
+    start = cycle;
+    while (open_work() != 0 || (flush_dirty && dirty_copies() != 0)) begin
+      @(negedge clk_core);
+      if (cycle > start + limit) begin
+        error($sformatf("%s: work still open after %0d cycles", phase, limit));
+        report_open(20);
+        return;
+      end
+    end
+    start = cycle;
+    while (!idle) begin
+      @(negedge clk_core);
+      if (cycle > start + 64) begin
+        error($sformatf("%s: idle did not rise once every transfer had completed", phase));
+        return;
+      end
+    end
+  endtask
+
+  // Stop issuing, write every dirty copy back, and settle
+  task automatic drain(input string phase);
+    hosts_issue = 1'b0;
+    flush_dirty = 1'b1;
+    wait_drained(20000, phase);
+    flush_dirty = 1'b0;
+    $display("cycle %0d: %s drained", cycle, phase);
+  endtask
+
+  task automatic progress(input string phase, input longint unsigned length);
+    longint unsigned stop;
+    stop = cycle + length;
+    while (cycle < stop) begin
+      wait_cycles(1000);
+      $display("cycle %0d: %s: %0d requests, %0d completions, %0d BISnps, %0d BIConflicts, %0d evictions", cycle,
+               phase, requests_sent, completions, snoops_seen, conflicts_sent, evictions);
+    end
+  endtask
+
+  // Line pools small enough that sets fill
+  task automatic make_pool(input int full_sets, input int lines_per_set, input int spread_lines);
+    line_pool.delete();
+    for (int index = 0; index < full_sets; index++) begin
+      logic [1:0] bank;
+      logic [SET_W-1:0] set;
+      bank = random_below(BANKS);
+      set = random_below(SETS);
+      for (int way = 0; way < lines_per_set; way++)
+        line_pool.push_back(line_in(bank, set, {random64()}[TAG_W-1:0]));
+    end
+    for (int index = 0; index < spread_lines; index++)
+      line_pool.push_back(line_in(random_below(BANKS), random_below(SETS), {random64()}[TAG_W-1:0]));
+  endtask
+
+  // Random mixed traffic in three phases: full sets, a few hot lines, and more sets
+  task automatic run_random(input int length);
+    make_pool(2, 7, 8);
+    issue_per_mille = 350;
+    hosts_issue = 1'b1;
+    progress("random traffic, full sets", length / 2);
+    make_pool(0, 0, 3);
+    issue_per_mille = 700;
+    progress("random traffic, hot lines", length / 4);
+    make_pool(4, 6, 4);
+    issue_per_mille = 450;
+    progress("random traffic, more sets", length / 4);
+    drain("random traffic");
+  endtask
+
+  // A fresh set of a given bank that no earlier case used
+  int next_fresh_set = 0;
+
+  function automatic logic [SET_W-1:0] fresh_set();
+    logic [SET_W-1:0] set;
+    set = next_fresh_set[SET_W-1:0];
+    next_fresh_set = next_fresh_set + 1;
+    return set;
+  endfunction
+
+  function automatic slice_line_t line_of(input logic [1:0] bank, input logic [SET_W-1:0] set, input int number);
+    return line_in(bank, set, {random64()}[TAG_W-1:0] ^ TAG_W'(number));
+  endfunction
+
+  // Issue a request from the falling edge, offered no earlier than a given delay
+  function automatic txn_c ask(input int host, input logic [3:0] opcode, input slice_line_t line, input int delay);
+    return host_request(host, opcode, line, longint'(delay));
+  endfunction
+
+  task automatic wait_applied(input txn_c txn, input int limit, input string what);
+    longint unsigned start;
+    start = cycle;
+    while (!txn.applied) begin
+      @(negedge clk_core);
+      if (cycle > start + limit) begin
+        error($sformatf("%s: host %0d %s line %h not complete after %0d cycles", what, txn.host,
+                        op_name(txn.rwd, txn.opcode), txn.line, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic settle(input string what);
+    wait_drained(5000, what);
+  endtask
+
+  // Give a line to a host in E, changed (a dirty copy)
+  task automatic make_dirty(input int host, input slice_line_t line);
+    txn_c txn;
+    txn = ask(host, OP_MEMRDA, line, 0);
+    wait_applied(txn, 200, "make dirty");
+    wait_drained(200, "make dirty");
+    host_modify(host, line);
+  endtask
+
+  // DR-2: two misses to one set with a write-queue drain between them, at every spacing
+  task automatic case_dr2();
+    $display("cycle %0d: DR-2, two misses to one set, spacing 0 to 8", cycle);
+    for (int gap = 0; gap <= 8; gap++) begin
+      logic [SET_W-1:0] set;
+      logic [1:0] bank;
+      slice_line_t first;
+      slice_line_t second;
+      txn_c check;
+      bank = gap % BANKS;
+      set = fresh_set();
+
+      // Three lines already in the set, so the second miss must evict
+      for (int index = 0; index < 3; index++)
+        void'(ask(index, OP_MEMRDS, line_of(bank, set, 100 + index), 0));
+      wait_drained(500, "DR-2 fill");
+      first = line_of(bank, set, 1);
+      second = line_of(bank, set, 2);
+      void'(ask(4, OP_MEMRDS, first, 0));
+      void'(ask(5, OP_MEMRDS, second, gap));
+      wait_drained(1000, "DR-2 pair");
+
+      // Both lines keep their sharers: taking them exclusive must invalidate those
+      check = ask(6, OP_MEMRDA, first, 0);
+      check = ask(7, OP_MEMRDA, second, 0);
+      settle("DR-2");
+    end
+  endtask
+
+  // DR-3: a miss that evicts, and requests for every line of its set one to three cycles after it,
+  // or one for a line of the set one or two cycles before it
+  task automatic case_dr3();
+    int offsets[5] = '{-2, -1, 1, 2, 3};
+    $display("cycle %0d: DR-3, a miss and requests for its possible victims, offsets -2 to 3", cycle);
+    foreach (offsets[position]) begin
+      for (int rotation = 0; rotation < WAYS; rotation++) begin
+        logic [SET_W-1:0] set;
+        logic [1:0] bank;
+        slice_line_t held[WAYS];
+        int offset;
+        offset = offsets[position];
+        bank = random_below(BANKS);
+        set = fresh_set();
+        for (int way = 0; way < WAYS; way++) begin
+          held[way] = line_of(bank, set, way);
+          void'(ask(way, OP_MEMRDS, held[way], 0));
+        end
+        wait_drained(500, "DR-3 fill");
+        if (offset < 0) begin
+          void'(ask(9, OP_MEMRDS, held[rotation], 0));
+          void'(ask(8, OP_MEMRDS, line_of(bank, set, 50), -offset));
+        end else begin
+          void'(ask(8, OP_MEMRDS, line_of(bank, set, 50), 0));
+          for (int step = 0; step < WAYS; step++)
+            void'(ask(9, OP_MEMRDS, held[(rotation + step) % WAYS], offset + step));
+        end
+        wait_drained(2000, "DR-3 race");
+
+        // Every line that host 9 holds must be invalidated before another host takes it
+        for (int way = 0; way < WAYS; way++)
+          void'(ask(10, OP_MEMRDA, held[way], 0));
+        settle("DR-3");
+      end
+    end
+  endtask
+
+  // DR-4: three requests to one line while it is being back-invalidated
+  task automatic case_dr4();
+    slice_line_t line;
+    txn_c first;
+    $display("cycle %0d: DR-4, three requests to one line during a back-invalidate", cycle);
+    line = line_of(random_below(BANKS), fresh_set(), 0);
+    make_dirty(1, line);
+    snoop_hold[1] = 1'b1;
+    first = ask(2, OP_MEMRDA, line, 0);
+    wait_cycles(12);
+    void'(ask(3, OP_MEMRDS, line, 0));
+    void'(ask(4, OP_MEMRDA, line, 0));
+    void'(ask(5, OP_MEMRDS, line, 0));
+    wait_cycles(40);
+    if (first.completed)
+      error("DR-4: the MemRdA completed while its owner had not answered the BISnp");
+    snoop_hold[1] = 1'b0;
+    settle("DR-4");
+  endtask
+
+  // SR-1: the conflict queue fills while the owners' MemWr and BIRsp must still pass
+  task automatic case_sr1();
+    slice_line_t first;
+    slice_line_t second;
+    int low;
+    $display("cycle %0d: SR-1, full conflict queue behind two back-invalidates", cycle);
+    first = line_of(random_below(BANKS), fresh_set(), 0);
+    second = line_of(random_below(BANKS), fresh_set(), 1);
+    make_dirty(1, first);
+    make_dirty(2, second);
+    snoop_hold[1] = 1'b1;
+    snoop_hold[2] = 1'b1;
+    void'(ask(3, OP_MEMRDA, first, 0));
+    void'(ask(4, OP_MEMRDA, second, 0));
+    for (int host = 5; host < HOSTS; host++) begin
+      void'(ask(host, OP_MEMRDS, first, 0));
+      void'(ask(host, OP_MEMRDS, second, 0));
+    end
+
+    // Wait until the slice refuses Req, then let the owners write back and answer
+    low = 0;
+    for (int count = 0; count < 400 && low < 20; count++) begin
+      wait_cycles(1);
+      low = req_ready ? 0 : low + 1;
+    end
+    if (low < 20)
+      error("SR-1: req_ready never stayed low, so the conflict queue did not fill");
+    else
+      $display("cycle %0d: conflict queue full, %0d Req still waiting at the port", cycle, req_queue.size());
+    snoop_hold[1] = 1'b0;
+    snoop_hold[2] = 1'b0;
+    settle("SR-1");
+  endtask
+
+  // SR-3: five misses to one full set while its victims are being invalidated
+  task automatic case_sr3();
+    logic [SET_W-1:0] set;
+    logic [1:0] bank;
+    $display("cycle %0d: SR-3, five misses to one full set during back-invalidates", cycle);
+    bank = random_below(BANKS);
+    set = fresh_set();
+    for (int way = 0; way < WAYS; way++)
+      void'(ask(way, OP_MEMRDS, line_of(bank, set, way), 0));
+    wait_drained(500, "SR-3 fill");
+    snoop_hold[3:0] = '1;
+    for (int miss = 0; miss < 5; miss++)
+      void'(ask(8 + miss, OP_MEMRDS, line_of(bank, set, 10 + miss), 0));
+    wait_cycles(60);
+    snoop_hold[3:0] = '0;
+    settle("SR-3");
+  endtask
+
+  // SR-2: MemWr from a host that does not own the line, to a shared and to an owned line, is refused
+  task automatic case_sr2();
+    slice_line_t shared_line;
+    slice_line_t owned_line;
+    txn_c write;
+    $display("cycle %0d: SR-2, MemWr from a host that does not own the line", cycle);
+    shared_line = line_of(random_below(BANKS), fresh_set(), 0);
+    owned_line = line_of(random_below(BANKS), fresh_set(), 1);
+    void'(ask(1, OP_MEMRDS, shared_line, 0));
+    void'(ask(2, OP_MEMRDS, shared_line, 0));
+    make_dirty(3, owned_line);
+    write = host_write(4, shared_line, 0);
+    settle("SR-2 shared");
+    if (write.response != RSP_ERR || write.memory_seen)
+      error("SR-2: a MemWr to a line that two other hosts share was not refused");
+    write = host_write(4, owned_line, 0);
+    settle("SR-2 owned");
+    if (write.response != RSP_ERR || write.memory_seen)
+      error("SR-2: a MemWr to a line that another host owns was not refused");
+  endtask
+
+  // MF-1: a replay that writes nothing must still wake the request behind it
+  task automatic case_mf1();
+    slice_line_t line;
+    txn_c last;
+    $display("cycle %0d: MF-1, a replay that changes no word, with a request behind it", cycle);
+    line = line_of(random_below(BANKS), fresh_set(), 0);
+    make_dirty(1, line);
+    snoop_hold[1] = 1'b1;
+    void'(ask(2, OP_MEMRDA, line, 0));
+    wait_cycles(10);
+    void'(ask(4, OP_MEMCLNEVCT, line, 0));
+    last = ask(5, OP_MEMRDS, line, 2);
+    wait_cycles(30);
+    snoop_hold[1] = 1'b0;
+    settle("MF-1");
+    if (!last.completed)
+      error("MF-1: the request behind a replay that wrote nothing never completed");
+  endtask
+
+  // MF-2: a request for a line whose entry's word leaves the write queue, at every spacing
+  task automatic case_mf2();
+    $display("cycle %0d: MF-2, a request meeting an entry as its word is written, spacing 0 to 8", cycle);
+    for (int gap = 0; gap <= 8; gap++) begin
+      slice_line_t line;
+      line = line_of(gap % BANKS, fresh_set(), 0);
+      void'(ask(1, OP_MEMRDS, line, 0));
+      wait_drained(200, "MF-2 fill");
+      void'(ask(2, OP_MEMRDS, line, 0));
+      void'(ask(3, OP_MEMRDS, line, gap));
+      void'(ask(4, OP_MEMRDA, line, gap + 1));
+      settle("MF-2");
+    end
+  endtask
+
+  // BIConflictAck after the completion that the slice ordered first
+  task automatic case_conflict_order();
+    slice_line_t line;
+    txn_c read;
+    txn_c take;
+    $display("cycle %0d: BIConflictAck behind the requester's own Cmp-S", cycle);
+    line = line_of(random_below(BANKS), fresh_set(), 0);
+    rsp_hold = 1'b1;
+    read = ask(5, OP_MEMRDS, line, 0);
+    wait_cycles(12);
+    take = ask(6, OP_MEMRDA, line, 0);
+    wait_cycles(30);
+    if (conflicts_sent == 0)
+      error("conflict order: host 5 sent no BIConflict");
+    rsp_hold = 1'b0;
+    settle("conflict order");
+    if (read.response_cycle > take.response_cycle)
+      error("conflict order: Cmp-E of the second request came before Cmp-S of the first");
+  endtask
+
+  // MemWr from the owner during a back-invalidate of its line and of its line as a victim
+  task automatic case_write_during_invalidate();
+    slice_line_t line;
+    logic [SET_W-1:0] set;
+    logic [1:0] bank;
+    txn_c take;
+    $display("cycle %0d: MemWr during a back-invalidate, of the line and of a victim", cycle);
+    line = line_of(random_below(BANKS), fresh_set(), 0);
+    make_dirty(1, line);
+    take = ask(2, OP_MEMRDS, line, 0);
+    settle("MemWr during back-invalidate");
+
+    bank = random_below(BANKS);
+    set = fresh_set();
+    for (int way = 0; way < WAYS; way++)
+      make_dirty(way, line_of(bank, set, way));
+    void'(ask(7, OP_MEMRDA, line_of(bank, set, 9), 0));
+    settle("MemWr of a victim");
+  endtask
+
+  task automatic run_directed();
+    issue_per_mille = 0;
+    birsp_delay_max = 4;
+    case_dr2();
+    case_dr3();
+    case_dr4();
+    case_sr1();
+    case_sr2();
+    case_sr3();
+    case_mf1();
+    case_mf2();
+    case_conflict_order();
+    case_write_during_invalidate();
+    drain("directed cases");
+  endtask
+
+  // Flip stored bits of one word of one macro
+  task automatic inject(input logic [1:0] bank, input int way, input logic [SET_W-1:0] set, input logic [63:0] mask);
+    dir_mem_fault_pkg::target = $sformatf("g_bank[%0d].u_bank.g_way[%0d].u_way.u_macro", bank, way);
+    dir_mem_fault_pkg::address = set;
+    dir_mem_fault_pkg::flip_mask = mask;
+    dir_mem_fault_pkg::armed = 1'b1;
+    wait_cycles(2);
+    if (dir_mem_fault_pkg::armed) begin
+      error($sformatf("no macro matched %s: the error was not injected", dir_mem_fault_pkg::target));
+      dir_mem_fault_pkg::armed = 1'b0;
+    end
+  endtask
+
+  task automatic expect_pulses(input int corrected, input int uncorrected, input logic [1:0] bank,
+                               input logic [SET_W-1:0] set, input int way, input string what);
+    if (ecc_corrected_pulses != corrected || ecc_uncorrected_pulses != uncorrected)
+      error($sformatf("%s: %0d corrected and %0d uncorrected pulses, expected %0d and %0d", what, ecc_corrected_pulses,
+                      ecc_uncorrected_pulses, corrected, uncorrected));
+    else if (corrected + uncorrected > 0 && last_ecc_location != {bank, set, way[1:0]})
+      error($sformatf("%s: ecc_location bank %0d set %0d way %0d, expected %0d %0d %0d", what, last_ecc_location[10:9],
+                      last_ecc_location[8:2], last_ecc_location[1:0], bank, set, way));
+    ecc_corrected_pulses = 0;
+    ecc_uncorrected_pulses = 0;
+  endtask
+
+  // ECC: single-bit errors corrected and written back; double-bit errors poison their way
+  task automatic run_ecc();
+    logic [1:0] bank;
+    logic [SET_W-1:0] set;
+    slice_line_t line;
+    txn_c txn;
+    ecc_expected = 1'b1;
+    issue_per_mille = 0;
+
+    // Single-bit error in each way, a fresh set each time, in data, tag and check bits
+    $display("cycle %0d: ECC, single-bit errors", cycle);
+    for (int way = 0; way < WAYS; way++) begin
+      bank = random_below(BANKS);
+      set = fresh_set();
+      line = line_of(bank, set, 0);
+      txn = ask(1, OP_MEMRDS, line, 0);
+      settle("ECC fill");
+      inject(bank, way, set, 64'd1 << (way * 19 % 64));
+      txn = ask(1, OP_MEMRDS, line, 0);
+      settle("ECC single-bit lookup");
+      expect_pulses(1, 0, bank, set, way, "single-bit error");
+      txn = ask(1, OP_MEMRDS, line, 0);
+      settle("ECC lookup after the write-back");
+      expect_pulses(0, 0, bank, set, way, "lookup after the corrected word was written back");
+    end
+
+    // Double-bit error in a free way of an empty set, then misses there broadcast
+    $display("cycle %0d: ECC, double-bit error in a free way", cycle);
+    bank = random_below(BANKS);
+    set = fresh_set();
+    inject(bank, 2, set, 64'h0000_0101_0000_0000);
+    txn = ask(3, OP_MEMRDS, line_of(bank, set, 0), 0);
+    txn.poison_detect = 1'b1;
+    settle("ECC double-bit detection");
+    expect_pulses(0, 1, bank, set, 2, "double-bit error");
+    txn = ask(3, OP_MEMRDS, line_of(bank, set, 0), 0);
+    txn = ask(4, OP_MEMRDA, line_of(bank, set, 1), 0);
+    txn = ask(5, OP_MEMRDI, line_of(bank, set, 2), 0);
+    settle("misses in a poisoned set");
+    host_modify(4, line_of(bank, set, 1));
+    txn = host_write(4, line_of(bank, set, 1), 0);
+    settle("writeback in a poisoned set");
+
+    // DR-6 and SR-4: a set holding one dirty line, one way poisoned per set
+    $display("cycle %0d: ECC, double-bit error over a dirty line (DR-6, SR-4)", cycle);
+    for (int way = 0; way < 2 * WAYS; way++) begin
+      slice_line_t dirty;
+      slice_line_t other;
+      int owner;
+      bank = random_below(BANKS);
+      set = fresh_set();
+      owner = 6 + way % WAYS;
+      dirty = line_of(bank, set, 0);
+      other = line_of(bank, set, 7);
+      make_dirty(owner, dirty);
+      inject(bank, way % WAYS, set, 64'h0000_0000_0008_0010);
+      txn = ask(12, OP_MEMCLNEVCT, other, 0);
+      txn.poison_detect = 1'b1;
+      txn.poison_has_candidate = 1'b1;
+      txn.poison_line = dirty;
+      settle("detection");
+      expect_pulses(0, 1, bank, set, way % WAYS, "double-bit error over a dirty line");
+      if (way < WAYS) begin
+        txn = ask(2, OP_MEMRDS, dirty, 0);
+        settle("DR-6 request from another host");
+      end else begin
+        txn = host_write(owner, dirty, 0);
+        settle("SR-4 writeback");
+        if (txn.response != RSP_CMP || txn.response_cycle > txn.accept_cycle + 20)
+          error("SR-4: the owner's writeback to a poisoned set did not complete at once");
+      end
+    end
+
+    if (lost_lines == 0)
+      error("DR-6: in no set did the double-bit error hit the dirty line's own way");
+    else
+      $display("cycle %0d: DR-6: %0d dirty lines lost to a poisoned way and recovered by a broadcast", cycle, lost_lines);
+
+    // MF-3: a MemWr from a host that does not own a poisoned line is forwarded. That host breaks the
+    // rule that a host owns a line before it writes it, so its write is kept out of the data checks.
+    $display("cycle %0d: ECC, MF-3, MemWr from a non-owner to a poisoned line", cycle);
+    lost_lines = 0;
+    for (int way = 0; way < WAYS; way++) begin
+      slice_line_t dirty;
+      bank = random_below(BANKS);
+      set = fresh_set();
+      dirty = line_of(bank, set, 0);
+      make_dirty(10, dirty);
+      inject(bank, way, set, 64'h0000_0200_0000_0400);
+      txn = ask(12, OP_MEMCLNEVCT, line_of(bank, set, 7), 0);
+      txn.poison_detect = 1'b1;
+      txn.poison_has_candidate = 1'b1;
+      txn.poison_line = dirty;
+      settle("detection");
+      expect_pulses(0, 1, bank, set, way, "double-bit error before MF-3");
+      txn = host_write(11, dirty, 0);
+      txn.purpose = PURPOSE_ROGUE_WRITE;
+      settle("MF-3 write");
+    end
+    if (lost_lines == 0)
+      error("MF-3: in no set did the double-bit error hit the owned line's way");
+
+    // All four ways poisoned: reads and ownership fail, MemRdI broadcasts, writes pass
+    $display("cycle %0d: ECC, a fully poisoned set", cycle);
+    bank = random_below(BANKS);
+    set = fresh_set();
+    for (int way = 0; way < WAYS; way++) begin
+      inject(bank, way, set, 64'h8000_0000_0000_0001);
+      txn = ask(13, OP_MEMRDI, line_of(bank, set, 20 + way), 0);
+      txn.poison_detect = 1'b1;
+      settle("detection");
+      expect_pulses(0, 1, bank, set, way, "double-bit error, full set");
+    end
+    txn = ask(14, OP_MEMRDS, line_of(bank, set, 30), 0);
+    txn = ask(15, OP_MEMRDI, line_of(bank, set, 31), 0);
+    txn = ask(0, OP_MEMCLNEVCT, line_of(bank, set, 32), 0);
+    txn = host_write(1, line_of(bank, set, 33), 0);
+    settle("fully poisoned set");
+    drain("ECC");
+  endtask
+
+  // DR-10: a stream on one bank in which every lookup changes its word
+  task automatic run_stream();
+    logic [1:0] bank;
+    slice_line_t lines_of_bank[SETS];
+    longint unsigned start_cycle;
+    longint unsigned start_count;
+    real rate;
+    issue_per_mille = 0;
+    bank = random_below(BANKS);
+    for (int set = 0; set < SETS; set++)
+      lines_of_bank[set] = line_of(bank, set[SET_W-1:0], set);
+    $display("cycle %0d: stream of 512 lookups to bank %0d, each adding a sharer", cycle, bank);
+    for (int round = 0; round < 4; round++)
+      for (int set = 0; set < SETS; set++)
+        void'(ask(round, OP_MEMRDS, lines_of_bank[set], 0));
+    while (accepted_requests < 56)
+      wait_cycles(1);
+    start_cycle = cycle;
+    start_count = accepted_requests;
+    while (accepted_requests < start_count + 400)
+      wait_cycles(1);
+    rate = 1000.0 * real'(accepted_requests - start_count) / real'(cycle - start_cycle);
+    $display("cycle %0d: single-bank stream ran at %0.1f lookups per 1,000 cycles", cycle, rate);
+    $display("FIGURE stream_lookups_per_kcycle %0d", int'(rate));
+    if (rate < 480.0 || rate > 510.0)
+      error($sformatf("single-bank stream at %0.1f lookups per 1,000 cycles, expected one every two cycles", rate));
+    drain("stream");
+  endtask
+
+  // One lookup per cycle on hits that write nothing, spread over the banks
+  task automatic run_throughput();
+    slice_line_t hot[64];
+    longint unsigned start_cycle;
+    longint unsigned start_count;
+    real rate;
+    issue_per_mille = 0;
+    for (int index = 0; index < 64; index++) begin
+      hot[index] = line_of(index % BANKS, fresh_set(), index);
+      void'(ask(0, OP_MEMRDS, hot[index], 0));
+    end
+    wait_drained(2000, "throughput warm-up");
+    $display("cycle %0d: 3,000 hits, each by a host that already shares its line", cycle);
+    start_count = accepted_requests;
+    for (int index = 0; index < 3000; index++)
+      void'(ask(0, OP_MEMRDS, hot[index % 64], 0));
+    while (accepted_requests < start_count + 500)
+      wait_cycles(1);
+    start_cycle = cycle;
+    start_count = accepted_requests;
+    wait_cycles(2000);
+    rate = 1000.0 * real'(accepted_requests - start_count) / real'(cycle - start_cycle);
+    $display("cycle %0d: hits ran at %0.1f lookups per 1,000 cycles", cycle, rate);
+    $display("FIGURE slice_lookups_per_kcycle %0d", int'(rate));
+    if (rate < 990.0)
+      error($sformatf("hits ran at %0.1f lookups per 1,000 cycles, below 990", rate));
+    drain("throughput");
+  endtask
+
+  // Slice resets at the minimum length in mid-traffic, each followed by an access in the first cycle
+  task automatic run_reset(input int resets);
+    make_pool(2, 6, 6);
+    issue_per_mille = 400;
+    rsp_stall_percent = 20;
+    bisnp_stall_percent = 20;
+    mem_stall_percent = 20;
+    for (int round = 0; round < resets; round++) begin
+      slice_line_t line;
+      txn_c read;
+      txn_c write;
+      hosts_issue = 1'b1;
+      wait_cycles(500 + int'(random_below(1500)));
+      hosts_issue = 1'b0;
+      $display("cycle %0d: slice reset for %0d cycle in mid-traffic, %0d transfers open", cycle,
+               SLICE_RESET_MIN_CYCLES, open_work());
+      reset_slice(SLICE_RESET_MIN_CYCLES);
+
+      // Offered from the release on, so each is taken in the first cycle its ready rises
+      line = line_pool[random_below(line_pool.size())];
+      read = ask(3, OP_MEMRDS, line, 0);
+      write = host_write(4, line_pool[random_below(line_pool.size())], 0);
+      wait_clear();
+      wait_applied(read, 200, "first request after the reset");
+      wait_applied(write, 200, "first write after the reset");
+      $display("cycle %0d: after clear_done, MemWr accepted in %0d cycles, MemRdS in %0d", cycle,
+               write.accept_cycle - clear_done_cycle, read.accept_cycle - clear_done_cycle);
+      wait_drained(2000, "after the reset");
+    end
+    drain("reset");
+  endtask
+
+  // Run selection
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    if (!$value$plusargs("seed=%d", seed_value))
+      seed_value = 1;
+    seed(longint'(seed_value));
+    verbose = $test$plusargs("verbose");
+    slice_id = random_below(SLICES);
+    slice_number = slice_id;
+    $display("run %s, seed %0d, slice_id %0d, clock %0.3f ns", test_name, seed_value, slice_id, period_ns);
+    reset_slice(test_name == "reset_random_start" ? SLICE_RESET_MIN_CYCLES : 8);
+    wait_clear();
+    case (test_name)
+      "random": begin
+        cycle_limit = 120000;
+        run_random(40000);
+      end
+      "backpressure": begin
+        cycle_limit = 150000;
+        rsp_stall_percent = 35;
+        bisnp_stall_percent = 35;
+        mem_stall_percent = 35;
+        stall_burst_per_mille = 8;
+        stall_burst_cycles = 40;
+        run_random(40000);
+      end
+      "directed": begin
+        cycle_limit = 200000;
+        run_directed();
+      end
+      "ecc": begin
+        cycle_limit = 100000;
+        run_ecc();
+      end
+      "stream": begin
+        cycle_limit = 20000;
+        run_stream();
+      end
+      "throughput": begin
+        cycle_limit = 30000;
+        run_throughput();
+      end
+      "reset", "reset_random_start": begin
+        cycle_limit = 100000;
+        run_reset(4);
+      end
+      default: error($sformatf("no run named %s", test_name));
+    endcase
+    wait_cycles(4);
+    finish_run();
+  end
+
+endmodule
