@@ -5,7 +5,6 @@ module dir_channel_merge #(
 ) (
   input logic clk,
   input logic reset,
-  input logic ready_off,
 
   input logic launch_valid,
   input logic [63:0] launch_data,
@@ -102,7 +101,7 @@ module dir_channel_merge #(
 
   // Accept from the slice only while the skid register is free
   always_ff @(posedge clk) begin
-    if (ready_off)
+    if (reset)
       slice_ready <= 1'b0;
     else
       slice_ready <= !skid_valid_next;

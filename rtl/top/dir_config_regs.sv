@@ -5,7 +5,6 @@ module dir_config_regs
 (
   input logic clk,
   input logic reset,
-  input logic ready_off,
 
   input logic axi_awvalid,
   output logic axi_awready,
@@ -35,6 +34,7 @@ module dir_config_regs
   output logic [4:0] irq_clear,
   output logic [SLICES-1:0] count_clear,
 
+  input logic power_fail,
   input logic [12:0] power_status,
   input logic [4:0] irq_status,
   input logic [SLICES-1:0] log_valid,
@@ -92,7 +92,7 @@ module dir_config_regs
   assign write_now = address_held && data_held && !axi_bvalid;
 
   always_ff @(posedge clk) begin
-    if (ready_off) begin
+    if (reset) begin
       axi_awready <= 1'b0;
       axi_wready <= 1'b0;
     end else begin
@@ -143,6 +143,10 @@ module dir_config_regs
       if (write_index == REG_IRQ_ENABLE && write_strobe[0])
         irq_enable <= write_data[4:0];
     end
+
+    // A power failure sets iso over any write in the same cycle, so software must power up again
+    if (!reset && power_fail)
+      isolate <= 1'b1;
   end
 
   // Pass clearing writes to the core clock as a one-cycle pulse
@@ -209,7 +213,7 @@ module dir_config_regs
   end
 
   always_ff @(posedge clk) begin
-    if (ready_off)
+    if (reset)
       axi_arready <= 1'b0;
     else
       axi_arready <= !(axi_rvalid || (axi_arvalid && axi_arready)) || (axi_rvalid && axi_rready && !(axi_arvalid && axi_arready));

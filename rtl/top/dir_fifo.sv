@@ -31,14 +31,23 @@ module dir_fifo #(
     assign kept = count - COUNT_W'(pop);
     assign head = entry[0];
 
-    always_ff @(posedge clk) begin
-      for (int index = 0; index < DEPTH; index++) begin
+    // Shift towards the head on a pop
+    for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+      logic [WIDTH-1:0] next_entry;
+
+      if (index < DEPTH - 1) begin : g_inner
+        assign next_entry = entry[index+1];
+      end else begin : g_last
+        assign next_entry = entry[index];
+      end
+
+      always_ff @(posedge clk) begin
         if (CLEAR_DATA && reset)
           entry[index] <= '0;
         else if (push && kept == COUNT_W'(index))
           entry[index] <= push_data;
-        else if (pop && index < DEPTH - 1)
-          entry[index] <= entry[(index + 1) % DEPTH];
+        else if (pop)
+          entry[index] <= next_entry;
       end
     end
   end else begin : g_ring
@@ -48,8 +57,8 @@ module dir_fifo #(
     logic [WIDTH-1:0] entry [RING];
     logic [WIDTH-1:0] head_entry;
     logic [WIDTH-1:0] ring_head;
-    logic [POINTER_W-1:0] read_pointer;
-    logic [POINTER_W-1:0] write_pointer;
+    logic [RING-1:0] read_place;
+    logic [RING-1:0] write_place;
     logic to_head;
     logic from_ring;
     logic ring_keep;
@@ -62,10 +71,8 @@ module dir_fifo #(
 
     always_comb begin
       ring_head = '0;
-      for (int index = 0; index < RING; index++) begin
-        if (read_pointer == POINTER_W'(index))
-          ring_head = entry[index];
-      end
+      for (int index = 0; index < RING; index++)
+        ring_head = ring_head | (entry[index] & {WIDTH{read_place[index]}});
     end
 
     // Write every push into the ring, so its enable does not wait for the pop
@@ -73,7 +80,7 @@ module dir_fifo #(
       for (int index = 0; index < RING; index++) begin
         if (CLEAR_DATA && reset)
           entry[index] <= '0;
-        else if (push && write_pointer == POINTER_W'(index))
+        else if (push && write_place[index])
           entry[index] <= push_data;
       end
     end
@@ -87,15 +94,37 @@ module dir_fifo #(
         head_entry <= push_data;
     end
 
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        read_pointer <= '0;
-        write_pointer <= '0;
-      end else begin
-        if (from_ring)
-          read_pointer <= (read_pointer == POINTER_W'(RING - 1)) ? '0 : read_pointer + POINTER_W'(1);
-        if (ring_keep)
-          write_pointer <= (write_pointer == POINTER_W'(RING - 1)) ? '0 : write_pointer + POINTER_W'(1);
+    // Step the places round the ring. A ring of 2^n places counts in binary and wraps by itself;
+    // any other keeps its places one-hot, so that no pointer value lies past its end.
+    if (RING == 1 << POINTER_W) begin : g_binary
+      logic [POINTER_W-1:0] read_pointer;
+      logic [POINTER_W-1:0] write_pointer;
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          read_pointer <= '0;
+          write_pointer <= '0;
+        end else begin
+          read_pointer <= read_pointer + POINTER_W'(from_ring);
+          write_pointer <= write_pointer + POINTER_W'(ring_keep);
+        end
+      end
+
+      for (genvar index = 0; index < RING; index++) begin : g_place
+        assign read_place[index] = read_pointer == POINTER_W'(index);
+        assign write_place[index] = write_pointer == POINTER_W'(index);
+      end
+    end else begin : g_one_hot
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          read_place <= RING'(1);
+          write_place <= RING'(1);
+        end else begin
+          if (from_ring)
+            read_place <= {read_place[RING-2:0], read_place[RING-1]};
+          if (ring_keep)
+            write_place <= {write_place[RING-2:0], write_place[RING-1]};
+        end
       end
     end
   end

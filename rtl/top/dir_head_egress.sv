@@ -7,6 +7,7 @@ module dir_head_egress
   input logic reset,
 
   input logic [SLICES-1:0] rsp_queue_valid,
+  input logic [SLICES-1:0] rsp_queue_urgent,
   input logic [SLICES-1:0][17:0] rsp_queue_data,
   output logic [SLICES-1:0] rsp_queue_pop,
   input logic [SLICES-1:0] answer_valid,
@@ -27,7 +28,12 @@ module dir_head_egress
   localparam int PORT_DEPTH = 2;
 
   // Response sources: slice queues at s, the top's own answers at 4+c
+  logic urgent_turn;
+  logic urgent_first;
   logic [2*SLICES-1:0] rsp_request;
+  logic [2*SLICES-1:0] plain_grant;
+  logic [SLICES-1:0] urgent_request;
+  logic [SLICES-1:0] urgent_grant;
   logic [2*SLICES-1:0] rsp_grant;
   logic [19:0] rsp_pick;
   logic [1:0] rsp_count;
@@ -44,8 +50,29 @@ module dir_head_egress
   assign rsp_room = rsp_count < 2'(PORT_DEPTH);
   assign bisnp_room = bisnp_count < 2'(PORT_DEPTH);
 
-  // Arbitrate responses while the port queue has room
-  assign rsp_request = {answer_valid & {SLICES{rsp_room}}, rsp_queue_valid & {SLICES{rsp_room}}};
+  // Serve nearly full slice queues first in every other cycle, so that no slice stops for a full
+  // queue while its other queues drain. The plain round robin of the other cycles bounds every wait.
+  always_ff @(posedge clk) begin
+    if (reset)
+      urgent_turn <= 1'b0;
+    else
+      urgent_turn <= !urgent_turn;
+  end
+
+  assign urgent_first = urgent_turn && rsp_room && |rsp_queue_urgent;
+  assign urgent_request = rsp_queue_urgent & {SLICES{urgent_first}};
+
+  dir_round_robin #(
+    .COUNT(SLICES)
+  ) u_urgent_arbiter (
+    .clk(clk),
+    .reset(reset),
+    .request(urgent_request),
+    .grant(urgent_grant)
+  );
+
+  // Arbitrate all sources round robin while the port queue has room
+  assign rsp_request = urgent_first ? '0 : {answer_valid & {SLICES{rsp_room}}, rsp_queue_valid & {SLICES{rsp_room}}};
 
   dir_round_robin #(
     .COUNT(2 * SLICES)
@@ -53,8 +80,10 @@ module dir_head_egress
     .clk(clk),
     .reset(reset),
     .request(rsp_request),
-    .grant(rsp_grant)
+    .grant(plain_grant)
   );
+
+  assign rsp_grant = plain_grant | {{SLICES{1'b0}}, urgent_grant};
 
   assign rsp_queue_pop = rsp_grant[SLICES-1:0];
   assign answer_pop = rsp_grant[2*SLICES-1:SLICES];

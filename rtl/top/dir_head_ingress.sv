@@ -7,7 +7,6 @@ module dir_head_ingress
 ) (
   input logic clk,
   input logic reset,
-  input logic ready_off,
 
   input logic shared_enable,
   input logic [31:0] shared_base,
@@ -218,7 +217,7 @@ module dir_head_ingress
 
   // Accept a request only while every queue has room for two more, pops aside
   always_ff @(posedge clk) begin
-    if (ready_off)
+    if (reset)
       req_ready <= 1'b0;
     else
       req_ready <= &req_room;
@@ -271,7 +270,7 @@ module dir_head_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (ready_off)
+    if (reset)
       rwd_ready <= 1'b0;
     else
       rwd_ready <= &rwd_room;
@@ -297,7 +296,7 @@ module dir_head_ingress
   assign birsp_count_next = birsp_count + 2'(birsp_push) - 2'(birsp_head_pop);
 
   always_ff @(posedge clk) begin
-    if (ready_off)
+    if (reset)
       birsp_ready <= 1'b0;
     else
       birsp_ready <= birsp_count_next < 2'(BIRSP_DEPTH);

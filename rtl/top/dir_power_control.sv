@@ -16,32 +16,33 @@ module dir_power_control
   output logic power_fail
 );
 
-  localparam int SETTLE_CYCLES = 16;
+  localparam int HOLD_CYCLES = 16;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     STATE_OFF,
-    STATE_SETTLE,
+    STATE_HOLD,
     STATE_CLEAR,
-    STATE_ON,
-    STATE_DOWN
+    STATE_ON
   } power_state_t;
 
   power_state_t state;
   power_state_t state_next;
-  logic [4:0] settle_count;
+  logic [3:0] hold_count;
+  logic fail_now;
+  logic fail_first;
 
-  // Step through the power-up and power-down sequences
+  // Step through the power-up sequence; iso or a power-good loss ends it
   always_comb begin
     state_next = state;
     case (state)
       STATE_OFF: begin
         if (rail_on && power_good)
-          state_next = STATE_SETTLE;
+          state_next = STATE_HOLD;
       end
-      STATE_SETTLE: begin
+      STATE_HOLD: begin
         if (!rail_on || !power_good)
           state_next = STATE_OFF;
-        else if (settle_count == 5'(SETTLE_CYCLES - 1))
+        else if (hold_count == 4'(HOLD_CYCLES - 1))
           state_next = STATE_CLEAR;
       end
       STATE_CLEAR: begin
@@ -52,10 +53,6 @@ module dir_power_control
       end
       STATE_ON: begin
         if (isolate || !power_good)
-          state_next = STATE_DOWN;
-      end
-      STATE_DOWN: begin
-        if (!rail_on)
           state_next = STATE_OFF;
       end
       default: state_next = STATE_OFF;
@@ -71,10 +68,10 @@ module dir_power_control
 
   // Count the cycles of reset after power-good
   always_ff @(posedge clk) begin
-    if (reset || state != STATE_SETTLE)
-      settle_count <= '0;
+    if (reset || state != STATE_HOLD)
+      hold_count <= '0;
     else
-      settle_count <= settle_count + 5'd1;
+      hold_count <= hold_count + 4'd1;
   end
 
   // Drive reset and clamps from registers
@@ -83,12 +80,23 @@ module dir_power_control
       slice_reset_n <= 1'b0;
       status_open <= 1'b0;
       traffic_open <= 1'b0;
-      power_fail <= 1'b0;
     end else begin
       slice_reset_n <= state_next == STATE_CLEAR || state_next == STATE_ON;
       status_open <= state_next == STATE_CLEAR || state_next == STATE_ON;
       traffic_open <= state_next == STATE_ON;
-      power_fail <= state == STATE_ON && !power_good;
+    end
+  end
+
+  // Hold a power failure for two cycles, so that exactly one clk_cfg edge sees it and sets iso
+  assign fail_now = state == STATE_ON && !power_good;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fail_first <= 1'b0;
+      power_fail <= 1'b0;
+    end else begin
+      fail_first <= fail_now;
+      power_fail <= fail_now || fail_first;
     end
   end
 

@@ -8,7 +8,6 @@ module dir_slice_link
 ) (
   input logic clk,
   input logic reset,
-  input logic ready_off,
   input logic traffic_open,
 
   input logic [HEADS-1:0] req_head_valid,
@@ -24,6 +23,7 @@ module dir_slice_link
   output logic [HEADS-1:0] rsp_queue_valid,
   output logic [HEADS-1:0][17:0] rsp_queue_data,
   input logic [HEADS-1:0] rsp_queue_pop,
+  output logic [HEADS-1:0] rsp_queue_urgent,
   output logic bisnp_queue_valid,
   output logic [53:0] bisnp_queue_data,
   input logic bisnp_queue_pop,
@@ -47,13 +47,21 @@ module dir_slice_link
 
   localparam int BISNP_DEPTH = 2;
   localparam int RSP_COUNT_W = $clog2(RSP_QUEUE_DEPTH + 1);
+  localparam int SHORT_QUEUE = 2;
 
   // Crossbar registers towards the slice
+  logic req_held;
+  logic rwd_held;
+  logic birsp_held;
   logic req_accept;
+  logic [HEADS-1:0] req_shared;
+  logic [HEADS-1:0] req_choice;
   logic [HEADS-1:0] req_request;
   logic [HEADS-1:0] req_grant;
   logic [62:0] req_pick;
   logic rwd_accept;
+  logic [HEADS-1:0] rwd_shared;
+  logic [HEADS-1:0] rwd_choice;
   logic [HEADS-1:0] rwd_request;
   logic [HEADS-1:0] rwd_grant;
   logic [62:0] rwd_pick;
@@ -72,6 +80,7 @@ module dir_slice_link
   logic [RSP_COUNT_W-1:0] rsp_count_next [HEADS];
   logic [HEADS-1:0] rsp_room;
   logic [HEADS-1:0] rsp_room_next;
+  logic [HEADS-1:0] rsp_short;
 
   // BISnp queue and BIRsp register
   logic bisnp_push;
@@ -82,14 +91,26 @@ module dir_slice_link
   logic [HEADS-1:0] birsp_grant;
   logic [8:0] birsp_pick;
 
-  // Free the crossbar register when the slice takes it or the top answers it
-  assign req_accept = !slice_req_valid || (traffic_open ? slice_req_ready : req_answer);
-  assign rwd_accept = !slice_rwd_valid || (traffic_open ? slice_rwd_ready : rwd_answer);
+  // The clamp state in the cycle a request leaves its crossbar register decides, once, whether the
+  // slice takes it or the top answers it with an error. The slice sees no request while clamped.
+  assign slice_req_valid = req_held && traffic_open;
+  assign slice_rwd_valid = rwd_held && traffic_open;
+  assign req_accept = !req_held || (traffic_open ? slice_req_ready : req_answer);
+  assign rwd_accept = !rwd_held || (traffic_open ? slice_rwd_ready : rwd_answer);
 
-  // Grant shared Req heads round robin
-  for (genvar head = 0; head < HEADS; head++) begin : g_req_request
-    assign req_request[head] = req_head_valid[head] && req_head_data[head][QUEUE_ENTRY_W-1] && req_accept;
+  // Prefer heads with few answers queued from this slice. Responses then spread over the heads,
+  // so that no response queue fills and holds the slice while other heads' ports idle.
+  for (genvar head = 0; head < HEADS; head++) begin : g_short
+    assign rsp_short[head] = rsp_count[head] < RSP_COUNT_W'(SHORT_QUEUE);
   end
+
+  // Grant shared Req heads round robin, preferred heads first
+  for (genvar head = 0; head < HEADS; head++) begin : g_req_request
+    assign req_shared[head] = req_head_valid[head] && req_head_data[head][QUEUE_ENTRY_W-1];
+  end
+
+  assign req_choice = (|(req_shared & rsp_short)) ? (req_shared & rsp_short) : req_shared;
+  assign req_request = req_choice & {HEADS{req_accept}};
 
   dir_round_robin #(
     .COUNT(HEADS)
@@ -113,9 +134,9 @@ module dir_slice_link
 
   always_ff @(posedge clk) begin
     if (reset)
-      slice_req_valid <= 1'b0;
+      req_held <= 1'b0;
     else if (req_accept)
-      slice_req_valid <= |req_grant;
+      req_held <= |req_grant;
   end
 
   always_ff @(posedge clk) begin
@@ -125,8 +146,11 @@ module dir_slice_link
 
   // Do the same for shared RwD
   for (genvar head = 0; head < HEADS; head++) begin : g_rwd_request
-    assign rwd_request[head] = rwd_head_valid[head] && rwd_head_data[head][QUEUE_ENTRY_W-1] && rwd_accept;
+    assign rwd_shared[head] = rwd_head_valid[head] && rwd_head_data[head][QUEUE_ENTRY_W-1];
   end
+
+  assign rwd_choice = (|(rwd_shared & rsp_short)) ? (rwd_shared & rsp_short) : rwd_shared;
+  assign rwd_request = rwd_choice & {HEADS{rwd_accept}};
 
   dir_round_robin #(
     .COUNT(HEADS)
@@ -149,9 +173,9 @@ module dir_slice_link
 
   always_ff @(posedge clk) begin
     if (reset)
-      slice_rwd_valid <= 1'b0;
+      rwd_held <= 1'b0;
     else if (rwd_accept)
-      slice_rwd_valid <= |rwd_grant;
+      rwd_held <= |rwd_grant;
   end
 
   always_ff @(posedge clk) begin
@@ -162,8 +186,8 @@ module dir_slice_link
   // Answer for a clamped slice with an error, Req before RwD on one head
   assign req_answer_head = slice_req_data[7:6];
   assign rwd_answer_head = slice_rwd_data[7:6];
-  assign req_answer = !traffic_open && slice_req_valid && rsp_room[req_answer_head];
-  assign rwd_answer = !traffic_open && slice_rwd_valid && rsp_room[rwd_answer_head] && !(req_answer && req_answer_head == rwd_answer_head);
+  assign req_answer = !traffic_open && req_held && rsp_room[req_answer_head];
+  assign rwd_answer = !traffic_open && rwd_held && rsp_room[rwd_answer_head] && !(req_answer && req_answer_head == rwd_answer_head);
 
   // Sort slice responses and error answers into the queue of their head
   assign rsp_head = slice_rsp_data[7:6];
@@ -197,6 +221,7 @@ module dir_slice_link
     );
 
     assign rsp_queue_valid[head] = rsp_count[head] != '0;
+    assign rsp_queue_urgent[head] = rsp_count[head] >= RSP_COUNT_W'(RSP_QUEUE_DEPTH - 1);
     assign rsp_room[head] = rsp_count[head] < RSP_COUNT_W'(RSP_QUEUE_DEPTH);
     assign rsp_count_next[head] = rsp_count[head] + RSP_COUNT_W'(rsp_push[head]) - RSP_COUNT_W'(rsp_queue_pop[head]);
     assign rsp_room_next[head] = rsp_count_next[head] < RSP_COUNT_W'(RSP_QUEUE_DEPTH);
@@ -204,7 +229,7 @@ module dir_slice_link
 
   // Take a slice response only when every head queue has room
   always_ff @(posedge clk) begin
-    if (ready_off)
+    if (reset)
       slice_rsp_ready <= 1'b0;
     else
       slice_rsp_ready <= &rsp_room_next;
@@ -230,14 +255,15 @@ module dir_slice_link
   assign bisnp_count_next = bisnp_count + 2'(bisnp_push) - 2'(bisnp_queue_pop);
 
   always_ff @(posedge clk) begin
-    if (ready_off)
+    if (reset)
       slice_bisnp_ready <= 1'b0;
     else
       slice_bisnp_ready <= bisnp_count_next < 2'(BISNP_DEPTH);
   end
 
   // Grant BIRsp from the heads; discard it while the clamps are closed
-  assign birsp_accept = !slice_birsp_valid || slice_birsp_ready || !traffic_open;
+  assign slice_birsp_valid = birsp_held && traffic_open;
+  assign birsp_accept = !birsp_held || slice_birsp_ready || !traffic_open;
 
   for (genvar head = 0; head < HEADS; head++) begin : g_birsp_request
     assign birsp_request[head] = birsp_head_valid[head] && birsp_accept;
@@ -264,9 +290,9 @@ module dir_slice_link
 
   always_ff @(posedge clk) begin
     if (reset)
-      slice_birsp_valid <= 1'b0;
+      birsp_held <= 1'b0;
     else if (birsp_accept)
-      slice_birsp_valid <= |birsp_grant;
+      birsp_held <= |birsp_grant;
   end
 
   always_ff @(posedge clk) begin

@@ -61,6 +61,7 @@ module dir_status_regs
         log_location[slice] <= ecc_location[slice];
       end else if (clear_bits[slice]) begin
         log_valid[slice] <= 1'b0;
+        log_location[slice] <= '0;
       end
     end
 

@@ -116,16 +116,13 @@ module dir_top
 );
 
   // Size the top's queues; the response queues per slice and head are set by simulation
-  localparam int RSP_QUEUE_DEPTH = 4;
+  localparam int RSP_QUEUE_DEPTH = 5;
   localparam int POOLED_DEPTH = 3;
   localparam int POOLED_ANSWER_DEPTH = 1;
 
   // Reset, power-good and configuration
   logic reset_sync_n;
-  logic reset_early;
-  logic reset_delay;
   logic reset;
-  logic ready_off;
   logic power_good;
   logic shared_enable;
   logic [31:0] shared_base;
@@ -240,6 +237,7 @@ module dir_top
   logic [SLICES-1:0][HEADS-1:0] rsp_queue_valid;
   logic [SLICES-1:0][HEADS-1:0][17:0] rsp_queue_data;
   logic [SLICES-1:0][HEADS-1:0] rsp_queue_pop;
+  logic [SLICES-1:0][HEADS-1:0] rsp_queue_urgent;
   logic [SLICES-1:0][HEADS-1:0] answer_valid;
   logic [SLICES-1:0][HEADS-1:0][17:0] answer_data;
   logic [SLICES-1:0][HEADS-1:0] answer_pop;
@@ -249,6 +247,7 @@ module dir_top
   logic [HEADS-1:0][SLICES-1:0] egress_rsp_valid;
   logic [HEADS-1:0][SLICES-1:0][17:0] egress_rsp_data;
   logic [HEADS-1:0][SLICES-1:0] egress_rsp_pop;
+  logic [HEADS-1:0][SLICES-1:0] egress_rsp_urgent;
   logic [HEADS-1:0][SLICES-1:0] egress_answer_valid;
   logic [HEADS-1:0][SLICES-1:0][17:0] egress_answer_data;
   logic [HEADS-1:0][SLICES-1:0] egress_answer_pop;
@@ -267,16 +266,8 @@ module dir_top
     .out(reset_sync_n)
   );
 
-  // Turn every ready off two cycles before the logic enters reset, so that no port
-  // accepts a transfer that a reset then drops, on either clock
-  assign reset_early = !reset_sync_n;
-
-  always_ff @(posedge clk_core) begin
-    reset_delay <= reset_early;
-    reset <= reset_delay;
-  end
-
-  assign ready_off = reset_early || reset;
+  // Reset every register on both clocks straight from the synchronizer, readies included
+  assign reset = !reset_sync_n;
 
   // Take power-good through its own synchronizer
   dir_sync u_power_good_sync (
@@ -370,7 +361,6 @@ module dir_top
   dir_config_regs u_config (
     .clk(clk_cfg),
     .reset(reset),
-    .ready_off(ready_off),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr[11:2]),
@@ -397,6 +387,7 @@ module dir_top
     .write_pulse(write_pulse),
     .irq_clear(irq_clear),
     .count_clear(count_clear),
+    .power_fail(power_fail),
     .power_status(power_status),
     .irq_status(irq_status),
     .log_valid(log_valid),
@@ -608,7 +599,6 @@ module dir_top
     dir_head_ingress u_ingress (
       .clk(clk_core),
       .reset(reset),
-      .ready_off(ready_off),
       .shared_enable(shared_enable),
       .shared_base(shared_base),
       .shared_limit(shared_limit),
@@ -639,6 +629,7 @@ module dir_top
       .rsp_queue_valid(egress_rsp_valid[head]),
       .rsp_queue_data(egress_rsp_data[head]),
       .rsp_queue_pop(egress_rsp_pop[head]),
+      .rsp_queue_urgent(egress_rsp_urgent[head]),
       .answer_valid(egress_answer_valid[head]),
       .answer_data(egress_answer_data[head]),
       .answer_pop(egress_answer_pop[head]),
@@ -671,6 +662,7 @@ module dir_top
       assign egress_rsp_valid[head][slice] = rsp_queue_valid[slice][head];
       assign egress_rsp_data[head][slice] = rsp_queue_data[slice][head];
       assign rsp_queue_pop[slice][head] = egress_rsp_pop[head][slice];
+      assign egress_rsp_urgent[head][slice] = rsp_queue_urgent[slice][head];
       assign egress_answer_valid[head][slice] = answer_valid[slice][head];
       assign egress_answer_data[head][slice] = answer_data[slice][head];
       assign answer_pop[slice][head] = egress_answer_pop[head][slice];
@@ -685,7 +677,6 @@ module dir_top
     ) u_link (
       .clk(clk_core),
       .reset(reset),
-      .ready_off(ready_off),
       .traffic_open(traffic_open),
       .req_head_valid(req_column_valid[slice]),
       .req_head_data(req_column_data[slice]),
@@ -699,6 +690,7 @@ module dir_top
       .rsp_queue_valid(rsp_queue_valid[slice]),
       .rsp_queue_data(rsp_queue_data[slice]),
       .rsp_queue_pop(rsp_queue_pop[slice]),
+      .rsp_queue_urgent(rsp_queue_urgent[slice]),
       .bisnp_queue_valid(bisnp_queue_valid[slice]),
       .bisnp_queue_data(bisnp_queue_data[slice]),
       .bisnp_queue_pop(bisnp_queue_pop[slice]),
@@ -747,7 +739,6 @@ module dir_top
     ) u_merge (
       .clk(clk_core),
       .reset(reset),
-      .ready_off(ready_off),
       .launch_valid(launch_valid[slice]),
       .launch_data(launch_data[slice]),
       .credit_return(credit_return[slice]),
