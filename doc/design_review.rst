@@ -3,9 +3,10 @@ Design review
 
 The specification was reviewed twice before design work, by working concrete cases through it.
 Rows DR-1 to DR-11 come from the first review and SR-1 to SR-6 from the second. Rows MF-1 to MF-3
-come from the protocol models. Every fault below held for the specification as first written and
-is fixed in the current one, except MF-3, which the slice cannot fix. A model run named below is
-recorded with the models. A bench test or other run is marked planned until it exists.
+come from the protocol models. Every fault in the first table held for the specification as first
+written and is fixed in the current one, except MF-3, which the slice cannot fix. The changed plan
+was reviewed again, and its findings are in the second table. A model run named below is recorded
+with the models. A bench test or other run is marked planned until it exists.
 
 .. list-table::
    :header-rows: 1
@@ -22,15 +23,15 @@ recorded with the models. A bench test or other run is marked planned until it e
      - high
      - Each head buffer holds a 32-entry queue per slice, each with a head register. The workload
        offers each slice more than one lookup per cycle.
-     - top bench, workload run, ``lookups_per_kcycle`` (planned)
+     - top bench, workload run, ``lookups_per_kcycle``
    * - DR-2
      - A miss installs line X in a free way while a second miss to the same set reads the bank. The
        queued write drains and its entry retires before the second compares, so the second
        installs over X and X's sharers are lost.
      - high
      - In S3 a lookup also takes every word written to its bank since its read was launched.
-     - pipeline model (``pipeline_dr2`` shows the fault, ``pipeline`` passes), slice bench run of
-       two misses to one set with a queue drain between them (planned)
+     - pipeline model (``pipeline_dr2`` shows the fault, ``pipeline`` passes), slice bench,
+       directed run of two misses to one set with a queue drain between them
    * - DR-3
      - A victim chosen in S3 is not yet recorded when a request for the victim's line is in S1. The
        request hits and adds its host, and the eviction back-invalidates only the old sharers.
@@ -38,8 +39,8 @@ recorded with the models. A bench test or other run is marked planned until it e
      - A hit on a way held as a victim keeps its tracker entry and waits until the victim's entry
        has installed its line, and a way whose line matches a lookup in S1 or S2 is not chosen as
        victim.
-     - pipeline model (``pipeline_dr3`` shows the fault, ``pipeline`` passes), slice bench run of a
-       miss and a request for its victim line one and two cycles apart (planned)
+     - pipeline model (``pipeline_dr3`` shows the fault, ``pipeline`` passes), slice bench,
+       directed run of a miss and requests for its victim line at several spacings
    * - DR-4
      - A replay matches a later request for its own line in the conflict queue and queues again. No
        entry for the line is active, so nothing ever replays and the queue fills.
@@ -47,8 +48,8 @@ recorded with the models. A bench test or other run is marked planned until it e
      - A replay skips the conflict-queue compare, and its line stays reserved from the retirement
        until the replay allocates.
      - message and pipeline models (``protocol_dr4`` and ``pipeline_dr4`` show the fault,
-       ``protocol`` and ``pipeline`` pass), slice bench run of three requests to one line during a
-       back-invalidate (planned)
+       ``protocol`` and ``pipeline`` pass), slice bench, directed run of three requests to one line
+       during a back-invalidate
    * - DR-5
      - Two slices answer hosts of one head in one cycle, or a slice command meets a pooled one at
        the channel. The held grant is overwritten by the next lookup, and full thresholds act only
@@ -58,7 +59,6 @@ recorded with the models. A bench test or other run is marked planned until it e
        every lookup in flight, a 2:1 round-robin at the channel merge, and back-invalidate
        completions that re-enter at S0.
      - top bench, back-pressure run on every output link, checked against the reference model
-       (planned)
    * - DR-6
      - A double-bit error in the word of a line owned dirty by one host is rewritten as invalid.
        Another host then gets Cmp-E without a BISnp, and two hosts hold the line exclusive.
@@ -66,7 +66,7 @@ recorded with the models. A bench test or other run is marked planned until it e
      - The way is poisoned until the next clear, and a miss in its set first back-invalidates the
        requested line at all 16 hosts.
      - top bench, ECC run with a double-bit error injected in a macro and the line then requested
-       by another host (planned)
+       by another host, and the slice bench ECC run
    * - DR-7
      - Power-good falls in mid-traffic and every clamp closes. A shared request at the front of a
        head queue waits forever, the pooled requests behind it never reach memory, and BIRsp for the
@@ -74,15 +74,15 @@ recorded with the models. A bench test or other run is marked planned until it e
      - high
      - While a slice's traffic clamps are closed, the top accepts its Req and RwD with an error NDR
        and discards its BIRsp.
-     - top bench, power-failure run that checks pooled traffic completes (planned)
+     - top bench, power-failure run that checks pooled traffic completes
    * - DR-8
      - With ``clk_cfg`` made inside the block, a master on ``clk_core`` counts each ready twice, and
        a master on the other phase of its own divided clock misses setup.
      - high
      - ``clk_cfg`` is an input port, divided by the chip's clock generator, and the AXI4-Lite,
        ``irq`` and ``pwr_dir_en`` budgets are set against it.
-     - early sign-off run of the top's constraints in every mode, top bench AXI4-Lite run on
-       ``clk_cfg`` (planned)
+     - top bench AXI4-Lite run on ``clk_cfg``, early sign-off run of the top's constraints in every
+       mode (planned)
    * - DR-9
      - Counted by registers, the grant reached the ports in cycle 10, and registering the slice's
        responses above it for the 415 um path from slice 3 to head 0 made it 11.
@@ -97,14 +97,14 @@ recorded with the models. A bench test or other run is marked planned until it e
      - medium
      - Bank and set are XOR hashes of upper address bits, a lookup writes only when its word changes,
        and the specification states the rate of a single-bank stream.
-     - top bench, strided run that prints its rate (planned)
+     - top bench, strided run that prints its rate
    * - DR-11
      - A clear walker that enters the pipeline puts one word per cycle into one bank's queue, so
        2,048 words take at least 2,048 cycles.
      - medium
      - The walker writes one set of all sixteen macros per cycle, bypassing the pipeline, while the
        traffic clamps are closed.
-     - top bench, power-sequence run that checks ``clear_done`` after slice reset (planned)
+     - top bench, power-sequence run that checks ``clear_done`` after slice reset
    * - SR-1
      - An owner holds X dirty, a back-invalidate for X is under way, and 16 more requests for X fill
        the conflict queue. Admission then stops every lookup, including the owner's MemWr and the
@@ -114,7 +114,7 @@ recorded with the models. A bench test or other run is marked planned until it e
      - Only new Req lookups need conflict-queue room, a replay keeps its place until it allocates,
        and the ``bisnp`` FIFO is left out of admission.
      - message and pipeline models (``protocol_admission`` and ``pipeline_admission`` show the
-       fault), slice bench run that fills the conflict queue behind a back-invalidate (planned)
+       fault), slice bench, directed run that fills the conflict queue behind a back-invalidate
    * - SR-2
      - A host that does not own X writes it while others share it. Their copies stay stale after the
        write completes, or an owner's later writeback overwrites the completed write.
@@ -122,17 +122,17 @@ recorded with the models. A bench test or other run is marked planned until it e
      - MemWr is accepted only from the owner or the only sharer. Otherwise it gets an error NDR and
        nothing is written, and a host must own a line before it writes it.
      - message model (``protocol_write_rule`` shows the fault, ``protocol_rogue`` passes), slice
-       bench run of MemWr from a non-owner to a shared and to an owned line (planned)
+       bench, directed run of MemWr from a non-owner to a shared and to an owned line
    * - SR-3
      - Four misses hold the four ways of a set as victims, and a fifth misses in that set. No way is
        eligible and no retirement names its line, so it never replays. A request for a victim's
        line waits the same way.
      - high
-     - Such a miss keeps its tracker entry and reads its set again after each directory write or
-       compare result for that set, requests for a victim's line wake when its entry retires, and a
-       set with four poisoned ways gives an error NDR.
+     - Such a miss, and a request that hits a victim's way, keeps its tracker entry and reads its
+       set again when a way of the set becomes free (as R2-1 and R2-4 set it). A set with four
+       poisoned ways gives an error NDR.
      - message and pipeline models (``protocol_set_wake`` and ``pipeline_set_wake`` show the
-       fault), slice bench run of five misses to one set during back-invalidates (planned)
+       fault), slice bench, directed run of five misses to one set during back-invalidates
    * - SR-4
      - An owner's dirty line is poisoned and the owner writes it back. The write misses and
        broadcasts BISnpInv to the owner, which answers only after the write's Cmp. Two such writes
@@ -141,14 +141,14 @@ recorded with the models. A bench test or other run is marked planned until it e
      - MemWr and MemClnEvct never trigger the broadcast. A MemWr that misses in a poisoned set is
        forwarded and completed at once.
      - message model (``protocol_poison_write_back`` shows the fault, ``protocol`` passes), top
-       bench, ECC run with a double-bit error followed by the owner's writeback (planned)
+       bench ECC run and slice bench ECC run, each with the owner's writeback to a poisoned set
    * - SR-5
      - With one response queue per slice, an answer for a busy head blocks the answers behind it for
        idle heads. Random destinations saturate near 655 lookups per 1,000 cycles.
      - high
      - The top keeps a response queue per slice and head behind the clamps, and the workload chooses
        hosts and slices at random.
-     - top bench, workload run, ``lookups_per_kcycle`` (planned)
+     - top bench, workload run, ``lookups_per_kcycle``
    * - SR-6
      - Shifting a pattern with the slices powered passes zeros through ``rail_on``, which drops
        ``pwr_dir_en``. The regulator can cut VDD_DIR while the slice chains shift.
@@ -162,8 +162,8 @@ recorded with the models. A bench test or other run is marked planned until it e
      - high
      - Every retirement wakes the waiters, and an entry that writes nothing retires one cycle after
        its compare.
-     - message and pipeline models (``protocol`` and ``pipeline`` pass), slice bench run in which a
-       replay changes no word while a second request waits behind it (planned)
+     - message and pipeline models (``protocol`` and ``pipeline`` pass), slice bench, directed run
+       in which a replay changes no word while a second request waits behind it
    * - MF-2
      - A request leaves S1 to queue behind an entry, and the entry's word is written while the
        request is in S2 or S3. The entry retires before the request is in the queue, so no wake-up
@@ -171,8 +171,8 @@ recorded with the models. A bench test or other run is marked planned until it e
      - high
      - A request enters the conflict queue at S1, in the cycle of its tracker match, and an entry
        that retires in that cycle is not matched. A replay is matched again at S1.
-     - pipeline model (``pipeline_wake`` shows the fault, ``pipeline`` passes), slice bench run in
-       which a request matches an entry while that entry's word leaves the write queue (planned)
+     - pipeline model (``pipeline_wake`` shows the fault, ``pipeline`` passes), slice bench,
+       directed run in which a request matches an entry while that entry's word is written
    * - MF-3
      - Host 1 holds X in E, and X's word is poisoned. Host 0, which does not own X, sends MemWr. The
        write misses and is forwarded and completed, so host 1's copy is stale.
@@ -181,3 +181,104 @@ recorded with the models. A bench test or other run is marked planned until it e
        MemWr is a host rule, and the MemWr error NDR is a best-effort check.
      - message model (``protocol_rogue_poison`` shows the case), slice bench run of a non-owner
        MemWr to a poisoned line, which expects the write forwarded (planned)
+
+
+Review of the changed plan
+--------------------------
+
+The plan as changed by the first two reviews and the protocol models was reviewed once more, in the
+same way, before the fixes below went into the RTL. The failing cases are stated for the plan as it
+stood then. A slice bench case that is still being added is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R2-1
+     - Four misses hold the four ways of a set as victims, and each victim's host has its own Req
+       for that line outstanding, so it answers the BISnpInv only after BIConflictAck. More misses
+       in the set keep their entries and wait. Every waiter's failed compare woke all the others, so
+       with four or more waiters a resume entered S0 in every cycle. The BIConflicts waited behind
+       the resumes, no BIRspI came, and the slice deadlocked.
+     - high
+     - Slice RTL. A waiter wakes only when a way of its set becomes free, never on another waiter's
+       compare. An RwD that has waited one cycle goes ahead of resumes and replays, and resumes and
+       replays take turns, each picked in rotating order.
+     - slice bench, directed run of four back-invalidates whose hosts send BIConflict, with more
+       misses waiting in the set (planned)
+   * - R2-2
+     - After a power failure the slices leave reset and clear while ``iso`` keeps the traffic clamps
+       closed. The crossbar register still drove its valid into the slice, so the slice took a
+       shared request that the top also answered with an error NDR. The slice's BISnp for it was
+       lost at the clamp and its entry waited for good, and a grant still in the slice's output when
+       the clamps opened gave the host a second answer.
+     - high
+     - Top RTL. The valids that the top drives into a slice are ANDed with the traffic-clamp
+       enable, and the clamp state in the cycle a request leaves its crossbar register decides once
+       whether the slice or the top answers it.
+     - top bench, power-failure run through recovery with shared traffic, and power-cycle run. Both
+       fail on a second answer to one request.
+   * - R2-3
+     - In the peak workload every lookup needs an NDR, so the four slices make four NDRs per cycle
+       for random heads, and the four head ports carry at most four. A cycle in which a head's port
+       idles while answers for it wait behind another head's is lost for good. With four-entry
+       queues per slice and head, the least slice stayed well under 990 lookups per 1,000 cycles.
+     - high
+     - Top RTL. Five-entry response queues, crossbars that prefer heads with fewer than two queued
+       answers, and a turn for nearly full queues in every other cycle. The specification states
+       that with every lookup needing an NDR the least slice stays a little under 990, so the
+       sustained workload sends part of its Req as MemRdI, and the figure is the directory's lookup
+       rate.
+     - top bench, workload run, ``lookups_per_kcycle`` (the MemRdI share is planned)
+   * - R2-4
+     - A waiter's decision to wait is still in the tracker-update staging register when the write
+       that frees a way of its set reaches the macro. A wake-up that looked only at waiting entries
+       missed it. With the other ways poisoned, the waiter stayed until an unrelated lookup touched
+       the set, and every Req for its line waited behind it.
+     - medium
+     - Slice RTL. The wake-up also sees the staging register, so a waiter whose wait is applied in
+       that cycle resumes.
+     - slice bench, directed run of that case (planned)
+   * - R2-5
+     - Host 2's MemWr with tag 7 to a line that host 3 shares gets an error NDR and no memory
+       command, but its data has already gone down the data path. Host 2's next MemWr with tag 7, to
+       another line, is accepted, and the DRAM controller pairs that command with the stale data.
+     - medium
+     - Interface specification and integration notes. The device's data path must drop the write
+       data of a MemWr by its error NDR.
+     - top bench, every run fails on a memory command for a request that gets the error NDR. The
+       data path's part is checked at chip integration.
+   * - R2-6
+     - Power-good falls in mid-traffic. It passes a two-register synchronizer and the power
+       controller's register, so the clamps stay open for three or four ``clk_core`` edges. A slice
+       failing in that window can put a false MemWr on a memory channel, or an unknown value on the
+       ECC flags into ``IRQ_STATUS``.
+     - medium
+     - Integration notes. The regulator must drop power-good at least 4 ns before VDD_DIR falls
+       below 0.63 V.
+     - none in the block, because its benches model no regulator. The regulator is checked against
+       the rule at chip integration.
+   * - R2-7
+     - Line L is in S with host 2 alone. Host 5's MemRdS for L enters S0 one cycle ahead of host 2's
+       MemWr for L. The MemWr is judged on the word with host 5 added and gets an error NDR,
+       although host 2 kept the host rules. The specification said the MemWr was judged on the word
+       that the entry had read.
+     - low
+     - Slice RTL. The MemWr is judged on the newest word, the staged write and the bypass included,
+       so its outcome follows S0 order. The interface specification tells hosts that a sole sharer's
+       MemWr can be refused this way, and that a host takes the line in E to be sure of its write.
+     - slice bench, directed run of a sole sharer's MemWr one cycle behind another host's read
+       (planned)
+   * - R2-8
+     - Counted from the request's handshake to the completion's handshake, an uncontended hit takes
+       10 cycles, not the 9 that the specification claimed. The figure's end point was not defined.
+     - low
+     - Specification. ``hit_latency_cycles`` runs from the handshake (cycle 0) to the later of the
+       cycles in which the memory command and the completion are valid at their ports, which gives
+       9. Counted to the handshakes, the same hit takes 10, also within the limit.
+     - top bench, workload run, ``hit_latency_cycles``

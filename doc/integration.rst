@@ -72,10 +72,33 @@ Reset and power-good
 gives. Reset the host links and the AXI4-Lite master together with it, because requests that the
 block had accepted get no answer after a reset.
 
-``pwr_dir_good`` is asynchronous. Raise it only once VDD_DIR is within its tolerance, and drop it
-before VDD_DIR leaves it. The block synchronizes it on ``clk_core``. ``pwr_dir_en`` is the
-regulator's enable, driven from a ``clk_cfg`` register. The power sequence, the registers that drive
-it and what ``scan_mode`` forces are in the interface specification.
+``pwr_dir_good`` is asynchronous. Raise it only once VDD_DIR is within its tolerance. The block
+synchronizes it on ``clk_core``. ``pwr_dir_en`` is the regulator's enable, driven from a
+``clk_cfg`` register. The power sequence, the registers that drive it and what ``scan_mode`` forces
+are in the interface specification.
+
+On a power failure the slices must keep working until their clamps are closed, because an output of
+a failing slice that passes an open clamp can put a false write command on a memory channel or a
+false NDR or BISnp on a head port. The two-register synchronizer and the power controller's
+register close every clamp at the third ``clk_core`` edge after ``pwr_dir_good`` falls, or at the
+fourth when the synchronizer's first register misses the first edge. That is less than 4 ns after
+the fall. Your regulator must therefore drop ``pwr_dir_good`` at least 4 ``clk_core`` cycles
+(4 ns) before VDD_DIR falls below 0.63 V, the lowest voltage at which the slices are signed off.
+
+When software clears ``PWR_CTRL.rail_on``, the status clamps close and the slice reset is asserted
+at the first ``clk_core`` edge after ``pwr_dir_en`` falls. Keep VDD_DIR within its tolerance for at
+least 2 ns after ``pwr_dir_en`` falls.
+
+
+Write data
+----------
+
+The block carries no line data. The DRAM controller pairs the write data on the device's data path
+with each MemWr command by host and tag. A MemWr that gets an error NDR sends no memory command, so
+your data path must drop its write data by the NDR. When the error NDR of a MemWr leaves
+``head<n>_rsp``, discard the write data of that host and tag before any later command of the same
+host and tag is paired. Otherwise the next write with that tag can take the stale data. The same
+holds for any other RwD that carried data and got an error NDR.
 
 
 Power intent

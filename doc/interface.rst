@@ -258,6 +258,12 @@ to that host is sent until the first BIRspI from it.
 Line data moves on the device's data path beside this block. The DRAM controller pairs write data
 with its command by host and tag, and returns read data to that host and tag.
 
+A MemWr that gets an error NDR sends no memory command, so the DRAM controller never pairs its
+write data. The device's data path must therefore drop that data by the NDR. When the error NDR of
+a MemWr passes ``head<n>_rsp``, the data path discards the write data of that host and tag, before
+it pairs any later command of the same host and tag. The same holds for any other RwD that carried
+data and got an error NDR.
+
 
 Opcodes
 -------
@@ -310,7 +316,9 @@ BISnp either.
 The directory is correct only for hosts that keep these rules.
 
 - A host owns a line, in E or as the only sharer in S, before it sends MemWr for it. The directory
-  checks this only while it holds the line's word, and forwards a MemWr to a poisoned line.
+  checks this only while it holds the line's word, and forwards a MemWr to a poisoned line. A MemWr
+  from the only sharer of a line in S gets an error NDR when another host's read of that line is
+  ordered ahead of it. A host that must not have its write refused takes the line in E first.
 - A host keeps at most one Req or MemWr for a line outstanding.
 - A host answers every BISnpInv with BIRspI. While its MemWr for that line is outstanding, it holds
   the BIRspI back until the MemWr's Cmp.
@@ -319,6 +327,9 @@ The directory is correct only for hosts that keep these rules.
 - On BIConflictAck, a host whose Req is still without its completion invalidates any copy it holds
   and answers at once. A host whose Req has completed invalidates the line it was granted, writing
   it back with MemWr first if it is dirty, and then answers.
+- A host takes BISnp without waiting for any of its own requests to complete. Each slice sends its
+  BISnps through one queue for all four heads, so a BISnp held at one head holds that slice's
+  BISnps to every head.
 
 
 Ports of dir_slice
@@ -420,7 +431,8 @@ A lookup that is transferred at a slice input at edge ``t`` and admitted at once
 port's ready falls until it has entered S0. ``rwd_ready`` is high only in a cycle after one in which
 ``rwd_valid`` was high, and ``req_ready`` is low in that cycle. The exception is the cycle after an
 RwD transfer during which ``req_valid`` was high, which goes to the Req port. The two readies are
-never high together.
+never high together. ``req_ready`` is also low while no general tracker entry or no conflict-queue
+place is free, and ``rwd_ready`` while no tracker entry is free, for a BIConflict too.
 
 The top converts between the two sets of flits.
 
@@ -428,6 +440,9 @@ The top converts between the two sets of flits.
 - A slice response goes to head ``host[3:2]``, with the slice field set to the slice's number.
 - A slice BISnp goes to head ``host[3:2]``, with BI tag ``{5'b0, slice, entry}``.
 - A head BIRsp goes to slice ``bi_tag[6:5]``, with host ``{n, host}`` and entry ``bi_tag[4:0]``.
+
+The top holds ``req_valid``, ``rwd_valid`` and ``birsp_valid`` of a slice low while that slice's
+traffic clamps are closed, so the slice sees no transfer then.
 
 
 Order and contention
@@ -454,48 +469,63 @@ that the order is free.
      - The order is free.
    * - Req or RwD crossbar
      - queue heads of several heads for one slice in one cycle
-     - Round-robin over the heads. The order between heads is free.
+     - Round-robin over the heads whose response queue from that slice holds fewer than two answers,
+       or over all of them when none does. The order between heads is free.
    * - Req and RwD of one head
      - a Req and a MemWr for one slice
      - The order is free. The slice's Req and RwD ports take turns, and RwD goes ahead of Req at S0.
    * - slice input
      - a resume, a replay, an RwD and a Req in one cycle
-     - One enters S0, in that priority. A Req or RwD that does not enter waits in its holding
-       register.
+     - One enters S0. An RwD that has waited a cycle in its holding register goes first. Otherwise a
+       resume or a replay goes, the two taking turns when both wait, then an RwD, then a Req. A Req
+       or RwD that does not enter waits in its holding register.
+   * - slice input
+     - several entries ready to resume, or several replays ready
+     - The pick rotates from the entry or queue slot picked last. The order is free at the ports.
+   * - line
+     - Req operations on one line at one slice
+     - They are served in the order in which the slice accepted them.
    * - tracker entry
      - a Req for a line that an active entry holds as its line or victim, or that a waiting request
        names
      - The Req waits in the conflict queue, in arrival order per line.
    * - tracker entry
      - a MemWr for a line that an active entry holds as its line or victim
-     - It is judged by the MemWr rule on the entry's copy of the word and, if accepted, forwarded
-       with Cmp at once.
+     - It is judged by the MemWr rule on the newest copy of the word, including the result of a
+       lookup that entered S0 before it, and, if accepted, forwarded with Cmp at once. A sole
+       sharer's MemWr behind another host's read of the line gets the error NDR.
+   * - tracker entry
+     - a Req with an unknown opcode for an active line
+     - It passes without waiting and gets the error NDR.
    * - tracker entry
      - a BIConflict for an active line
      - It passes, and its BIConflictAck follows every NDR that the slice sent before.
    * - tracker
      - a Req when only the two MemWr entries are free
      - ``req_ready`` is low until an entry retires. MemWr still enters.
+   * - tracker
+     - an RwD when no entry is free
+     - ``rwd_ready`` is low until an entry retires, also for a BIConflict.
    * - directory way
      - a Req that hits a way held as another entry's victim
-     - It keeps its entry and reads the set again after the next directory write or compare result
-       for that set, so it completes after the victim's entry has installed its line.
+     - It keeps its entry and reads the set again when a way of the set becomes free, so it
+       completes after the victim's entry has installed its line.
    * - directory way
      - a victim whose line matches a lookup in S1 or S2
      - That way is not chosen.
    * - set
      - a miss with no eligible way
-     - It keeps its entry and reads the set again after the next directory write or compare result
-       for that set.
+     - It keeps its entry and reads the set again when an entry's final write or a write of an
+       invalid word reaches the set, or another entry gives up a way or victim of the set.
+   * - set
+     - several requests waiting for a way of one set
+     - A waiter's own compare wakes no other waiter. Each freed way wakes every waiter of the set.
    * - conflict queue
      - a retirement and a new request for the retired line
      - The oldest waiting request replays first. The new one queues behind it.
    * - conflict queue
      - a request matched in the cycle in which the entry it names retires
      - It does not wait for that entry.
-   * - conflict queue
-     - ready replays of different lines
-     - The order is free.
    * - conflict queue
      - a new Req when the queue cannot take it
      - ``req_ready`` is low. RwD, replays and resumes go on.
@@ -527,9 +557,13 @@ that the order is free.
    * - response queue
      - answers of one slice to one head
      - They leave in the order the slice sent them.
+   * - slice ``rsp``
+     - an answer when one of the slice's four response queues in the top is full
+     - ``rsp_ready`` is low, so the slice holds its answers for every head.
    * - head ``rsp`` arbiter
      - the four slices' queues for the head and the four channels' pooled answers
-     - Round-robin. The order between sources is free.
+     - Round-robin. In every other cycle the slice queues that hold at least four answers go first.
+       The order between sources is free.
    * - head ``bisnp`` arbiter
      - BISnps of several slices for one head
      - Round-robin. The order between slices is free, and one slice's BISnps to one head keep their
@@ -548,9 +582,9 @@ that the order is free.
      - a pooled and a shared command for one line
      - Not ordered. Change the shared region only while no host holds a line of it.
    * - clamp opening
-     - a shared request at the crossbar when the traffic clamps open or close
-     - The clamp state in the cycle it leaves the crossbar decides whether it goes to the slice or
-       gets the top's error NDR.
+     - a shared request in the crossbar register when the traffic clamps open or close
+     - The clamp state in the cycle in which it leaves the crossbar register decides, once, whether
+       the slice takes it or the top gives it the error NDR. It gets exactly one answer.
    * - register write
      - AW and W of one write
      - Either may come first, or both together.
@@ -566,7 +600,7 @@ that the order is free.
    * - ``ECC_LOG<k>``
      - an uncorrected error and the write that clears ``IRQ_STATUS[k]``, in the ``clk_cfg`` cycle
        that begins as BVALID rises
-     - The new error is logged.
+     - The new error is logged, and ``IRQ_STATUS[k]`` stays set.
    * - ``ECC_COUNT<k>``
      - a correction and a write, in the ``clk_cfg`` cycle that begins as BVALID rises
      - Corrections in that cycle are counted after the clear.
@@ -610,7 +644,8 @@ OKAY. An unmapped address answers SLVERR, and a read there returns 0.
      - PWR_CTRL
      - RW
      - [0] ``rail_on``, reset 0. [1] ``iso``, reset 1. Clearing ``rail_on`` is ignored while ``iso``
-       reads 0 before the write, and the write's other bits still apply.
+       reads 0 before the write, and the write's other bits still apply. A power failure sets
+       ``iso``.
    * - 0x014
      - PWR_STATUS
      - RO
@@ -646,10 +681,12 @@ override that ``scan_mode`` makes.
 ``wstrb`` applies per byte. The port takes one write and one read at a time, and a write's AW and
 W may arrive in either order or together. BRESP and RRESP are 0 (OKAY) or 2 (SLVERR).
 
-``ECC_LOG<k>`` captures the location when an uncorrected error in slice ``k`` sets
-``IRQ_STATUS[k]`` from 0, and sets its valid bit. Clearing ``IRQ_STATUS[k]`` clears
-``ECC_LOG<k>``. ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a ``clk_cfg`` register, so it
-follows a change of either register at the next ``clk_cfg`` edge.
+``ECC_LOG<k>`` captures the location of an uncorrected error in slice ``k`` and sets its valid bit
+when ``IRQ_STATUS[k]`` is 0 or is being cleared in the same ``clk_core`` cycle. Clearing
+``IRQ_STATUS[k]`` clears the whole of ``ECC_LOG<k>``, its valid bit and its location.
+
+``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a ``clk_cfg`` register, so it follows a
+change of either register at the next ``clk_cfg`` edge.
 
 
 Resets
@@ -662,18 +699,18 @@ is in reset. Every ready output is low in reset, and a ready input of the block 
 rst_n
 ~~~~~
 
-``rst_n`` is asynchronous and active low. It passes a two-register synchronizer on ``clk_core``.
-The synchronizer's output turns every ready of the top off at once, and two more registers delay
-it before it is applied synchronously to every register on ``clk_core`` and ``clk_cfg``. No port
-therefore accepts a transfer in a cycle in which the logic behind it is in reset.
+``rst_n`` is asynchronous and active low. It passes a two-register synchronizer on ``clk_core``,
+whose output is the reset of every register on ``clk_core`` and ``clk_cfg``, readies included. It
+is applied synchronously, with no further register.
 
 Hold ``rst_n`` low for at least 4 ``clk_core`` cycles (4 ns). The synchronizer's first register may
 miss the ``clk_core`` edge nearest each end of the pulse, where ``rst_n`` can change inside its
 setup and hold window. Four cycles span at least four rising edges, so at least two consecutive
 edges see ``rst_n`` low and the synchronized reset lasts at least two ``clk_core`` cycles. Two
-consecutive ``clk_core`` edges always include one rising edge of ``clk_cfg``, so every register on
-both clocks is reset. Every register resets in one edge of its own clock, so nothing needs
-longer.
+consecutive ``clk_core`` cycles always include one rising edge of ``clk_cfg``, so every register on
+both clocks is reset. Every register resets in one edge of its own clock, so nothing needs longer.
+Synthesis infers the clock gates from register enables, and the reset is part of the enable of
+every register that has one, so the clock reaches those registers during reset.
 
 ``rst_n`` alone does the following.
 
@@ -686,8 +723,9 @@ longer.
   the slices up again.
 - A request or register access that was accepted before the reset and not answered gets no answer.
 
-The edges below are counted from the change of ``rst_n``, and each comes one edge later when the
-synchronizer's first register misses the first edge.
+The edges below are counted from the change of ``rst_n``. Edge 1 is the first ``clk_core`` edge
+that samples ``rst_n`` at its new level, and every edge comes one later when the synchronizer's
+first register misses that edge.
 
 .. list-table::
    :header-rows: 1
@@ -696,15 +734,14 @@ synchronizer's first register misses the first edge.
    * - ``clk_core`` edge after ``rst_n`` falls
      - What happens
    * - 3
-     - Every ready on ``clk_core`` is low. A transfer at this edge or earlier is accepted and then
-       lost with the rest of the state.
+     - Every register on ``clk_core`` is reset, readies and valids included, and its outputs are
+       known. Every ready on ``clk_core`` is low after this edge. A transfer at this edge or earlier
+       is lost with the rest of the state. The slice reset is asserted and every clamp closes at
+       this edge.
    * - 3 or 4
-     - The AXI4-Lite readies are low from the first ``clk_cfg`` edge. An access accepted at this
-       edge or earlier is lost.
-   * - 5
-     - The logic on ``clk_core`` is reset, and its outputs are known.
-   * - 5 or 6
-     - The logic on ``clk_cfg`` is reset, and its outputs are known.
+     - The first ``clk_cfg`` edge at or after edge 3 resets every register on ``clk_cfg``. The
+       AXI4-Lite readies are low after it, and an access accepted at this edge or earlier is lost.
+       ``PWR_CTRL`` returns to its reset value, so ``pwr_dir_en`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -712,15 +749,18 @@ synchronizer's first register misses the first edge.
 
    * - ``clk_core`` edge after ``rst_n`` rises
      - What happens
-   * - 5
-     - The logic on ``clk_core`` leaves reset, and its readies may rise.
-   * - 5 or 6
-     - The logic on ``clk_cfg`` leaves reset, and the AXI4-Lite readies may rise.
+   * - 3
+     - The logic on ``clk_core`` leaves reset. Its readies may be high after this edge, so the first
+       transfer can happen at edge 4.
+   * - 3 or 4
+     - The logic on ``clk_cfg`` leaves reset at the first ``clk_cfg`` edge at or after edge 3. The
+       AXI4-Lite readies may be high after it, so the first access can be accepted at the next
+       ``clk_cfg`` edge.
 
-With nothing queued, ``head<n>_req_ready``, ``head<n>_rwd_ready``, ``head<n>_birsp_ready``,
-``axi_awready``, ``axi_wready`` and ``axi_arready`` are therefore high by the seventh ``clk_core``
-edge after ``rst_n`` rises, so an access offered in the first cycle after the reset ends is
-accepted.
+With nothing queued, ``head<n>_req_ready``, ``head<n>_rwd_ready`` and ``head<n>_birsp_ready`` are
+high after edge 3, and ``axi_awready``, ``axi_wready`` and ``axi_arready`` after the first
+``clk_cfg`` edge at or after edge 3. An access offered in the first cycle after the reset of its
+clock's logic ends is therefore accepted.
 
 Slice reset
 ~~~~~~~~~~~
@@ -731,21 +771,38 @@ write queues, outputs and back-invalidate unit. Its directory contents are left 
 valid and ready output of the slice is low, ``clear_done`` is low and ``idle`` is high.
 
 The slice registers its ``rst_n`` once before it fans out. Its valid and ready outputs,
-``clear_done`` and ``idle`` take the port directly, so they change at the first ``clk_core`` edge
-that samples ``rst_n`` low, and the rest of the slice is reset one edge later. A transfer at that
-first edge is lost with the rest of the state. Every slice register resets in one edge, so the
-slice's own minimum reset is one cycle.
+``clear_done`` and ``idle`` also take the port directly, so they change one edge before the rest
+of the slice. Every slice register resets in one edge, so the slice's own minimum reset is one
+cycle. In the table, edge F is the first ``clk_core`` edge that samples the slice's ``rst_n`` low,
+and edge R the first that samples it high again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - What happens at the slice's ports
+   * - F
+     - Every valid and ready output is low after this edge, ``clear_done`` is low and ``idle`` is
+       high. A transfer at this edge or earlier is lost with the rest of the state.
+   * - F+1
+     - Every other register of the slice is reset.
+   * - R
+     - ``birsp_ready`` is high after this edge.
+   * - R+1
+     - The logic runs, and the clear walker writes set 0 of every macro.
+   * - R+128
+     - The walker writes set 127. ``clear_done`` is high after this edge, 129 cycles after the
+       release.
+   * - R+129
+     - ``req_ready`` and ``rwd_ready`` may be high after this edge, so the first lookup can be
+       transferred at edge R+130.
 
 The power controller holds the slice reset much longer. It asserts the reset before VDD_DIR comes
 up, and releases it 16 ``clk_core`` edges after the edge at which it leaves off for hold. One of
 those edges resets every register once the rail is up, and the rest cover the rail's settling after
-the regulator reports power-good.
-
-After the release, the clear walker writes every set. Counted from the first ``clk_core`` edge
-that samples ``rst_n`` high, ``birsp_ready`` is high from that edge and ``clear_done`` from the
-129th, 128 for the sets and one for the registered reset. ``req_ready`` and ``rwd_ready`` may rise
-from the 130th. The traffic clamps open only after that, so the first shared request that reaches
-a slice arrives after its clear.
+the regulator reports power-good. The traffic clamps open only after ``clear_done``, so the first
+shared request that reaches a slice arrives after its clear.
 
 A request that a slice had accepted when its reset was asserted gets no answer. In the power-down
 sequence none is left, because software waits for every ``idle`` bit. After a power failure, the
@@ -756,7 +813,9 @@ Power sequence
 --------------
 
 The power controller runs on ``clk_core`` and follows ``PWR_CTRL`` and the synchronized power-good.
-``pwr_dir_en`` follows ``rail_on`` from its register on ``clk_cfg``.
+``pwr_dir_en`` follows ``rail_on`` from its register on ``clk_cfg``. The slice reset and the clamp
+enables are registers that take the values of the next state, so they change at the edge at which
+the state changes.
 
 .. list-table::
    :header-rows: 1
@@ -776,38 +835,43 @@ The power controller runs on ``clk_core`` and follows ``PWR_CTRL`` and the synch
      - asserted
      - closed
      - closed
-     - the hold count given under Slice reset has passed, to clear. Power-good low or ``rail_on`` 0
-       return it to off.
+     - 16 cycles have passed, to clear. Power-good low or ``rail_on`` 0 return it to off.
    * - clear
      - released
      - open
      - closed
-     - ``iso`` is 0 while power-good and every ``clear_done`` are high, to on. Power-good low or
-       ``rail_on`` 0 return it to off.
+     - ``iso`` is 0 while every ``clear_done`` is high, to on. Power-good low or ``rail_on`` 0
+       return it to off.
    * - on
      - released
      - open
      - open
-     - ``iso`` is set, or power-good falls, to down
-   * - down
-     - asserted
-     - closed
-     - closed
-     - ``rail_on`` is 0, to off
+     - ``iso`` is set, or power-good falls, to off
 
-``rst_n`` puts the controller in off. If power-good falls in on, the controller goes to down, which
-closes every clamp and asserts the slice reset, and sets ``IRQ_STATUS[4]``. It leaves ``PWR_CTRL``
-as it is. To recover, set ``iso``, clear ``rail_on`` in a second write, and run the power-up
-sequence again. A loss of power-good in hold or clear returns the controller to off without an
-interrupt. A low pulse of power-good shorter than two ``clk_core`` cycles may be missed by the
-synchronizer.
+``rst_n`` puts the controller in off. Off leads to hold whenever ``rail_on`` is 1 and power-good is
+high, whatever came before, so a set ``iso`` does not keep the slices in reset while the rail is on.
+After ``iso`` is set in on, the controller passes off and hold into clear. About 17 cycles after
+``iso`` was set, the slice reset is released, the status clamps open again and the slices clear
+their directories once more. They stay in clear until software clears ``rail_on`` or ``iso``.
+Setting ``iso`` and clearing it again with the rail on therefore resets and clears the slices.
+
+If power-good falls in on, the controller goes to off, which closes every clamp and asserts the
+slice reset at one edge. It also makes a power-failure pulse exactly two ``clk_core`` cycles long,
+so exactly one ``clk_cfg`` edge sees it. That edge sets ``PWR_CTRL.iso``, over any register write
+in the same cycle, and the pulse sets ``IRQ_STATUS[4]``. ``rail_on`` keeps its value, so
+``pwr_dir_en`` stays high. When power-good returns, the controller passes hold and clear again, and
+the traffic clamps stay closed because ``iso`` is set. A loss of power-good in hold or clear
+returns the controller to off without an interrupt and leaves ``iso`` as it is. A low pulse of
+power-good shorter than two ``clk_core`` cycles may be missed by the synchronizer.
 
 To power the slices down, follow these steps.
 
 1. Clear ``CTRL.shared_en`` once every host has released the shared region.
 2. Wait until ``PWR_STATUS[11:8]`` reads all ones, so every slice is idle.
-3. Set ``PWR_CTRL.iso``. Every clamp closes and the slice reset is asserted.
-4. Clear ``PWR_CTRL.rail_on``. ``pwr_dir_en`` falls.
+3. Set ``PWR_CTRL.iso``. Every clamp closes and the slice reset is asserted. With the rail still on,
+   the status clamps open again and the slices clear once more, as described above.
+4. Clear ``PWR_CTRL.rail_on``. ``pwr_dir_en`` falls, and at the next ``clk_core`` edge the
+   controller returns to off, which closes the status clamps and asserts the slice reset.
 
 To power them up, follow these steps.
 
@@ -818,6 +882,11 @@ To power them up, follow these steps.
 3. Clear ``PWR_CTRL.iso``. The traffic clamps open once power-good and every ``clear_done`` are
    high, which ``PWR_STATUS[3]`` shows.
 4. Set ``CTRL.shared_en``.
+
+To recover from a power failure, clear ``CTRL.shared_en`` and ``IRQ_STATUS[4]``, wait for
+power-good, and follow the power-up sequence from step 2, since ``rail_on`` is still 1. The slices'
+directories are cleared, so no host's copy of a shared line is tracked any more. Have every host
+release the shared region before you clear ``iso``.
 
 While the traffic clamps are closed, every shared Req and RwD bound for the slices is accepted and
 gets an error NDR from the top, and every BIRsp is discarded, so pooled traffic keeps moving.

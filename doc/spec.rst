@@ -424,15 +424,30 @@ enters S0.
 Input select
 ~~~~~~~~~~~~
 
-S0 takes at most one lookup per cycle, in this priority: a resume of a waiting tracker entry, then
-a replay from the conflict queue, then RwD, then Req. A Req or RwD that is not admitted in the cycle
-of its transfer waits in a one-place holding register of its port and enters S0 from there.
+S0 takes at most one lookup per cycle. A Req or RwD that is not admitted in the cycle of its
+transfer waits in a one-place holding register of its port and enters S0 from there. The sources
+take S0 in this priority.
+
+1. An RwD that has waited at least one cycle in its holding register.
+2. A resume of a waiting tracker entry or a replay from the conflict queue. When both wait, they
+   take turns. Among several ready entries, the resume pick rotates from the entry picked last, and
+   among several ready replays, from the queue slot picked last.
+3. An RwD straight from its port.
+4. A Req.
+
+An RwD with room therefore enters S0 no later than the cycle after its transfer, however many
+entries wait to resume, so the BIConflict or MemWr on which a back-invalidate depends is never held
+back by restarts. Resumes
+and replays still get at least every other cycle, because an RwD from the port must wait a cycle
+before it goes first.
 
 ``req_ready`` and ``rwd_ready`` are registered, and the two ports take turns. In the cycle after
 ``rwd_valid`` is high, ``rwd_ready`` may be high and ``req_ready`` is low, except that right after
 an RwD transfer with ``req_valid`` high the Req port gets the cycle. Each ready is low while its
 holding register is full or is about to be. ``req_ready`` is also low while no general tracker
-entry or no conflict-queue place is free, and ``rwd_ready`` while no tracker entry is free.
+entry or no conflict-queue place is free, and ``rwd_ready`` while no tracker entry is free. The
+last rule holds for BIConflict as well, although it takes no entry, because the ready is registered
+before the opcode is seen.
 
 Tracker
 ~~~~~~~
@@ -446,31 +461,49 @@ An entry records the request, the way it holds (the way it hits or installs, or 
 victim's tag, the hosts it has back-invalidated, and its state. It retires when its directory write
 reaches the macro. An entry that writes nothing retires one cycle after its compare. That is the
 case for an unchanged word, an error NDR without poisoning, and a MemClnEvct or MemRdI that changes
-nothing. Every retirement wakes the requests that wait for the entry.
+nothing. Every retirement wakes the requests in the conflict queue that wait for the entry.
 
 The compare stage's results take effect one cycle later. The directory write waits one cycle in a
 staging register before it enters its bank's write queue, and the tracker update (state, held way,
 victim and the start of a back-invalidate) is applied one cycle after the decision. The S1 match,
-the held-way and victim checks and the newest-word selection of the following lookups all see the
-two staging registers. The staged write counts against its bank's write-queue room. Grants are not
-delayed, because they enter their outputs in the cycle of the decision.
+the held-way and victim checks, the newest-word selection of the following lookups and the wake-up
+of waiting entries all see the two staging registers. The staged write counts against its bank's
+write-queue room. Grants are not delayed, because they enter their outputs in the cycle of the
+decision.
 
 A Req whose line matches an active entry's line or victim, or the line of a request waiting in the
 conflict queue, goes to the conflict queue without an entry.
+A request with an unknown opcode never enters the conflict queue. Like BIConflict, it passes S0 to
+S3 and gets its error NDR at once, even when its line is active.
 
 A request that misses with no eligible way, or that hits a way held as another entry's victim,
-keeps its entry and waits. It resumes at S0 and reads its set again when a directory write of that
-set reaches a macro, or when the compare stage decides another lookup of that set. If a way of the
-set was released in the cycle of its own decision, or a way was passed over only because a younger
-lookup names its line, it resumes at once. While it waits, its entry holds its line, so later
-requests for that line queue behind it in arrival order.
+keeps its entry and waits. While it waits, its entry holds its line, so later requests for that
+line queue behind it in arrival order. It resumes at S0 and reads its set again only when a way of
+its set becomes free. One of these events frees a way.
+
+- A directory write of the set reaches a macro, and it is an entry's final write or it leaves the
+  way invalid.
+- Another entry's compare result is applied and gives up a way or a victim that the entry held.
+
+A waiter's own failed compare frees nothing, so waiters never wake each other. The wake-up also
+reaches a waiter whose decision to wait is still in the tracker-update staging register, so an
+event in that cycle is not lost. A request resumes at once, without waiting, when a way of its set
+is released in the cycle of its own decision, or when a way was passed over only because a younger
+lookup names its line. Only a first lookup (a new Req, a replay or a MemWr) counts as such a younger
+lookup, never a resume.
 
 A MemWr whose line matches an active entry's line or victim takes no entry. It reads its set like
-any lookup and is judged in S3 by the MemWr rule on the newest copy of the word. That copy is the
-word that the entry read, because an entry writes nothing before its final write. When the MemWr
-is accepted, it is forwarded, its host is removed from the word and it gets Cmp. The entry reads
-the set again when it resumes, so it sees the change. The MemWr's host answers the entry's
-BISnpInv after that Cmp.
+any lookup and is judged in S3 by the MemWr rule on the newest copy of the word, which includes a
+result of an earlier lookup that is still in the staging register or on its way to the macro. The
+outcome therefore follows the order in which the lookups entered S0. When another host's read of
+the line entered S0 first, the writer is no longer the only sharer and the MemWr gets an error NDR.
+When the MemWr is accepted, it is forwarded, its host is removed from the word and it gets Cmp. The
+entry reads the set again when it resumes, so it sees the change. The MemWr's host answers the
+entry's BISnpInv after that Cmp.
+
+Req operations on one line are served in the order in which the slice accepted them. A Req for a
+line that an entry or a queued request already names waits behind it, a replay keeps the line
+reserved until it allocates, and a waiting entry keeps its line.
 
 Banks and write queues
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -505,24 +538,25 @@ not matched.
   entry in S1 and leaves the queue, and the next request of its chain waits for that entry.
 - The line thus stays reserved from the retirement until the replay allocates, so new requests for
   it queue behind the replay.
-- Ready replays of different lines enter S0 in an order that is free.
+- Ready replays of different lines enter S0 in an order that is free at the ports. The slice picks
+  them in rotating order from the slot after the last one picked.
 - RwD never enters the conflict queue.
 
 Outputs and admission
 ~~~~~~~~~~~~~~~~~~~~~
 
-The ``rsp`` and ``mem_req`` outputs each have five places, S3 and four behind it, built as one
-five-entry FIFO that the compare stage writes. The oldest grant drives the link from a register.
-The ``bisnp`` output has a four-entry FIFO that the back-invalidate unit fills.
+The ``rsp`` and ``mem_req`` outputs each have a five-entry FIFO that the compare stage writes, so
+its first place is S3 and four more stand behind it. The oldest grant drives the link from a
+register. The ``bisnp`` output has a four-entry FIFO that the back-invalidate unit fills.
 
 A lookup needs at most one place on each of ``rsp`` and ``mem_req``, one write-queue place in its
 bank, a tracker entry when it allocates one and, for a new Req, one conflict-queue place. Since
 nothing stalls after S0, S0 admits a lookup only when each of these has room for it and for every
 lookup in S0 to S2 that could still claim it.
 
-- On ``rsp`` and on ``mem_req``, the grants held, the lookups in S0 to S2 and the new one must not
-  exceed five. A grant that leaves in the same cycle is not counted, so no port ready reaches the
-  admission logic.
+- On ``rsp`` and on ``mem_req``, the grants in the FIFO, the lookups in S0 to S2 and the new one
+  must not exceed five. A grant that leaves in the same cycle is still counted, so no port ready
+  reaches the admission logic.
 - In a bank, the words queued, the staged write, the lookups in S0 to S2 that may write that bank
   and the new one must not exceed four, or five in a cycle in which the queue writes a word. A
   resume, a replay and a lookup from a holding register are checked against their own bank. A flit
@@ -562,8 +596,10 @@ Clear walker
 ~~~~~~~~~~~~
 
 After every slice reset the clear walker writes the all-zero word to one set of all sixteen macros
-per cycle. It bypasses the pipeline and finishes in 128 cycles. It runs while the traffic clamps are
-closed and the slice accepts no lookup. ``clear_done`` then rises.
+per cycle. It bypasses the pipeline and writes nothing while the reset is asserted. It starts one
+cycle after the release, because the slice registers its reset once, and finishes in 128 cycles, so
+``clear_done`` rises 129 cycles after the release. The walker runs while the traffic clamps are
+closed and the slice accepts no lookup. The interface specification gives the edges.
 
 
 Top
@@ -581,7 +617,11 @@ slice, and ``head<n>_rwd_ready`` is high only while each of these holds at most 
 pooled requests share these queues.
 
 For each slice, a 4:1 round-robin crossbar takes shared Req from the four heads' queue heads into a
-register that drives the slice's ``req`` input, and another does the same for RwD. For each
+register that drives the slice's ``req`` input, and another does the same for RwD. Each crossbar
+prefers the heads whose response queue from that slice holds fewer than two answers, and takes the
+round-robin among those, or among all heads when none is preferred. A slice's answers then spread
+over the heads, so that no response queue fills and holds the slice while other heads' ports idle.
+For each
 channel, a round-robin over the heads' Req and RwD queue heads takes pooled requests into a launch
 register in the north band. A pooled command crosses the slice row on M7 into a three-entry queue
 in the south strip, which the launch side fills against credits. It then meets the slice's
@@ -593,13 +633,17 @@ and error NDRs) when the launch round-robin grants the request, which for a MemW
 enters the channel's in-order path. Each channel keeps one answer place per head, and a request
 that needs an answer waits until its place is free.
 
-Each slice's ``rsp`` output passes its clamp into four response queues in the north band above the
-slice, one for each head. The top raises a slice's ``rsp_ready`` only when all four of that slice's
-queues have room, so a response to a busy head holds only its own slice, and never the responses
-that other slices send to idle heads. A per-head 8:1 round-robin takes from the four slices' queues
-for that head and from the four channels' pooled answers into a two-entry queue whose oldest entry
-drives ``head<n>_rsp``. ``bisnp`` passes its clamp into a two-entry queue above the slice, and a
-per-head 4:1 round-robin takes from these into a two-entry queue that drives ``head<n>_bisnp``.
+Each slice's ``rsp`` output passes its clamp into four five-entry response queues in the north band
+above the slice, one for each head. ``rsp_ready`` to the slice is a register, high only when each
+of the four queues will have at least one free place after the cycle's arrivals and departures. An
+answer for a busy head therefore holds only its own slice, and never the answers that other slices
+send to idle heads. A per-head 8:1 round-robin takes from the four slices' queues for that head and
+from the four channels' pooled answers into a two-entry queue whose oldest entry drives
+``head<n>_rsp``. In every other cycle, the slice queues that hold at least four answers are served
+first, by a round-robin of their own, so that no slice stops for one nearly full queue while its
+other queues drain. The plain round-robin of the other cycles bounds every wait. ``bisnp`` passes
+its clamp into a two-entry queue above the slice, and a per-head 4:1 round-robin takes from these
+into a two-entry queue that drives ``head<n>_bisnp``.
 
 Each head's BIRsp enters a two-entry queue. A BIRsp whose opcode is not BIRspI or whose BI tag bits
 [11:7] are not zero is dropped as it arrives. The rest go to the slice that their BI tag names,
@@ -609,10 +653,16 @@ Every slice output enters top logic through a clamp in one of two groups. The st
 ``clear_done``, ``idle`` and the ECC outputs. The traffic clamps cover all other outputs, the scan
 outputs included. A closed clamp drives 0.
 
-While a slice's traffic clamps are closed, the top answers for it. A shared Req or RwD that reaches
-the slice's crossbar register gets an error NDR through that slice's response queue for its head,
-Req before RwD when both are for one head. Every BIRsp bound for the slice is discarded. Pooled
-traffic behind it in the same head queue keeps moving.
+The valids that the top drives into a slice (``req``, ``rwd`` and ``birsp``) are the crossbar and
+BIRsp registers ANDed with the traffic-clamp enable, so a slice whose traffic clamps are closed
+never sees a transfer. The clamp state in the cycle in which a request leaves its crossbar register
+decides, once, whether the slice takes it or the top answers it. Each request is therefore answered
+exactly once, also when the clamps open or close under traffic.
+
+While a slice's traffic clamps are closed, the top answers for it. A shared Req or RwD in the
+slice's crossbar register gets an error NDR through that slice's response queue for its head, Req
+before RwD when both are for one head. Every BIRsp bound for the slice is discarded. Pooled traffic
+behind it in the same head queue keeps moving.
 
 
 Sizes
@@ -631,9 +681,9 @@ Sizes
    * - conflict queue, per slice
      - 16
      - one request from every host for one line
-   * - ``rsp`` and ``mem_req`` outputs, per slice
+   * - ``rsp`` and ``mem_req`` FIFOs, per slice
      - 5
-     - S3 and four behind it, the places of the admission loop
+     - the places of the admission loop, S3 included
    * - ``bisnp`` FIFO, per slice
      - 4
      - the unit waits for room, so its depth only smooths bursts
@@ -650,8 +700,8 @@ Sizes
      - 4
      - one round of the 4:1 round-robin
    * - response queue, per slice and head
-     - 4
-     - two for one stream at full rate, two for collisions
+     - 5
+     - two for one stream at full rate, three for collisions
    * - BISnp queue, per slice
      - 2
      - one arriving and one leaving per cycle
@@ -679,8 +729,9 @@ host's request for one line while the first is served.
 
 A response queue receives at most one entry per cycle from its slice and gives one per cycle to
 its head. Because ``rsp_ready`` is registered, a queue with one entry arriving and one leaving
-needs two places to stay ready. The other two places absorb cycles in which several slices answer
-the same head. The workload run shows whether four are enough (to be measured).
+needs two places to stay ready. The other places absorb cycles in which several slices answer the
+same head. Five places, with the crossbar preference and the head arbiter's turns for nearly full
+queues, is the size that the workload run checks.
 
 
 Size at first synthesis
@@ -721,6 +772,10 @@ and the channel merges add more. Every register also costs two cells, a flip-flo
 because ASAP7's scan flip-flops have only an inverted output. The design keeps every function, and
 no logic is added or removed to approach the estimate.
 
+Synthesis of the current RTL, after the change of the response path (five-entry response queues,
+the crossbar preference and the head arbiter's turns), gives 38,799 cells and 11,533 registers for
+the top's own logic.
+
 
 Hit latency
 -----------
@@ -753,9 +808,12 @@ Hit latency
    * - 9
      - ``head<n>_rsp`` port register after the per-head arbiter
 
-An uncontended hit puts its memory command at the memory port in cycle 8 and its completion at the
-head port in cycle 9. The latency is counted to the later of the two, which is one cycle under the
-limit.
+The figure ``hit_latency_cycles`` counts from the cycle of the request's handshake at the head
+port, cycle 0, to the later of the cycle in which the memory command is valid at the memory port
+and the cycle in which the completion is valid at the head port. An uncontended hit puts
+its memory command at the memory port in cycle 8 and its completion at the head port in cycle 9, so
+it gives 9, one under the limit. Counted to the handshakes instead, with the host and the channel
+ready, the same hit takes 10 cycles, which is still within the limit.
 
 
 Throughput
@@ -768,20 +826,23 @@ bits, each changing its word, alternate reads and writes on one bank and run at 
 two cycles at most. The strided run measures that rate.
 
 The heads can offer two lookups per cycle each (Req and RwD), eight in all, against four that the
-slices take. In the peak workload every lookup hits a line shared by all 16 hosts, so each one
-sends exactly one NDR. The four slices then produce four NDRs per cycle, and the four head
-``rsp`` ports carry exactly four. Whenever the heads are over-subscribed, the response ports are
-therefore the bottleneck, because a cycle in which a head's port idles while a slice has an answer
-for it can never be made up. With one response queue per slice, an answer for a busy head blocks
-the answers behind it for idle heads, and random destinations saturate at about 655 lookups per
-1,000 cycles. The response
-queues per slice and head remove that blocking, so a slice waits only while the queue for the head
-of its own next answer is full. The memory ports carry one command per lookup from their own slice,
-so they see no such collisions in shared traffic.
+slices take. The response ports then set the limit. Each head's ``rsp`` port carries at most one NDR
+per cycle, four in all, and the four slices together can produce four per cycle. With random
+destinations the answers for one head come in bursts, and a cycle in which a head's port idles while
+another head's answers wait can never be made up. When every lookup needs an NDR, the least slice
+therefore stays a little under 990 lookups per 1,000 cycles (the all-NDR figure is to be measured by
+the workload run). The response queues per slice and head, the crossbars' preference for heads with
+few queued answers and the head arbiter's turns for nearly full queues keep that loss small. With
+one response queue per slice, an answer for a busy head would block the answers behind it for idle
+heads, and random destinations would saturate near 655 lookups per 1,000 cycles. The memory ports
+carry one command per lookup from their own slice, so they see no such collisions in shared
+traffic.
 
-The workload run chooses hosts and slices at random. It gives ``lookups_per_kcycle``, the least of
-the four slices over the sustained window (to be measured).
-
+The sustained workload therefore sends part of its Req as MemRdI, which get a memory command and no
+NDR, so that the NDRs stay below the capacity of the head ports. Every lookup still hits a line
+shared by all 16 hosts, so the workload is also the peak case for power. It chooses hosts and
+slices at random. ``lookups_per_kcycle`` is the directory's lookup rate, the lookups that each
+slice accepts over the sustained window, taken for the least of the four slices (to be measured).
 
 Clocks
 ------
@@ -814,9 +875,12 @@ Power domains and clamps
 Each slice runs on VDD_DIR with its own grid. The top runs on VDD, and both share VSS. The board
 regulator switches VDD_DIR off when the device is configured for pooling only. The clamps are
 ordinary AND2 cells behind the wrapper ``dir_clamp``, kept through synthesis and placed next to the
-top's registers that they feed. The power controller in the top opens and closes them, drives the
-slices' reset and the regulator enable, and follows the sequence in the interface specification.
-With the slice outputs unknown and the clamps closed, every output of ``dir_top`` stays known.
+top's registers that they feed. The power controller in the top opens and closes them and drives
+the slices' reset. It has four states (off, hold, clear and on) and follows the sequence in the
+interface specification. When power-good falls while the traffic clamps are open, it closes every
+clamp, asserts the slice reset and sets ``PWR_CTRL.iso`` itself, so that software must run the
+power-up sequence again. With the slice outputs unknown and the clamps closed, every output of
+``dir_top`` stays known.
 
 
 Modes
@@ -978,13 +1042,12 @@ Targets
      - 12 entries, see Size at first synthesis
    * - top cells
      - about the estimate
-     - first synthesis of the trial netlist
-     - far above, with its cause under Size at first synthesis
+     - synthesis of the current RTL
+     - 38,799, far above, with its cause under Size at first synthesis
 
 Synthesis maps to LVT, RVT and SLVT cells and holds SLVT to the share above at each level. The
-throughput is the least of the four slices over the sustained window. The hit latency is the
-largest over uncontended hits, from the handshake at the head port to the later of the memory
-command and the completion.
+throughput and the hit latency are counted as the sections above define them, and the hit latency
+figure is the largest over uncontended hits.
 
 
 Protocol models
@@ -1015,8 +1078,11 @@ The slice differs from the models in these points.
 
 - A request that waits for a way, or for the entry that holds its line as a victim, keeps its
   tracker entry in the slice. The models put it in the conflict queue.
-- Ready replays of different lines leave the slice's conflict queue in slot order. The models take
-  the oldest first.
+- Ready replays of different lines leave the slice's conflict queue in rotating order from the slot
+  after the last one picked. The models take the oldest first.
+- A waiting entry resumes only when a way of its set becomes free, and an RwD that has waited a
+  cycle goes ahead of resumes and replays. The models wake the oldest set waiter at a retirement in
+  the set and give resumes the first place at S0.
 
 
 Risks
