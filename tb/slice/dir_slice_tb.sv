@@ -9,6 +9,13 @@ module dir_slice_tb;
   // Latest clear_done after the release of a slice reset: 128 sets, and up to four cycles to start and finish
   localparam int CLEAR_CYCLES_MAX = SETS + 4;
 
+  // Low tag bits that the victim choice compares with younger lookups, from the specification
+  localparam int NEAR_BITS = 10;
+
+  // Directory word: 57 data bits, the owner field from bit 53
+  localparam int DATA_BITS = 57;
+  localparam int OWNER_LOW = 53;
+
   // Shortest slice reset, in clk_core cycles
   localparam int SLICE_RESET_MIN_CYCLES = 1;
 
@@ -760,6 +767,421 @@ module dir_slice_tb;
     settle("MemWr of a victim");
   endtask
 
+  // R2-1: four evictions whose victims' hosts answer with BIConflict, and six misses that find no way, which
+  // take all ten general entries. Waiters must not keep S0 from the BIConflicts.
+  task automatic case_r21(input bit alike, input bit evictor_conflicts);
+    logic [SET_W-1:0] set;
+    logic [1:0] bank;
+    logic [TAG_W-1:0] base;
+    txn_c misses[$];
+    int first_conflict;
+    int worst;
+    if (evictor_conflicts)
+      $display("cycle %0d: R2-1, BIConflict behind ten waiting entries in one set, and from host 8 among their restarts", cycle);
+    else if (alike)
+      $display("cycle %0d: R2-1, BIConflict behind ten waiting entries in one set, low tag bits alike", cycle);
+    else
+      $display("cycle %0d: R2-1, BIConflict behind ten waiting entries in one set, low tag bits different", cycle);
+    bank = random_below(BANKS);
+    set = fresh_set();
+    base = {random64()}[TAG_W-1:0];
+    for (int way = 0; way < WAYS; way++)
+      void'(ask(1 + way, OP_MEMRDS, r21_line(bank, set, base, way, alike), 0));
+    wait_drained(500, "R2-1 fill");
+
+    conflict_always[4:1] = '1;
+    conflict_always[8] = evictor_conflicts;
+    conflict_delay = 40;
+    for (int host = 0; host < HOSTS; host++)
+      birsp_delay_fixed[host] = 3;
+    first_conflict = conflict_log.size();
+    for (int miss = 0; miss < 4; miss++)
+      misses.push_back(ask(8, OP_MEMRDS, r21_line(bank, set, base, 10 + miss, alike), 0));
+    wait_cycles(15);
+    for (int host = 9; host <= 14; host++)
+      misses.push_back(ask(host, OP_MEMRDS, r21_line(bank, set, base, 20 + host, alike), 0));
+
+    // Host 8's BIConflicts, for the lines that the waiters evict, come at once among the waiters' restarts
+    if (evictor_conflicts) begin
+      wait_cycles(30);
+      conflict_delay = 0;
+    end
+    settle("R2-1");
+
+    foreach (misses[index])
+      if (!misses[index].completed || misses[index].response != RSP_CMP_S)
+        error($sformatf("R2-1: host %0d MemRdS line %h ended with %s", misses[index].host, misses[index].line,
+                        misses[index].completed ? rsp_name(misses[index].response) : "no completion"));
+    if (conflict_log.size() - first_conflict < (evictor_conflicts ? 8 : 4))
+      error($sformatf("R2-1: %0d BIConflicts sent, expected one from each of hosts 1 to 4 and any from host 8",
+                      conflict_log.size() - first_conflict));
+    worst = 0;
+    for (int index = first_conflict; index < conflict_log.size(); index++) begin
+      txn_c conflict;
+      conflict = conflict_log[index];
+      if (!conflict.responded || conflict.response != RSP_BICONFLICTACK) begin
+        error($sformatf("R2-1: BIConflict of host %0d got no BIConflictAck", conflict.host));
+      end else begin
+        if (int'(conflict.response_cycle - conflict.accept_cycle) > worst)
+          worst = int'(conflict.response_cycle - conflict.accept_cycle);
+        if (conflict.response_cycle > conflict.accept_cycle + 16)
+          error($sformatf("R2-1: BIConflictAck to host %0d %0d cycles after its BIConflict, more than 16",
+                          conflict.host, conflict.response_cycle - conflict.accept_cycle));
+      end
+    end
+    $display("cycle %0d: R2-1: %0d BIConflictAcks, the slowest %0d cycles after its handshake", cycle,
+             conflict_log.size() - first_conflict, worst);
+    conflict_always = '0;
+    conflict_delay = 0;
+    for (int host = 0; host < HOSTS; host++)
+      birsp_delay_fixed[host] = -1;
+  endtask
+
+  // Lines of one set whose low ten tag bits are all equal, or all different
+  function automatic slice_line_t r21_line(input logic [1:0] bank, input logic [SET_W-1:0] set,
+                                           input logic [TAG_W-1:0] base, input int number, input bit alike);
+    logic [TAG_W-1:0] tag;
+    tag = base ^ (TAG_W'(number + 1) << (alike ? NEAR_BITS : 0));
+    return line_in(bank, set, tag);
+  endfunction
+
+  // R2-4: a miss that waits on the only way not held by snoops must wake when the hit on that way retires
+  task automatic case_r24();
+    $display("cycle %0d: R2-4, a miss waiting for the one way that a hit holds, spacing 1 to 4", cycle);
+    for (int gap = 1; gap <= 4; gap++) begin
+      logic [SET_W-1:0] set;
+      logic [1:0] bank;
+      slice_line_t owned[3];
+      slice_line_t shared_line;
+      txn_c hit;
+      txn_c miss;
+      longint unsigned start;
+      bank = random_below(BANKS);
+      set = fresh_set();
+      for (int way = 0; way < 3; way++) begin
+        owned[way] = line_of(bank, set, way);
+        void'(ask(9, OP_MEMRDA, owned[way], 0));
+      end
+      shared_line = line_of(bank, set, 3);
+      void'(ask(5, OP_MEMRDS, shared_line, 0));
+      wait_drained(500, "R2-4 fill");
+
+      snoop_hold[9] = 1'b1;
+      for (int way = 0; way < 3; way++)
+        void'(ask(10, OP_MEMRDA, owned[way], 0));
+      start = cycle;
+      while (bisnps_since(owned[0], 9, start) + bisnps_since(owned[1], 9, start) + bisnps_since(owned[2], 9, start) < 3
+             && cycle < start + 100)
+        wait_cycles(1);
+      hit = ask(1, OP_MEMRDS, shared_line, 0);
+      miss = ask(2, OP_MEMRDS, line_of(bank, set, 4), gap);
+      start = cycle;
+      while (!miss.completed && cycle < start + 300)
+        wait_cycles(1);
+      if (!miss.completed) begin
+        error($sformatf("R2-4 spacing %0d: host 2's miss did not complete while host 9 was silent", gap));
+      end else begin
+        if (miss.response != RSP_CMP_S)
+          error($sformatf("R2-4 spacing %0d: host 2 got %s, expected Cmp-S", gap, rsp_name(miss.response)));
+        if (!hit.completed || hit.response_cycle > miss.response_cycle)
+          error($sformatf("R2-4 spacing %0d: host 1's hit did not complete before host 2's miss", gap));
+        for (int host = 1; host <= 5; host += 4) begin
+          longint unsigned sent;
+          sent = last_bisnp_cycle(shared_line, host);
+          if (sent < miss.accept_cycle || sent > miss.response_cycle)
+            error($sformatf("R2-4 spacing %0d: no BISnp of the victim to host %0d before host 2's Cmp-S", gap, host));
+        end
+        $display("cycle %0d: R2-4 spacing %0d: Cmp-S to host 2 %0d cycles after its request, host 9 silent", cycle,
+                 gap, miss.response_cycle - miss.accept_cycle);
+      end
+      snoop_hold[9] = 1'b0;
+      settle("R2-4");
+    end
+  endtask
+
+  // Model finding 1: a chain of replays that write nothing, each of which must wake the next
+  task automatic case_mf1_chain();
+    slice_line_t line;
+    txn_c chain[$];
+    $display("cycle %0d: model finding 1, replays that write nothing in one chain", cycle);
+    line = line_of(random_below(BANKS), fresh_set(), 0);
+    void'(ask(3, OP_MEMRDA, line, 0));
+    wait_drained(200, "model finding 1 fill");
+    birsp_delay_fixed[3] = 40;
+    chain.push_back(ask(4, OP_MEMRDA, line, 0));
+    wait_cycles(8);
+    chain.push_back(ask(5, OP_MEMCLNEVCT, line, 0));
+    chain.push_back(ask(4, OP_MEMRDI, line, 0));
+    chain.push_back(ask(7, OP_MEMCLNEVCT, line, 0));
+    chain.push_back(ask(6, OP_MEMRDS, line, 0));
+    settle("model finding 1");
+    birsp_delay_fixed[3] = -1;
+    foreach (chain[index]) begin
+      if (!chain[index].completed)
+        error($sformatf("model finding 1: host %0d %s never completed", chain[index].host,
+                        op_name(1'b0, chain[index].opcode)));
+      else if (index > 0 && completion_cycle(chain[index]) <= completion_cycle(chain[index - 1]))
+        error($sformatf("model finding 1: host %0d %s completed at cycle %0d, not after host %0d %s at cycle %0d",
+                        chain[index].host, op_name(1'b0, chain[index].opcode), completion_cycle(chain[index]),
+                        chain[index - 1].host, op_name(1'b0, chain[index - 1].opcode),
+                        completion_cycle(chain[index - 1])));
+    end
+  endtask
+
+  // Model finding 2: a request that meets an entry as it retires, after a write and after none
+  task automatic case_mf2_retire();
+    $display("cycle %0d: model finding 2, MemRdS behind MemRdA (spacing 0 to 7) and MemRdI (0 to 6)", cycle);
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int gap = 0; gap <= 7 - variant; gap++) begin
+        slice_line_t line;
+        txn_c first;
+        txn_c second;
+        logic [HOSTS-1:0] snooped;
+        line = line_of(gap % BANKS, fresh_set(), 0);
+        first = ask(1, variant == 0 ? OP_MEMRDA : OP_MEMRDI, line, 0);
+        second = ask(2, OP_MEMRDS, line, gap);
+        settle("model finding 2");
+        snooped = snooped_hosts_since(line, first.accept_cycle);
+        if (!second.completed || second.response != RSP_CMP_S)
+          error($sformatf("model finding 2 %s spacing %0d: host 2 got %s, expected Cmp-S", op_name(1'b0, first.opcode),
+                          gap, second.completed ? rsp_name(second.response) : "nothing"));
+        if (variant == 0 && (snooped != 16'h0002 || bisnps_since(line, 1, first.accept_cycle) != 1
+                             || last_bisnp_cycle(line, 1) > second.response_cycle))
+          error($sformatf("model finding 2 MemRdA spacing %0d: BISnps to hosts %04h (%0d to host 1), expected exactly one to host 1 before Cmp-S",
+                          gap, snooped, bisnps_since(line, 1, first.accept_cycle)));
+        if (variant == 1 && snooped != '0)
+          error($sformatf("model finding 2 MemRdI spacing %0d: BISnps to hosts %04h after a MemRdI that left the line in I",
+                          gap, snooped));
+      end
+    end
+  endtask
+
+  // R2-7: the only sharer's MemWr and another host's MemRdS of its line, -3 to +4 cycles apart
+  task automatic case_r27();
+    int writes_first;
+    $display("cycle %0d: R2-7, MemWr of the only sharer against a MemRdS of its line, -3 to +4 cycles", cycle);
+    writes_first = 0;
+    for (int offset = -3; offset <= 4; offset++) begin
+      slice_line_t line;
+      txn_c read;
+      txn_c write;
+      txn_c take;
+      logic [HOSTS-1:0] snooped;
+      logic [HOSTS-1:0] expected;
+      line = line_of(random_below(BANKS), fresh_set(), 0);
+      void'(ask(2, OP_MEMRDS, line, 0));
+      wait_drained(200, "R2-7 fill");
+      read = ask(5, OP_MEMRDS, line, offset < 0 ? -offset : 0);
+      write = host_write(2, line, offset > 0 ? offset : 0);
+      settle("R2-7 race");
+      take = ask(7, OP_MEMRDA, line, 0);
+      settle("R2-7 check");
+      snooped = snooped_hosts_since(line, take.accept_cycle);
+      if (!read.completed || read.response != RSP_CMP_S || !read.memory_seen)
+        error($sformatf("R2-7 offset %0d: host 5's MemRdS did not get Cmp-S and its read", offset));
+      if (write.memory_seen) begin
+        writes_first++;
+        expected = 16'h0020;
+        if (write.response != RSP_CMP)
+          error($sformatf("R2-7 offset %0d: forwarded MemWr got %s, expected Cmp", offset, rsp_name(write.response)));
+        if (read.memory_seen && read.memory_cycle <= write.memory_cycle)
+          error($sformatf("R2-7 offset %0d: the forwarded write left after the read that the slice ordered behind it",
+                          offset));
+      end else begin
+        expected = 16'h0024;
+        if (write.response != RSP_ERR)
+          error($sformatf("R2-7 offset %0d: MemWr with no memory command got %s, expected error", offset,
+                          rsp_name(write.response)));
+      end
+      if (snooped != expected)
+        error($sformatf("R2-7 offset %0d: MemWr %s, the later MemRdA snooped hosts %04h, expected %04h", offset,
+                        write.memory_seen ? "first" : "second", snooped, expected));
+      if (write.memory_seen)
+        $display("cycle %0d: R2-7 offset %0d: MemWr ordered first, Cmp", cycle, offset);
+      else
+        $display("cycle %0d: R2-7 offset %0d: MemRdS ordered first, MemWr refused", cycle, offset);
+    end
+    if (writes_first == 0 || writes_first == 8)
+      error($sformatf("R2-7: the MemWr came first at %0d of 8 offsets, so only one order was seen", writes_first));
+  endtask
+
+  // Ten entries back-invalidating lines whose owners stay silent; the owner of each line is host index
+  task automatic hold_ten(input slice_line_t lines[10], input int requester, output txn_c takes[10]);
+    longint unsigned start;
+    int seen;
+    for (int index = 0; index < 10; index++)
+      void'(ask(index, OP_MEMRDA, lines[index], 0));
+    settle("ten owned lines");
+    for (int index = 0; index < 10; index++)
+      snoop_hold[index] = 1'b1;
+    start = cycle;
+    for (int index = 0; index < 10; index++)
+      takes[index] = ask(requester, OP_MEMRDA, lines[index], 0);
+    seen = 0;
+    while (seen < 10 && cycle < start + 200) begin
+      wait_cycles(1);
+      seen = 0;
+      for (int index = 0; index < 10; index++)
+        seen += bisnps_since(lines[index], index, start) > 0;
+    end
+    if (seen < 10)
+      error($sformatf("ten held entries: only %0d of 10 owners got a BISnp", seen));
+  endtask
+
+  // Entry of the last BISnp of a line to a host
+  function automatic int bisnp_entry(input slice_line_t line, input int host);
+    line_host_t key;
+    key = {line, host[3:0]};
+    if (!bisnp_log.exists(key) || bisnp_log[key].size() == 0)
+      return -1;
+    return bisnp_log[key][bisnp_log[key].size() - 1].entry;
+  endfunction
+
+  // Admission with exactly two general entries free: a Req needs an entry beyond the one that the Req in S0
+  // takes, so two Reqs offered back to back enter S0 in consecutive cycles and their NDRs leave so
+  // too. Each pair of entries with adjacent numbers is freed in turn, named by the BI tags.
+  task automatic case_two_free();
+    slice_line_t lines[10];
+    slice_line_t reads[2];
+    txn_c takes[10];
+    $display("cycle %0d: two free general entries admit two Reqs in consecutive cycles", cycle);
+    for (int index = 0; index < 10; index++)
+      lines[index] = line_of(random_below(BANKS), fresh_set(), index);
+    for (int index = 0; index < 2; index++)
+      reads[index] = line_of(random_below(BANKS), fresh_set(), 30 + index);
+    for (int low = 0; low < 9; low++) begin
+      txn_c first;
+      txn_c second;
+      int freed;
+      for (int index = 0; index < 2; index++)
+        void'(ask(11, OP_MEMRDS, reads[index], 0));
+      hold_ten(lines, 15, takes);
+      freed = 0;
+      for (int index = 0; index < 10; index++) begin
+        int entry;
+        entry = bisnp_entry(lines[index], index);
+        if (entry == low || entry == low + 1) begin
+          snoop_hold[index] = 1'b0;
+          wait_applied(takes[index], 100, "freeing an entry");
+          freed++;
+        end
+      end
+      if (freed != 2)
+        error($sformatf("two free entries: %0d of the ten held entries were numbered %0d or %0d", freed, low, low + 1));
+      wait_cycles(10);
+      first = ask(12, OP_MEMRDS, reads[0], 0);
+      second = ask(13, OP_MEMRDS, reads[1], 0);
+      wait_applied(second, 100, "second of two Reqs");
+      if (!first.completed || !second.completed || second.response_cycle != first.response_cycle + 1)
+        error($sformatf("entries %0d and %0d free: the two Cmp-S left at cycles %0d and %0d, expected consecutive cycles",
+                        low, low + 1, first.response_cycle, second.response_cycle));
+      snoop_hold = '0;
+      settle("two free entries");
+      for (int index = 0; index < 2; index++) begin
+        void'(ask(11, OP_MEMCLNEVCT, reads[index], 0));
+        void'(ask(12 + index, OP_MEMCLNEVCT, reads[index], 0));
+      end
+      settle("two free entries, reads released");
+    end
+  endtask
+
+  // A BIConflict that arrives while the resumes and replays of ten lines crowd S0 still gets its
+  // BIConflictAck within 16 cycles of its handshake. Ten entries wait for silent owners, and sixteen
+  // requests for their lines wait behind them; the owners then answer together, host 9 with a BIConflict.
+  task automatic case_conflict_in_burst();
+    slice_line_t lines[10];
+    txn_c takes[10];
+    int first_conflict;
+    int worst;
+    $display("cycle %0d: a BIConflict among the resumes and replays of ten lines", cycle);
+    for (int index = 0; index < 10; index++)
+      lines[index] = line_of(random_below(BANKS), fresh_set(), index);
+    hold_ten(lines, 15, takes);
+    for (int index = 0; index < 10; index++)
+      void'(ask(14, OP_MEMRDS, lines[index], 0));
+    for (int index = 0; index < 6; index++)
+      void'(ask(13, OP_MEMRDS, lines[index], 0));
+    wait_cycles(40);
+    conflict_always[9] = 1'b1;
+    conflict_delay = 4;
+    first_conflict = conflict_log.size();
+    for (int host = 0; host < HOSTS; host++)
+      birsp_delay_fixed[host] = 0;
+    snoop_hold = '0;
+    settle("a BIConflict in a burst");
+    worst = 0;
+    for (int index = first_conflict; index < conflict_log.size(); index++) begin
+      txn_c conflict;
+      conflict = conflict_log[index];
+      if (int'(conflict.response_cycle - conflict.accept_cycle) > worst)
+        worst = int'(conflict.response_cycle - conflict.accept_cycle);
+    end
+    $display("cycle %0d: %0d BIConflict in the burst, acknowledged %0d cycles after its handshake", cycle,
+             conflict_log.size() - first_conflict, worst);
+    if (conflict_log.size() - first_conflict != 1)
+      error($sformatf("BIConflict in a burst: %0d sent, expected 1", conflict_log.size() - first_conflict));
+    if (worst > 16)
+      error($sformatf("BIConflict in a burst: its BIConflictAck came %0d cycles after its handshake, more than 16", worst));
+    conflict_always = '0;
+    conflict_delay = 0;
+    for (int host = 0; host < HOSTS; host++)
+      birsp_delay_fixed[host] = -1;
+  endtask
+
+  // R2-1: while four misses wait for a way of one full set, Reqs to other sets still get through
+  task automatic case_waiters_progress();
+    logic [SET_W-1:0] set;
+    logic [1:0] bank;
+    slice_line_t others[12];
+    int worst;
+    $display("cycle %0d: R2-1, Reqs to other sets while four misses wait for a way", cycle);
+    bank = random_below(BANKS);
+    set = fresh_set();
+    for (int way = 0; way < WAYS; way++)
+      void'(ask(1 + way, OP_MEMRDS, line_of(bank, set, way), 0));
+    for (int index = 0; index < 12; index++) begin
+      others[index] = line_of(random_below(BANKS), fresh_set(), 40 + index);
+      void'(ask(13, OP_MEMRDS, others[index], 0));
+    end
+    settle("waiters fill");
+    snoop_hold[4:1] = '1;
+    for (int miss = 0; miss < 4; miss++)
+      void'(ask(8, OP_MEMRDS, line_of(bank, set, 10 + miss), 0));
+    wait_cycles(10);
+    for (int miss = 0; miss < 4; miss++)
+      void'(ask(9 + miss, OP_MEMRDS, line_of(bank, set, 20 + miss), 0));
+    wait_cycles(20);
+    worst = 0;
+    for (int index = 0; index < 12; index++) begin
+      txn_c other;
+      other = ask(14, OP_MEMRDS, others[index], 0);
+      wait_applied(other, 200, "Req to another set");
+      if (int'(other.response_cycle - other.accept_cycle) > worst)
+        worst = int'(other.response_cycle - other.accept_cycle);
+    end
+    $display("cycle %0d: R2-1: Reqs to other sets completed at most %0d cycles after their handshake", cycle, worst);
+    if (worst > 8)
+      error($sformatf("R2-1: a Req to another set took %0d cycles while misses waited, more than 8", worst));
+    snoop_hold = '0;
+    settle("waiters progress");
+  endtask
+
+  // Two MemWr of owned lines back to back on each bank, so that both MemWr entries write and retire
+  task automatic case_write_pairs();
+    $display("cycle %0d: two MemWr back to back on each bank", cycle);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      slice_line_t first;
+      slice_line_t second;
+      first = line_of(bank[1:0], fresh_set(), 0);
+      second = line_of(bank[1:0], fresh_set(), 1);
+      make_dirty(5, first);
+      make_dirty(6, second);
+      void'(host_write(5, first, 0));
+      void'(host_write(6, second, 0));
+      settle("two MemWr");
+    end
+  endtask
+
   task automatic run_directed();
     issue_per_mille = 0;
     birsp_delay_max = 4;
@@ -773,6 +1195,17 @@ module dir_slice_tb;
     case_mf2();
     case_conflict_order();
     case_write_during_invalidate();
+    case_r21(1'b1, 1'b0);
+    case_r21(1'b0, 1'b0);
+    case_r21(1'b0, 1'b1);
+    case_r24();
+    case_mf1_chain();
+    case_mf2_retire();
+    case_r27();
+    case_two_free();
+    case_conflict_in_burst();
+    case_waiters_progress();
+    case_write_pairs();
     drain("directed cases");
   endtask
 
@@ -801,6 +1234,54 @@ module dir_slice_tb;
     ecc_uncorrected_pulses = 0;
   endtask
 
+  // Single-bit errors in every data bit, in all four ways of a full set at once. Each line is then taken
+  // exclusive by another host, which must snoop exactly the line's holder: a bit corrected wrongly shows as
+  // a miss, a lost holder or an extra one. Owner bits count only in E, so the last four bits use E lines.
+  task automatic ecc_sweep();
+    logic [1:0] bank;
+    logic [SET_W-1:0] set;
+    slice_line_t lines[WAYS];
+    bit exclusive;
+    $display("cycle %0d: ECC, single-bit errors in each of the %0d data bits of all four ways", cycle, DATA_BITS);
+    bank = random_below(BANKS);
+    set = fresh_set();
+    for (int index = 0; index < WAYS; index++) begin
+      lines[index] = line_of(bank, set, index);
+      void'(ask(1 + index, OP_MEMRDS, lines[index], 0));
+    end
+    settle("ECC sweep fill");
+    exclusive = 1'b0;
+    for (int data_bit = 0; data_bit < DATA_BITS; data_bit++) begin
+      if (data_bit >= OWNER_LOW && !exclusive) begin
+        exclusive = 1'b1;
+        for (int index = 0; index < WAYS; index++)
+          void'(ask(1 + index, OP_MEMRDA, lines[index], 0));
+        settle("ECC sweep, lines to E");
+      end
+      for (int way = 0; way < WAYS; way++)
+        inject(bank, way, set, 64'd1 << data_bit);
+      ecc_corrected_pulses = 0;
+      ecc_uncorrected_pulses = 0;
+      for (int index = 0; index < WAYS; index++) begin
+        txn_c take;
+        logic [HOSTS-1:0] snooped;
+        take = ask(8 + index, OP_MEMRDA, lines[index], 0);
+        settle("ECC sweep check");
+        snooped = snooped_hosts_since(lines[index], take.accept_cycle);
+        if (take.response != RSP_CMP_E || snooped != HOSTS'(1) << (1 + index))
+          error($sformatf("ECC sweep, data bit %0d: MemRdA of the line held by host %0d got %s and snooped hosts %04h",
+                          data_bit, 1 + index, rsp_name(take.response), snooped));
+        void'(ask(1 + index, exclusive ? OP_MEMRDA : OP_MEMRDS, lines[index], 0));
+        settle("ECC sweep restore");
+      end
+      if (ecc_corrected_pulses == 0 || ecc_uncorrected_pulses != 0)
+        error($sformatf("ECC sweep, data bit %0d: %0d corrected and %0d uncorrected pulses", data_bit,
+                        ecc_corrected_pulses, ecc_uncorrected_pulses));
+    end
+    ecc_corrected_pulses = 0;
+    ecc_uncorrected_pulses = 0;
+  endtask
+
   // ECC: single-bit errors corrected and written back; double-bit errors poison their way
   task automatic run_ecc();
     logic [1:0] bank;
@@ -809,6 +1290,8 @@ module dir_slice_tb;
     txn_c txn;
     ecc_expected = 1'b1;
     issue_per_mille = 0;
+
+    ecc_sweep();
 
     // Single-bit error in each way, a fresh set each time, in data, tag and check bits
     $display("cycle %0d: ECC, single-bit errors", cycle);
@@ -922,33 +1405,39 @@ module dir_slice_tb;
     drain("ECC");
   endtask
 
-  // DR-10: a stream on one bank in which every lookup changes its word
+  // DR-10: a stream on one bank in which every lookup changes its word, on each bank in turn
   task automatic run_stream();
-    logic [1:0] bank;
     slice_line_t lines_of_bank[SETS];
     longint unsigned start_cycle;
     longint unsigned start_count;
     real rate;
+    real least;
     issue_per_mille = 0;
-    bank = random_below(BANKS);
-    for (int set = 0; set < SETS; set++)
-      lines_of_bank[set] = line_of(bank, set[SET_W-1:0], set);
-    $display("cycle %0d: stream of 512 lookups to bank %0d, each adding a sharer", cycle, bank);
-    for (int round = 0; round < 4; round++)
+    least = 1000.0;
+    for (int bank = 0; bank < BANKS; bank++) begin
       for (int set = 0; set < SETS; set++)
-        void'(ask(round, OP_MEMRDS, lines_of_bank[set], 0));
-    while (accepted_requests < 56)
-      wait_cycles(1);
-    start_cycle = cycle;
-    start_count = accepted_requests;
-    while (accepted_requests < start_count + 400)
-      wait_cycles(1);
-    rate = 1000.0 * real'(accepted_requests - start_count) / real'(cycle - start_cycle);
-    $display("cycle %0d: single-bank stream ran at %0.1f lookups per 1,000 cycles", cycle, rate);
-    $display("FIGURE stream_lookups_per_kcycle %0d", int'(rate));
-    if (rate < 480.0 || rate > 510.0)
-      error($sformatf("single-bank stream at %0.1f lookups per 1,000 cycles, expected one every two cycles", rate));
-    drain("stream");
+        lines_of_bank[set] = line_of(bank[1:0], set[SET_W-1:0], set);
+      $display("cycle %0d: stream of 384 lookups to bank %0d, each adding a sharer", cycle, bank);
+      start_count = accepted_requests;
+      for (int round = 0; round < 3; round++)
+        for (int set = 0; set < SETS; set++)
+          void'(ask(round, OP_MEMRDS, lines_of_bank[set], 0));
+      while (accepted_requests < start_count + 56)
+        wait_cycles(1);
+      start_cycle = cycle;
+      start_count = accepted_requests;
+      while (accepted_requests < start_count + 300)
+        wait_cycles(1);
+      rate = 1000.0 * real'(accepted_requests - start_count) / real'(cycle - start_cycle);
+      $display("cycle %0d: single-bank stream on bank %0d ran at %0.1f lookups per 1,000 cycles", cycle, bank, rate);
+      if (rate < 480.0 || rate > 510.0)
+        error($sformatf("single-bank stream on bank %0d at %0.1f lookups per 1,000 cycles, expected one every two cycles",
+                        bank, rate));
+      if (rate < least)
+        least = rate;
+      drain("stream");
+    end
+    $display("FIGURE stream_lookups_per_kcycle %0d", int'(least));
   endtask
 
   // One lookup per cycle on hits that write nothing, spread over the banks

@@ -53,6 +53,12 @@ package slice_tb_pkg;
   bit [HOSTS-1:0] snoop_hold = '0;
   slice_line_t line_pool[$];
 
+  // Directed host behaviour: hosts that answer every BISnp with a BIConflict after a delay, and a fixed
+  // BIRsp delay per host (negative: random up to birsp_delay_max)
+  bit [HOSTS-1:0] conflict_always = '0;
+  int conflict_delay = 0;
+  int birsp_delay_fixed[HOSTS] = '{default: -1};
+
   // Directory as the specification defines it, applied in completion order
   dir_ref_model model = new();
 
@@ -271,6 +277,7 @@ package slice_tb_pkg;
   line_c lines[slice_line_t];
   snoop_c snoops[int];
   int snoop_pending[int];
+  txn_c conflict_log[$];
   txn_c req_queue[$];
   txn_c rwd_queue[$];
   birsp_item_t birsp_queue[$];
@@ -326,6 +333,7 @@ package slice_tb_pkg;
     lines.delete();
     snoops.delete();
     snoop_pending.delete();
+    conflict_log.delete();
     req_queue.delete();
     rwd_queue.delete();
     birsp_queue.delete();
@@ -1090,7 +1098,15 @@ package slice_tb_pkg;
         busy_txn = null;
         if (record.busy[snoop.host] != 0)
           busy_txn = txns[record.busy[snoop.host]];
-        if (busy_txn == null) begin
+        if (conflict_always[snoop.host] && (busy_txn == null || !busy_txn.rwd)) begin
+          txn = send(snoop.host[3:0], 1'b1, OP_BICONFLICT, snoop.line, PURPOSE_CONFLICT, conflict_delay);
+          txn.snoop_id = snoop.id;
+          snoop.txn_id = txn.id;
+          snoop.request_id = busy_txn == null ? 0 : busy_txn.id;
+          snoop.phase = SNOOP_WAIT_ACK;
+          conflicts_sent++;
+          conflict_log.push_back(txn);
+        end else if (busy_txn == null) begin
           snoop.phase = SNOOP_ACT;
         end else if (!busy_txn.rwd) begin
           txn = send(snoop.host[3:0], 1'b1, OP_BICONFLICT, snoop.line, PURPOSE_CONFLICT,
@@ -1100,6 +1116,7 @@ package slice_tb_pkg;
           snoop.request_id = busy_txn.id;
           snoop.phase = SNOOP_WAIT_ACK;
           conflicts_sent++;
+          conflict_log.push_back(txn);
         end else begin
           snoop.txn_id = busy_txn.id;
           snoop.phase = SNOOP_WAIT_WRITE;
@@ -1125,12 +1142,12 @@ package slice_tb_pkg;
       end else begin
         record.state[snoop.host] = INVALID;
         record.has_data[snoop.host] = 1'b0;
-        snoop.respond_cycle = cycle + random_below(birsp_delay_max + 1);
+        snoop.respond_cycle = cycle + birsp_delay(snoop.host);
         snoop.phase = SNOOP_RESPOND;
       end
     end
     if (snoop.phase == SNOOP_WAIT_WRITEBACK && txns[snoop.txn_id].responded) begin
-      snoop.respond_cycle = cycle + random_below(birsp_delay_max + 1);
+      snoop.respond_cycle = cycle + birsp_delay(snoop.host);
       snoop.phase = SNOOP_RESPOND;
     end
     if (snoop.phase == SNOOP_RESPOND && cycle >= snoop.respond_cycle) begin
@@ -1141,6 +1158,49 @@ package slice_tb_pkg;
       birsp_queue.push_back(item);
       snoop.phase = SNOOP_DONE;
     end
+  endfunction
+
+  function automatic longint unsigned birsp_delay(input int host);
+    if (birsp_delay_fixed[host] >= 0)
+      return longint'(birsp_delay_fixed[host]);
+    return random_below(birsp_delay_max + 1);
+  endfunction
+
+  // BISnps of a line to one host, and the hosts that got one, at or after a cycle
+  function automatic int bisnps_since(input slice_line_t line, input int host, input longint unsigned since);
+    line_host_t key;
+    int count;
+    key = {line, host[3:0]};
+    count = 0;
+    if (bisnp_log.exists(key))
+      foreach (bisnp_log[key][index])
+        if (bisnp_log[key][index].cycle >= since)
+          count++;
+    return count;
+  endfunction
+
+  function automatic logic [HOSTS-1:0] snooped_hosts_since(input slice_line_t line, input longint unsigned since);
+    logic [HOSTS-1:0] result;
+    result = '0;
+    for (int host = 0; host < HOSTS; host++)
+      result[host] = bisnps_since(line, host, since) > 0;
+    return result;
+  endfunction
+
+  // Cycle of the last BISnp of a line to a host, 0 if none
+  function automatic longint unsigned last_bisnp_cycle(input slice_line_t line, input int host);
+    line_host_t key;
+    key = {line, host[3:0]};
+    if (!bisnp_log.exists(key) || bisnp_log[key].size() == 0)
+      return 0;
+    return bisnp_log[key][bisnp_log[key].size() - 1].cycle;
+  endfunction
+
+  // Cycle at which a request completed at the ports: its NDR, or for a MemRdI its memory read
+  function automatic longint unsigned completion_cycle(input txn_c txn);
+    if (!txn.rwd && txn.opcode == OP_MEMRDI)
+      return txn.memory_cycle;
+    return txn.response_cycle;
   endfunction
 
   // BIRspI driven: the snoop is finished
