@@ -7,6 +7,10 @@ package dir_top_env_pkg;
 
   typedef logic [LINE_W-1:0] line_t;
 
+  // An NDR leaves at least two cycles after its lookup's decision, and a request accepted in cycle t
+  // is decided in cycle t + 6 at the earliest, so an NDR up to four cycles after t was ordered first
+  localparam int NDR_LEAD = 4;
+
   // Where a slice stands for the checks
   localparam int SLICE_OPEN = 0;
   localparam int SLICE_CLOSED = 1;
@@ -99,6 +103,7 @@ package dir_top_env_pkg;
     int completion_timeout;
     bit traffic_on;
     bit workload;
+    int workload_read_pct;
     bit writes_untracked;
     line_t shared_pool[$];
     line_t pooled_pool[$];
@@ -128,6 +133,13 @@ package dir_top_env_pkg;
     logic [HOSTS-1:0] recent_holders[line_t];
     snoop_t snoops[$];
     snoop_seen_t snoop_log[$];
+
+    // Shared requests whose NDR came before their memory command, in NDR order
+    int ndr_first[$];
+
+    // Events of one line are printed with +watch_line=HEX
+    line_t watch_line;
+    bit watching;
 
     // Indexes of the requests and snoops by line and by host and line
     int line_requests[line_t];
@@ -491,6 +503,7 @@ package dir_top_env_pkg;
       host_line_req_id.delete();
       line_snoops.delete();
       host_line_snoops.delete();
+      ndr_first.delete();
       for (int head = 0; head < HEADS; head++) begin
         req_queue[head].delete();
         rwd_queue[head].delete();
@@ -620,10 +633,90 @@ package dir_top_env_pkg;
       remove_request(id);
     endfunction
 
-    // Apply a shared request to the model, in the directory's order for its line
+    // Apply a shared request to the model, in the directory's order for its line.
+    // A request whose NDR left before this one was accepted was ordered first, even when its
+    // memory command is still held back by the channel, so it is applied first.
     function void apply(input int id);
+      line_t line;
+      longint accept_cycle;
+      int earlier;
+      bit first;
+      line = requests[id].line;
+      accept_cycle = requests[id].accept_cycle;
+      for (int index = 0; index < ndr_first.size(); index++) begin
+        earlier = ndr_first[index];
+        first = 1'b0;
+        if (earlier != id && requests.exists(earlier))
+          first = requests[earlier].line == line && !requests[earlier].applied &&
+                  requests[earlier].rsp_cycle <= accept_cycle + NDR_LEAD;
+        if (first) begin
+          apply_one(earlier);
+          check_completion(earlier);
+        end
+        if (first || !requests.exists(earlier) || earlier == id) begin
+          ndr_first.delete(index);
+          index--;
+        end
+      end
+      apply_one(id);
+    endfunction
+
+    // Requests that got their NDR while their memory command is still held back by the channel may
+    // have been ordered before a later request without one, as a write-back applied to a
+    // back-invalidating entry is ordered before the entry's own grant. Keep the later request
+    // first unless only the other order explains every completion seen.
+    function bit explains(const ref int order[$]);
+      bit result;
+      result = 1'b1;
+      foreach (order[index])
+        if (model.apply(requests[order[index]].rwd, requests[order[index]].opcode, requests[order[index]].host,
+                        requests[order[index]].line).completion != requests[order[index]].completion)
+          result = 1'b0;
+      return result;
+    endfunction
+
+    function void reconcile(input int id, input logic [3:0] completion);
+      request_t request;
+      ref_line_t saved;
+      int earlier[$];
+      int order[$];
+      bit later_first;
+      bit earlier_first;
+      request = requests[id];
+      request.completion = completion;
+      requests[id] = request;
+      foreach (ndr_first[index])
+        if (ndr_first[index] != id && requests.exists(ndr_first[index]))
+          if (requests[ndr_first[index]].line == request.line && !requests[ndr_first[index]].applied)
+            earlier.push_back(ndr_first[index]);
+      if (earlier.size() == 0)
+        return;
+      saved = model.get(request.line);
+      order = earlier;
+      order.push_front(id);
+      later_first = explains(order);
+      model.put(request.line, saved);
+      order = earlier;
+      order.push_back(id);
+      earlier_first = explains(order);
+      model.put(request.line, saved);
+      if (later_first || !earlier_first)
+        return;
+      foreach (earlier[index]) begin
+        apply_one(earlier[index]);
+        check_completion(earlier[index]);
+      end
+    endfunction
+
+    function void watch(input int id, input string what);
+      if (watching && requests[id].line == watch_line)
+        $display("watch %0d: %s %s", cycle, describe(requests[id]), what);
+    endfunction
+
+    function void apply_one(input int id);
       request_t request;
       request = requests[id];
+      watch(id, "applied to the model");
       request.expected = model.apply(request.rwd, request.opcode, request.host, request.line);
       request.applied = 1'b1;
       requests[id] = request;
@@ -671,6 +764,7 @@ package dir_top_env_pkg;
       request.mem = command;
       request.mem_cycle = cycle;
       requests[id] = request;
+      watch(id, $sformatf("memory command write %0d grant %0d", command.write, command.grant));
       if (request.must_fail)
         fail($sformatf("memory command for %s, which must get the error NDR", describe(request)));
 
@@ -760,6 +854,7 @@ package dir_top_env_pkg;
       request.rsp_cycle = cycle;
       request.completion = flit.opcode;
       requests[id] = request;
+      watch(id, rsp_name(flit.opcode));
       if (flit.opcode == RSP_ERR)
         error_completions++;
 
@@ -806,8 +901,11 @@ package dir_top_env_pkg;
       // Shared: apply now unless a memory command is still to come
       if (!request.applied) begin
         outcome = model.peek(request.rwd, request.opcode, request.host, request.line);
-        if (flit.opcode != RSP_ERR && outcome.mem_valid)
+        if (flit.opcode != RSP_ERR && outcome.mem_valid) begin
+          ndr_first.push_back(id);
           return;
+        end
+        reconcile(id, flit.opcode);
         apply(id);
       end
       check_completion(id);
@@ -890,6 +988,7 @@ package dir_top_env_pkg;
     // Answer the snoops whose time has come
     function void step_snoops();
       bit write_pending;
+      int granted;
       for (int index = 0; index < snoops.size(); index++) begin
         if (snoops[index].phase != SNOOP_WAIT || snoops[index].due > cycle)
           continue;
@@ -898,6 +997,14 @@ package dir_top_env_pkg;
         write_pending = host_count_of(host_line_writes, snoops[index].host, snoops[index].line) != 0;
         if (write_pending)
           continue;
+
+        // A granted read whose data is still to come takes the line first, and the snoop then removes it
+        if (host_line_req_id.exists({snoops[index].line, snoops[index].host})) begin
+          granted = host_line_req_id[{snoops[index].line, snoops[index].host}];
+          if (requests.exists(granted))
+            if (requests[granted].rsp_seen)
+              continue;
+        end
 
         if (copies_of(snoops[index].line).dirty[snoops[index].host]) begin
           snoops[index].writeback_id = write_back(snoops[index].host, snoops[index].line, 1'b1);
@@ -924,13 +1031,13 @@ package dir_top_env_pkg;
       logic [3:0] opcode;
       host = {2'(head), 2'(below(4))};
 
-      // Workload: hits of hosts that are already sharers
+      // Workload: hits of hosts that are already sharers, a share of them MemRdI
       if (workload) begin
         for (int tries = 0; tries < 4; tries++) begin
           host = {2'(head), 2'(below(4))};
           line = shared_pool[below(shared_pool.size())];
           if (!host_busy(host, line)) begin
-            void'(issue(1'b0, OP_MEMRDS, host, line));
+            void'(issue(1'b0, chance(workload_read_pct) ? OP_MEMRDI : OP_MEMRDS, host, line));
             return;
           end
         end
@@ -1029,6 +1136,7 @@ package dir_top_env_pkg;
         return;
       requests[id].accepted = 1'b1;
       requests[id].accept_cycle = cycle;
+      watch(id, "accepted");
       line_accepted_reqs[requests[id].line] = count_of(line_accepted_reqs, requests[id].line) + 1;
       if (count_window && requests[id].shared_line)
         lookups[slice_of(requests[id].line)]++;
@@ -1043,6 +1151,7 @@ package dir_top_env_pkg;
         return;
       requests[id].accepted = 1'b1;
       requests[id].accept_cycle = cycle;
+      watch(id, "accepted");
       if (count_window && requests[id].shared_line) begin
         lookups[slice_of(requests[id].line)]++;
         rwd_lookups[slice_of(requests[id].line)]++;
@@ -1056,6 +1165,15 @@ package dir_top_env_pkg;
       req_stalls[head] += req_stalled;
       rwd_stalls[head] += rwd_stalled;
       rsp_count[head] += rsp_taken;
+    endfunction
+
+    // Shared requests of each slice accepted at a head port and not yet answered
+    function void count_in_flight(output int unsigned counts[SLICES]);
+      for (int slice = 0; slice < SLICES; slice++)
+        counts[slice] = 0;
+      foreach (requests[id])
+        if (requests[id].accepted && requests[id].shared_line)
+          counts[slice_of(requests[id].line)]++;
     endfunction
 
     function void birsp_taken(input int head);
