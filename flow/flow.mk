@@ -1,7 +1,7 @@
 # Layout flow
 
-.PHONY: floorplan-slice scan-slice pdn-slice place-slice check-floorplan-slice check-floorplan-slice-fails check-flow-slice-fails early-slice ci-flow-slice
-.PHONY: floorplan-top scan-top pdn-top place-top
+.PHONY: floorplan-slice scan-slice pdn-slice place-slice cts-slice grt-slice route-slice views-slice gds-slice check-floorplan-slice check-floorplan-slice-fails check-flow-slice-fails early-slice ci-flow-slice
+.PHONY: floorplan-top scan-top pdn-top place-top cts-top grt-top route-top gds-top layout picture-slice picture-top check-flow-top-fails
 FORCE:
 
 SLICE_BUILD := $(BUILD)/dir_slice
@@ -51,12 +51,83 @@ $(SLICE_BUILD)/4_place.odb: $(SLICE_BUILD)/3_pdn.odb $(SLICE_BUILD)/place.inputs
 	@$(SLICE_ENV) $(call pnr_run,flow/dir_slice/place.tcl,$(SLICE_BUILD)/logs/4_place.log)
 	@cat $(SLICE_BUILD)/reports/place_figures.txt
 
-$(SLICE_BUILD)/4_place.def $(SLICE_BUILD)/4_place.v $(SLICE_BUILD)/views/dir_slice.lef $(SLICE_BUILD)/views/dir_slice_SS.lib: $(SLICE_BUILD)/4_place.odb
+$(SLICE_BUILD)/4_place.def $(SLICE_BUILD)/4_place.v: $(SLICE_BUILD)/4_place.odb
+
+# Clock tree, SRAM clock pins on the register tree, setup and hold repair at both corners
+$(SLICE_BUILD)/cts.inputs: flow/common/clock.tcl flow/dir_slice/cts.tcl FORCE
+	$(hash_inputs)
+
+$(SLICE_BUILD)/5_cts.odb: $(SLICE_BUILD)/4_place.odb $(SLICE_BUILD)/cts.inputs
+	@echo "slice clock tree"
+	@$(SLICE_ENV) $(call pnr_run,flow/dir_slice/cts.tcl,$(SLICE_BUILD)/logs/5_cts.log)
+	@cat $(SLICE_BUILD)/reports/cts_clock.txt $(SLICE_BUILD)/reports/cts_figures.txt
+
+# Global route, repair on its wires
+$(SLICE_BUILD)/grt.inputs: flow/dir_slice/grt.tcl FORCE
+	$(hash_inputs)
+
+$(SLICE_BUILD)/6_grt.odb: $(SLICE_BUILD)/5_cts.odb $(SLICE_BUILD)/grt.inputs
+	@echo "slice global route"
+	@$(SLICE_ENV) $(call pnr_run,flow/dir_slice/grt.tcl,$(SLICE_BUILD)/logs/6_grt.log)
+	@cat $(SLICE_BUILD)/reports/grt_figures.txt
+
+# Detailed route
+$(SLICE_BUILD)/route.inputs: flow/dir_slice/route.tcl $(PNR_ROUTE_HOOK) FORCE
+	$(hash_inputs)
+
+$(SLICE_BUILD)/7_route.odb: $(SLICE_BUILD)/6_grt.odb $(SLICE_BUILD)/route.inputs
+	@echo "slice detailed route"
+	@$(SLICE_ENV) $(call pnr_run,flow/dir_slice/route.tcl,$(SLICE_BUILD)/logs/7_route.log)
+	@grep -E 'Number of violations' $(SLICE_BUILD)/logs/7_route.log | tail -n 1
+
+# Fill, final database, DEF, netlist and parasitics, timing at both corners
+$(SLICE_BUILD)/final.inputs: flow/dir_slice/final.tcl FORCE
+	$(hash_inputs)
+
+$(SLICE_BUILD)/8_final.odb $(SLICE_BUILD)/8_final.def $(SLICE_BUILD)/8_final.v $(SLICE_BUILD)/8_final.spef &: \
+    $(SLICE_BUILD)/7_route.odb $(SLICE_BUILD)/final.inputs
+	@echo "slice fill and final timing"
+	@$(SLICE_ENV) $(call pnr_run,flow/dir_slice/final.tcl,$(SLICE_BUILD)/logs/8_final.log)
+	@cat $(SLICE_BUILD)/reports/final_clock.txt $(SLICE_BUILD)/reports/final_figures.txt
+
+# The constraints that the timing views are written from, without the driving cells, which
+# the views would otherwise count into every arc from the clock port
+$(SLICE_BUILD)/views/views.sdc: $(SLICE_SDC)
+	@mkdir -p $(@D)
+	@grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+# Abstract and timing views for the top, one corner a session
+$(SLICE_BUILD)/views.inputs: flow/dir_slice/views.tcl FORCE
+	$(hash_inputs)
+
+SLICE_FINAL_VIEWS := $(SLICE_BUILD)/views/dir_slice.lef $(foreach tag,SS TT FF,$(SLICE_BUILD)/views/dir_slice_$(tag).lib)
+
+$(SLICE_FINAL_VIEWS) &: $(SLICE_BUILD)/8_final.odb $(SLICE_BUILD)/views/views.sdc $(SLICE_BUILD)/views.inputs
+	@for corner in slow typical fast; do \
+	  echo "slice views at the $$corner corner"; \
+	  VIEW_CORNER=$$corner VIEW_SDC=$(SLICE_BUILD)/views/views.sdc $(SLICE_ENV) \
+	    $(call pnr_run,flow/dir_slice/views.tcl,$(SLICE_BUILD)/logs/9_views_$$corner.log) || exit 1; \
+	done
+
+# GDS: the kit's cells merged, the SRAMs as black boxes since the kit has no layout of them
+KIT_GDS := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+KIT_LAYERS := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+$(SLICE_BUILD)/views/dir_slice.gds: $(SLICE_BUILD)/8_final.odb tools/gds.tcl
+	@echo "slice GDS"
+	@mkdir -p $(@D)
+	@GDS_DB=$< GDS_OUT=$@ GDS_TECH=$(KIT_LAYERS) GDS_CELLS="$(KIT_GDS)" GDS_EMPTY='^fakeram7_128x64$$' \
+	  $(call pnr_run,tools/gds.tcl,$(SLICE_BUILD)/logs/9_gds.log)
 
 floorplan-slice: $(SLICE_BUILD)/1_floorplan.odb
 scan-slice: $(SLICE_BUILD)/2_scan.odb
 pdn-slice: $(SLICE_BUILD)/3_pdn.odb
 place-slice: $(SLICE_BUILD)/4_place.odb
+cts-slice: $(SLICE_BUILD)/5_cts.odb
+grt-slice: $(SLICE_BUILD)/6_grt.odb
+route-slice: $(SLICE_BUILD)/8_final.odb
+views-slice: $(SLICE_FINAL_VIEWS)
+gds-slice: $(SLICE_BUILD)/views/dir_slice.gds
 
 # Hold the floorplan and the placed design to the plan's targets
 CHECK_FLOORPLAN = CHECK_STAGE=$(1) CHECK_DB=$(2) CHECK_SETTINGS=$(3) $(call pnr_exec,scripts/check_floorplan.tcl,$(4))
@@ -102,15 +173,14 @@ check-flow-slice-fails: $(SLICE_BUILD)/1_floorplan.odb
 	@$(call expect_failure,BREAK=supply BLOCK_BUILD=$(SLICE_BUILD) \
 	  $(call pnr_exec,$(FLOW_CASES)/break_floorplan.tcl,$(SLICE_BUILD)/logs/case_supply.log),unconnected supply,$(SLICE_BUILD)/logs/case_supply.log)
 
-# Top: the four slices by their placed abstract, the head buffers and the top's own logic
+# Top: the four slices by the abstract and timing views of their routed layout, the head
+# buffers and the top's own logic
 TOP_BUILD := $(BUILD)/dir_top
 TOP_NETLIST ?= $(BUILD)/synth/dir_top/dir_top.v
 TOP_SDC ?= constraints/dir_top/slices_on.sdc
-SLICE_VIEWS := $(SLICE_BUILD)/views/dir_slice.lef $(SLICE_BUILD)/views/dir_slice_SS.lib
-TOP_ENV := NETLIST=$(TOP_NETLIST) SDC_FILES="$(TOP_SDC)" BLOCK_BUILD=$(TOP_BUILD) \
-  SLICE_LEF=$(SLICE_BUILD)/views/dir_slice.lef SLICE_LIB=$(SLICE_BUILD)/views/dir_slice_SS.lib
+TOP_ENV := NETLIST=$(TOP_NETLIST) SDC_FILES="$(TOP_SDC)" BLOCK_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(SLICE_BUILD)/views
 
-$(TOP_BUILD)/floorplan.inputs: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_VIEWS) $(COMMON_TCL) flow/dir_top/settings.tcl \
+$(TOP_BUILD)/floorplan.inputs: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_FINAL_VIEWS) $(COMMON_TCL) flow/dir_top/settings.tcl \
     flow/dir_top/floorplan.tcl flow/dir_top/macros.tcl flow/dir_top/pins.tcl FORCE
 	$(hash_inputs)
 
@@ -140,7 +210,90 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/place.inputs
 	@$(TOP_ENV) $(call pnr_run,flow/dir_top/place.tcl,$(TOP_BUILD)/logs/4_place.log)
 	@cat $(TOP_BUILD)/reports/place_figures.txt
 
+$(TOP_BUILD)/4_place.def $(TOP_BUILD)/4_place.v: $(TOP_BUILD)/4_place.odb
+
+# Clock tree with the head buffers' clock pins on the register tree, the slices balanced by
+# their views' latency, then setup and hold repair at both corners
+$(TOP_BUILD)/cts.inputs: flow/common/clock.tcl flow/dir_top/cts.tcl FORCE
+	$(hash_inputs)
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/cts.inputs
+	@echo "top clock tree"
+	@$(TOP_ENV) $(call pnr_run,flow/dir_top/cts.tcl,$(TOP_BUILD)/logs/5_cts.log)
+	@cat $(TOP_BUILD)/reports/cts_clock.txt $(TOP_BUILD)/reports/cts_figures.txt
+
+$(TOP_BUILD)/grt.inputs: flow/dir_top/grt.tcl FORCE
+	$(hash_inputs)
+
+$(TOP_BUILD)/6_grt.odb: $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/grt.inputs
+	@echo "top global route"
+	@$(TOP_ENV) $(call pnr_run,flow/dir_top/grt.tcl,$(TOP_BUILD)/logs/6_grt.log)
+	@cat $(TOP_BUILD)/reports/grt_figures.txt
+
+$(TOP_BUILD)/route.inputs: flow/dir_top/route.tcl $(PNR_ROUTE_HOOK) FORCE
+	$(hash_inputs)
+
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_grt.odb $(TOP_BUILD)/route.inputs
+	@echo "top detailed route"
+	@$(TOP_ENV) $(call pnr_run,flow/dir_top/route.tcl,$(TOP_BUILD)/logs/7_route.log)
+	@grep -E 'Number of violations' $(TOP_BUILD)/logs/7_route.log | tail -n 1
+
+$(TOP_BUILD)/final.inputs: flow/dir_top/final.tcl FORCE
+	$(hash_inputs)
+
+$(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v $(TOP_BUILD)/8_final.spef &: \
+    $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/final.inputs
+	@echo "top fill and final timing"
+	@$(TOP_ENV) $(call pnr_run,flow/dir_top/final.tcl,$(TOP_BUILD)/logs/8_final.log)
+	@cat $(TOP_BUILD)/reports/final_clock.txt $(TOP_BUILD)/reports/final_figures.txt
+
+# GDS: the kit's cells and the slices' own GDS merged, the SRAMs and head buffers as black boxes
+$(TOP_BUILD)/dir_top.gds: $(TOP_BUILD)/8_final.odb $(SLICE_BUILD)/views/dir_slice.gds tools/gds.tcl
+	@echo "top GDS"
+	@GDS_DB=$< GDS_OUT=$@ GDS_TECH=$(KIT_LAYERS) GDS_CELLS="$(KIT_GDS) $(SLICE_BUILD)/views/dir_slice.gds" \
+	  GDS_EMPTY='^(fakeram7_128x64|fakeregfile_128x64)$$' \
+	  $(call pnr_run,tools/gds.tcl,$(TOP_BUILD)/logs/9_gds.log)
+
+# See the top's floorplan stop when the asynchronous inputs lose their set_max_delay bound, which
+# the constraints check accepts in place of a clocked check
+$(TOP_BUILD)/cases/unbounded.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	@grep -v '^set_max_delay' $< > $@
+
+check-flow-top-fails: $(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/cases/unbounded.sdc
+	@$(call expect_failure,NETLIST=$(TOP_NETLIST) SDC_FILES=$(TOP_BUILD)/cases/unbounded.sdc BLOCK_BUILD=$(TOP_BUILD)/cases \
+	  SLICE_VIEWS=$(SLICE_BUILD)/views $(call pnr_exec,flow/dir_top/floorplan.tcl,$(TOP_BUILD)/logs/case_unbounded.log), \
+	  unbounded asynchronous input,$(TOP_BUILD)/logs/case_unbounded.log)
+
+# Layout pictures, drawn from the final DEF without the supply nets
+PICTURE_WIDTH ?= 640
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -no_splash -threads 4 \
+  -exit scripts/layout_picture.tcl > $(1) 2>&1 || { tail -n 20 $(1); exit 1; }
+
+$(BUILD)/pictures/dir_slice.png: $(SLICE_BUILD)/8_final.def scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	@PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef" \
+	  $(call PICTURE_RUN,$(@D)/dir_slice.log)
+	@echo "picture: $@"
+
+$(BUILD)/pictures/dir_top.png: $(TOP_BUILD)/8_final.def $(SLICE_BUILD)/views/dir_slice.lef scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	@PICTURE_DEF=$< PICTURE_OUT=$@ \
+	  PICTURE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(SLICE_BUILD)/views/dir_slice.lef" \
+	  $(call PICTURE_RUN,$(@D)/dir_top.log)
+	@echo "picture: $@"
+
+picture-slice: $(BUILD)/pictures/dir_slice.png
+picture-top: $(BUILD)/pictures/dir_top.png
+
 floorplan-top: $(TOP_BUILD)/1_floorplan.odb
 scan-top: $(TOP_BUILD)/2_scan.odb
 pdn-top: $(TOP_BUILD)/3_pdn.odb
 place-top: $(TOP_BUILD)/4_place.odb
+cts-top: $(TOP_BUILD)/5_cts.odb
+grt-top: $(TOP_BUILD)/6_grt.odb
+route-top: $(TOP_BUILD)/8_final.odb
+gds-top: $(TOP_BUILD)/dir_top.gds
+
+# Both levels to GDS, with the slice's views for the top
+layout: gds-slice views-slice gds-top

@@ -8,22 +8,85 @@ proc read_checked_constraints {files} {
   }
   set messages [utl::teeStringEnd]
 
-  # Count the names that matched nothing, and the commands left empty by them
+  # Count the names that matched nothing, and the commands left empty by them. The kit's fast
+  # libraries lack a few arcs of the slow ones (STA-1122), which the first timing update reports.
   set unmatched {}
   foreach line [split $messages "\n"] {
+    if {[string match {\[WARNING STA-1122\]*} $line]} {
+      continue
+    }
     if {[regexp {^\[WARNING STA-\d+\] .*(not found|does nothing|matches nothing|no such)} $line]} {
       lappend unmatched $line
     }
+  }
+  foreach line $unmatched {
+    puts "constraints: $line"
   }
   if {[llength $unmatched] > 0} {
     error "constraints: [llength $unmatched] names or commands match nothing"
   }
 
-  # Stop on untimed endpoints and unclocked registers
-  if {![check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks]} {
-    error "constraints: check_setup found unconstrained endpoints or unclocked registers"
+  # Stop on untimed endpoints and unclocked registers. An asynchronous input keeps only the bound
+  # of a set_max_delay, its hold check being false, so check_setup lists the register behind it.
+  # Sign-off accepts that bound, so this check passes such an endpoint when its path has one.
+  # Behind the tree, check_setup also lists input ports that drive nothing (reserved bits), which
+  # start no path and are passed as unread.
+  utl::teeStringBegin
+  set clean [check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks]
+  set report [utl::teeStringEnd]
+  if {!$clean} {
+    set section ""
+    set faults 0
+    set items 0
+    set unread 0
+    foreach line [split $report "\n"] {
+      if {[regexp {^Warning: There (is|are) \d+ (.*)\.$} $line match verb kind]} {
+        set section $kind
+      } elseif {[regexp {^\s+(\S+)$} $line match item]} {
+        incr items
+        if {[string match "unconstrained endpoint*" $section] && [bounded_by_max_delay $item]} {
+          puts "constraints: $item is bounded by set_max_delay from an input port"
+        } elseif {[string match "unconstrained endpoint*" $section] && [unread_input $item]} {
+          incr unread
+        } else {
+          puts "constraints: $section: $item"
+          incr faults
+        }
+      }
+    }
+    if {$unread > 0} {
+      puts "constraints: $unread input ports drive nothing"
+    }
+    if {$faults > 0 || $items == 0} {
+      error "constraints: check_setup found [expr {max($faults, 1)}] unconstrained endpoints or unclocked registers"
+    }
   }
   puts "constraints: every name matched and every endpoint is constrained"
+}
+
+# Tell whether a name is an input port that drives no pin
+proc unread_input {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm == "NULL" || [$bterm getIoType] != "INPUT"} {
+    return 0
+  }
+  set net [$bterm getNet]
+  return [expr {$net == "NULL" || [llength [$net getITerms]] == 0}]
+}
+
+# Tell whether an endpoint's setup is bounded by a set_max_delay whose path starts at an input port
+proc bounded_by_max_delay {endpoint} {
+  set pins [get_pins -quiet $endpoint]
+  if {[llength $pins] == 0} {
+    return 0
+  }
+  foreach path_end [find_timing_paths -to $pins -path_delay max -group_path_count 10] {
+    set start [$path_end startpoint]
+    if {[$path_end is_path_delay] && ![$path_end is_unconstrained] && [get_property $start is_port]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Connect every supply pin and stop on one left without its net

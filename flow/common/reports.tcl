@@ -45,7 +45,8 @@ proc report_worst_paths {file count} {
   close $channel
 }
 
-# Write the figures that the run table takes
+# Write the figures that the run table takes; cells leave out taps and fillers, utilization counts
+# cells, taps and macros over the core
 proc report_figures {file} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -53,26 +54,48 @@ proc report_figures {file} {
   set die [$block getDieArea]
   set cell_area 0.0
   set macro_area 0.0
+  set tap_area 0.0
   set cells 0
+  set slvt_cells 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] == "CORE_SPACER"} {
+      continue
+    } elseif {[$master getType] == "CORE_WELLTAP"} {
+      set tap_area [expr {$tap_area + $area}]
     } else {
       set cell_area [expr {$cell_area + $area}]
       incr cells
+      if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt_cells
+      }
     }
   }
   set channel [open $file w]
   puts $channel [format "die_um %.3f %.3f" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
   puts $channel [format "core_um %.3f %.3f" [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]]]
   puts $channel "cells $cells"
+  puts $channel [format "slvt_pct %.1f" [expr {100.0 * $slvt_cells / max(1, $cells)}]]
   puts $channel [format "cell_area_um2 %.1f" $cell_area]
   puts $channel [format "macro_area_um2 %.1f" $macro_area]
-  puts $channel [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+  puts $channel [format "utilization_pct %.1f" [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
   puts $channel [format "setup_wns_ps %.1f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
   puts $channel [format "setup_tns_ps %.1f" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+  if {[llength [sta::corners]] > 1} {
+    puts $channel [format "hold_wns_ps %.1f" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    puts $channel [format "hold_tns_ps %.1f" [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+    foreach corner [sta::corners] {
+      foreach {kind delay} {setup max hold min} {
+        set slacks [lmap path_end [find_timing_paths -path_delay $delay -corner [$corner name] -sort_by_slack] {$path_end slack}]
+        if {[llength $slacks] > 0} {
+          puts $channel [format "%s_wns_%s_ps %.1f" $kind [$corner name] [expr {[tcl::mathfunc::min {*}$slacks] * 1e12}]]
+        }
+      }
+    }
+  }
   close $channel
 }
 

@@ -56,6 +56,32 @@ proc swap_scan_flops {plain_prefix scan_prefix enable_port} {
   return $swapped
 }
 
+# Join the test enable of every clock gate to the scan enable. Synthesis ties these pins low,
+# and in shift every gated register must see its clock.
+proc join_clock_gate_test_enables {gate_pattern test_pin enable_port} {
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $enable_port] getNet]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {![string match $gate_pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    set test_enable [$inst findITerm $test_pin]
+    set old_net [$test_enable getNet]
+    if {$old_net == $enable_net} {
+      continue
+    }
+    if {$old_net != "NULL"} {
+      $test_enable disconnect
+      remove_dangling_tie $old_net
+    }
+    $test_enable connect $enable_net
+    incr joined
+  }
+  puts "scan: $joined clock gates take $enable_port as test enable"
+  return $joined
+}
+
 # Order the flops of one strip down its west half and back up its east half, in a snake of bands
 proc order_strip {flops band} {
   set xs {}
@@ -250,4 +276,13 @@ proc stitch_scan_chains {chains_by_clock in_port out_port buffer_name late_patte
       incr chain
     }
   }
+}
+
+# Repair slew and load with the test ports' case analysis lifted, then read the constraints again.
+# Functional constraints hold these ports constant, so repairs pass by their buffer trees, while
+# sign-off holds every net to the limits in every mode.
+proc repair_design_with_test_ports {ports constraint_files args} {
+  unset_case_analysis [get_ports $ports]
+  repair_design {*}$args
+  read_checked_constraints $constraint_files
 }

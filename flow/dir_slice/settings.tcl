@@ -27,7 +27,11 @@ set column_orientations {MY R0 MY R0}
 set macro_grid 2.16
 set column_gap 2.16
 set north_band 12.96
-set south_band 8.64
+
+# Every read and write bit between the channels and the centre crosses a macro column through the
+# bands or the gaps, since the macros block M1 to M4. At 8.64 um the south band overflowed at the
+# columns' feet and detailed routing did not close; at 12.96 it routes.
+set south_band 12.96
 
 # Channels each take this share of the width left beside the macros, the centre the rest.
 # Rows shorter than the minimum beside a macro get no taps.
@@ -65,9 +69,46 @@ set m6_strap_pitch 4.32
 set chains_by_clock {clk_core 4}
 set scan_never_last {}
 set scan_enable_port scan_en
+
+# Ports that the functional constraints hold by case analysis; repairs lift it to buffer their trees
+set test_ports {scan_en}
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_flop_swap {DFFHQN SDFH}
+set clock_gate_pattern ICGx*
+set clock_gate_test_pin SE
 
 # Placement
 set placement_density 0.66
+
+# Highest cell density, in percent, in the bands above and below the macro columns
+set band_density 30
+
+# Clock tree
+set macro_clock_pins {clk}
+set clock_rc_layer M5
+set clock_max_skew 30
+set clock_cluster_diameter 60
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set macro_clock_buffer BUFx8_ASAP7_75t_R
+# Each SRAM's clock buffer is fed three levels above its nearest register leaf, which clocks the SRAM
+# about 40 to 60 ps before its registers: the read path into the decoders, the slice's longest,
+# gains that much, and hold into the SRAM pins is repaired.
+set macro_clock_levels 3
+
+# Timing repair after the tree, in ps
+set setup_margin 10
+set hold_margin 10
+
+# Setup margin of the repair on routed wires; sign-off read port paths of the slice about 10 ps
+# worse than the flow's own extraction
+set routed_setup_margin 15
+set routed_repair_rounds 6
+
+# Routing: capacity kept back on every signal layer for the detailed router
+set routing_adjustment 0.25
+set route_iterations 64
+
+# Fill: each threshold flavour needs fillers of its own implant
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

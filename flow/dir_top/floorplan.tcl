@@ -4,9 +4,7 @@ source flow/dir_top/settings.tcl
 source flow/common/setup.tcl
 source flow/common/checks.tcl
 
-# Read the slice's views and the synthesized netlist
-read_lef $env(SLICE_LEF)
-read_liberty $env(SLICE_LIB)
+# Read the synthesized netlist
 read_verilog $env(NETLIST)
 link_design $design
 read_checked_constraints $env(SDC_FILES)

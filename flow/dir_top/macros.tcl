@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
   if {![regexp $buffer_name_pattern [$inst getName] match head]} {
     error "macros: [$inst getName] names no head"
   }
-  set x [snap_up [expr {[lindex $slice_x $head] + $slice_width / 2 + $buffer_offset}] $macro_grid]
+  set x [expr {[snap_up [expr {[lindex $slice_x $head] + $slice_width / 2 + $buffer_offset}] $macro_grid] + $buffer_track_shift}]
   place_macro -macro_name [$inst getName] -location [list $x $buffer_y] -orientation $buffer_orientation
   $inst setPlacementStatus FIRM
   puts [format "macros: head %d buffer at %.2f %.2f" $head $x $buffer_y]

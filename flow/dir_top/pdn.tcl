@@ -4,8 +4,6 @@ source flow/dir_top/settings.tcl
 source flow/common/setup.tcl
 source flow/common/checks.tcl
 
-read_lef $env(SLICE_LEF)
-read_liberty $env(SLICE_LIB)
 read_db $env(BLOCK_BUILD)/2_scan.odb
 
 # Join the slices to VDD_DIR and the top's cells to VDD

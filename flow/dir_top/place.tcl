@@ -6,8 +6,6 @@ source flow/common/checks.tcl
 source flow/common/scan.tcl
 source flow/common/reports.tcl
 
-read_lef $env(SLICE_LEF)
-read_liberty $env(SLICE_LIB)
 read_db $env(BLOCK_BUILD)/3_pdn.odb
 read_checked_constraints $env(SDC_FILES)
 source $platform/setRC.tcl
@@ -38,13 +36,17 @@ source flow/dir_top/pins.tcl
 # Place for timing and routing
 global_placement -timing_driven -routability_driven -density $placement_density
 
+# Buffer every port, as sign-off asks at each port that switches. Scan inputs drive nothing yet,
+# so each enters its chain's first flop directly once stitched.
+buffer_ports -inputs -outputs
+
 # Stitch the top's own chains by where the flops landed
 stitch_scan_chains $chains_by_clock $scan_in_port $scan_out_port BUFx2_ASAP7_75t_R $scan_never_last
 read_checked_constraints $env(SDC_FILES)
 
-# Repair slew, load and long wires, then setup
+# Repair slew, load and long wires, the test ports' buffer trees included, then setup
 estimate_parasitics -placement
-repair_design
+repair_design_with_test_ports $test_ports $env(SDC_FILES)
 repair_timing -setup
 detailed_placement
 optimize_mirroring

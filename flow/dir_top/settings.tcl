@@ -6,6 +6,9 @@ set macro_masters {fakeregfile_128x64}
 set slice_master dir_slice
 set supply_nets {VDD VDD_DIR VSS}
 
+# The hardened slice: its abstract and a timing view for each corner, from its own layout
+set block_views [list $env(SLICE_VIEWS)/$slice_master]
+
 # Floorplan
 # Slices sit in a row, slice 0 at the west. They abut but for the snap to the macro grid, so the
 # gaps of under 2.16 um carry no rows and the mesh over the row has no hole.
@@ -14,7 +17,7 @@ set slice_channel 0.0
 set maximum_channel 10.0
 set west_block 27.0
 set south_strip 10.8
-set north_band 47.52
+set north_band 58.32
 
 # Slices and head buffers stand on multiples of this grid from the die's origin, where the tracks start
 set macro_grid 2.16
@@ -24,6 +27,11 @@ set macro_grid 2.16
 set buffer_name_pattern {head\D*(\d+)}
 set buffer_orientation R0
 set buffer_offset 12.96
+
+# The buffers' pins stand 0.144 um apart on their west edge, on M4. Shifted half an M5 pitch off the
+# macro grid, no M5 track runs over them and the router reaches them along M4; on the grid it drops
+# vias onto them from M5 and leaves hundreds of spacing faults between neighbouring pins.
+set buffer_track_shift 0.024
 
 # Keep-outs: slices keep their channels free of rows, buffers keep room for their hold buffers
 set slice_halo 3.24
@@ -58,12 +66,54 @@ set bump_pitch 50.0
 
 # Scan: the top's own chains 0 to 3, one clock each; a synchronizer's first stage never ends a chain
 set scan_enable_port scan_en
+
+# Ports that the functional constraints hold by case analysis; repairs lift it to buffer their trees
+set test_ports {scan_en scan_mode}
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_flop_swap {DFFHQN SDFH}
+set clock_gate_pattern ICGx*
+set clock_gate_test_pin SE
 set chains_by_clock {clk_core 3 clk_cfg 1}
 set scan_never_last {u_*_sync.first_stage*}
 
 # Placement
 set placement_density 0.6
 set clamp_pattern {g_clamp*.u_*_clamp.g_bit*.u_and}
+
+# Clock tree
+set macro_clock_pins {wclk rclk}
+set clock_rc_layer M5
+set clock_max_skew 30
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set macro_clock_buffer BUFx8_ASAP7_75t_R
+set macro_clock_levels 1
+
+# clk_cfg's tree is delayed at its root to meet clk_core's, by hold buffers of about 70 ps each
+# at the slow corner, then by buffers of about 20 ps
+set delayed_clock clk_cfg
+set reference_clock clk_core
+set clock_delay_cell HB4xp67_ASAP7_75t_R
+set clock_delay_stage 70
+set clock_trim_cell BUFx2_ASAP7_75t_R
+
+# clk_core's long trunk reads about 60 ps later on the placement's estimated wires than once routed,
+# while clk_cfg's short one stays, so clk_cfg is aimed this far short of clk_core at the tree
+set clock_delay_offset -50
+
+# Timing repair after the tree, in ps
+set setup_margin 10
+set hold_margin 10
+
+# Setup margin of the repair on routed wires; sign-off read port paths of the slice about 10 ps
+# worse than the flow's own extraction
+set routed_setup_margin 15
+set routed_repair_rounds 6
+
+# Routing: capacity kept back on every signal layer for the detailed router
+set routing_adjustment 0.25
+set route_iterations 64
+
+# Fill: each threshold flavour needs fillers of its own implant
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,33 @@
+# Top detailed route
+
+set timing_corners {slow fast}
+source flow/dir_top/settings.tcl
+source flow/common/setup.tcl
+source flow/common/checks.tcl
+
+read_db $env(BLOCK_BUILD)/6_grt.odb
+set ::clock_tree_built 1
+read_checked_constraints $env(SDC_FILES)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Route along the global routes' guides, and write the markers that remain
+set reports $env(BLOCK_BUILD)/reports
+detailed_route \
+  -output_drc $reports/route_drc.rpt \
+  -bottom_routing_layer [lindex $signal_layers 0] \
+  -top_routing_layer [lindex $signal_layers 1] \
+  -droute_end_iter $route_iterations \
+  -verbose 1
+
+# Repair timing on the extracted wires where the router has a step of its own for it, which
+# the make include names; it reroutes what it changes and keeps a round only where it gains
+if {[info exists env(ROUTE_HOOK)] && $env(ROUTE_HOOK) != ""} {
+  source $env(ROUTE_HOOK)
+} else {
+  puts "route: no repair on the routed wires"
+}
+
+write_db $env(BLOCK_BUILD)/7_route.odb
