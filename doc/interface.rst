@@ -434,6 +434,12 @@ RwD transfer during which ``req_valid`` was high, which goes to the Req port. Th
 never high together. ``req_ready`` is also low while no general tracker entry or no conflict-queue
 place is free, and ``rwd_ready`` while no tracker entry is free, for a BIConflict too.
 
+An RwD that is not admitted at once enters S0 at the first later edge at which it can be admitted,
+ahead of every waiting resume and replay. With ``rsp_ready`` and ``mem_req_ready`` held high, and
+with room for it in its bank's write queue and in the tracker at edge ``t+1``, an RwD transferred
+at edge ``t`` therefore has its NDR (BIConflictAck, or the Cmp of a MemWr) leave at edge ``t+5`` at
+the latest, however many resumes and replays wait.
+
 The top converts between the two sets of flits.
 
 - A head Req or RwD becomes a slice flit with host ``{n, host}`` and line ``a[44:2]``.
@@ -517,6 +523,9 @@ that the order is free.
      - a miss with no eligible way
      - It keeps its entry and reads the set again when an entry's final write or a write of an
        invalid word reaches the set, or another entry gives up a way or victim of the set.
+       When another entry installs its line in the way that it held as a victim, with no other
+       lookup in flight and every output ready, the waiter is woken by that result itself, so a
+       BISnpInv for the victim that it then takes leaves exactly 9 cycles after that entry's NDR.
    * - set
      - several requests waiting for a way of one set
      - A waiter's own compare wakes no other waiter. Each freed way wakes every waiter of the set.

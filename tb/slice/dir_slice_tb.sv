@@ -1085,9 +1085,10 @@ module dir_slice_tb;
     end
   endtask
 
-  // A BIConflict that arrives while the resumes and replays of ten lines crowd S0 still gets its
-  // BIConflictAck within 16 cycles of its handshake. Ten entries wait for silent owners, and sixteen
+  // A BIConflict that arrives while the resumes and replays of ten lines crowd S0 goes ahead of them, so its
+  // BIConflictAck leaves at most 5 cycles after its handshake. Ten entries wait for silent owners, and sixteen
   // requests for their lines wait behind them; the owners then answer together, host 9 with a BIConflict.
+  // The lines take the banks in turn, so that no bank's write queue is full when the BIConflict comes.
   task automatic case_conflict_in_burst();
     slice_line_t lines[10];
     txn_c takes[10];
@@ -1095,7 +1096,7 @@ module dir_slice_tb;
     int worst;
     $display("cycle %0d: a BIConflict among the resumes and replays of ten lines", cycle);
     for (int index = 0; index < 10; index++)
-      lines[index] = line_of(random_below(BANKS), fresh_set(), index);
+      lines[index] = line_of(2'(index % BANKS), fresh_set(), index);
     hold_ten(lines, 15, takes);
     for (int index = 0; index < 10; index++)
       void'(ask(14, OP_MEMRDS, lines[index], 0));
@@ -1120,8 +1121,8 @@ module dir_slice_tb;
              conflict_log.size() - first_conflict, worst);
     if (conflict_log.size() - first_conflict != 1)
       error($sformatf("BIConflict in a burst: %0d sent, expected 1", conflict_log.size() - first_conflict));
-    if (worst > 16)
-      error($sformatf("BIConflict in a burst: its BIConflictAck came %0d cycles after its handshake, more than 16", worst));
+    if (worst > 5)
+      error($sformatf("BIConflict in a burst: its BIConflictAck came %0d cycles after its handshake, more than 5", worst));
     conflict_always = '0;
     conflict_delay = 0;
     for (int host = 0; host < HOSTS; host++)
@@ -1166,6 +1167,107 @@ module dir_slice_tb;
     settle("waiters progress");
   endtask
 
+  // Waiters for a way of a full set, in a quiet slice. Four misses of hosts 8 and 13 to 15 hold the four ways
+  // as victims while their sharers stay silent. In each round a new miss waits, one silent host answers and its
+  // entry installs its line in the victim way. Giving up the victim wakes the waiter, which takes that line as
+  // its victim: its BISnpInv leaves exactly 9 cycles after the freeing request's NDR. The new owners stay silent
+  // too, so the set remains held for the next round. In the last round the first waiter is the one that frees.
+  // Reads of other lines that wait for silent host 5 first take the lowest entries, so that other entries free.
+  task automatic case_wake_timing(input int occupied);
+    int miss_host[WAYS] = '{8, 13, 14, 15};
+    logic [SET_W-1:0] set;
+    logic [1:0] bank;
+    txn_c misses[WAYS];
+    txn_c waiters[WAYS + 1];
+    txn_c occupants[$];
+    slice_line_t owned[8];
+    int freed_order[WAYS];
+    bit counted[WAYS];
+    longint unsigned round_start;
+    longint unsigned snoop;
+    txn_c freeing;
+    int victim_host;
+    $display("cycle %0d: waiters for a way woken by victims given up, five rounds, %0d entries taken before", cycle, occupied);
+
+    // Fill the set and give host 5 the lines of the entries to take
+    for (int index = 0; index < occupied; index++)
+      owned[index] = line_of(random_below(BANKS), fresh_set(), 50 + index);
+    for (int index = 0; index < occupied; index++)
+      void'(ask(5, OP_MEMRDA, owned[index], 0));
+    bank = random_below(BANKS);
+    set = fresh_set();
+    for (int way = 0; way < WAYS; way++)
+      void'(ask(1 + way, OP_MEMRDS, line_of(bank, set, way), 0));
+    settle("wake timing, set filled");
+
+    // Take the lowest entries
+    snoop_hold[5] = occupied > 0;
+    for (int index = 0; index < occupied; index++)
+      occupants.push_back(ask(6, OP_MEMRDA, owned[index], 0));
+    wait_cycles(20);
+
+    // Hold the four ways as victims
+    snoop_hold[4:1] = '1;
+    snoop_hold[9] = 1'b1;
+    for (int miss = 0; miss < WAYS; miss++) begin
+      snoop_hold[miss_host[miss]] = 1'b1;
+      birsp_delay_fixed[miss_host[miss]] = 0;
+      birsp_delay_fixed[1 + miss] = 0;
+    end
+    for (int miss = 0; miss < WAYS; miss++) begin
+      misses[miss] = ask(miss_host[miss], OP_MEMRDS, line_of(bank, set, 10 + miss), 0);
+      counted[miss] = 1'b0;
+    end
+    wait_cycles(20);
+
+    // Free one way a round while one miss waits
+    for (int round = 0; round <= WAYS; round++) begin
+      waiters[round] = ask(round < WAYS ? 9 + round : 7, OP_MEMRDS, line_of(bank, set, 20 + round), 0);
+      wait_cycles(30);
+      round_start = cycle;
+      if (round < WAYS)
+        snoop_hold[1 + round] = 1'b0;
+      else
+        snoop_hold[miss_host[freed_order[0]]] = 1'b0;
+      wait_cycles(40);
+      freeing = null;
+      if (round < WAYS) begin
+        for (int miss = 0; miss < WAYS; miss++)
+          if (misses[miss].completed && !counted[miss]) begin
+            freed_order[round] = miss;
+            freeing = misses[miss];
+            victim_host = miss_host[miss];
+            counted[miss] = 1'b1;
+          end
+      end else if (waiters[0].completed) begin
+        freeing = waiters[0];
+        victim_host = 9;
+      end
+      if (freeing == null) begin
+        error($sformatf("wake timing, round %0d: no request completed after its victim's host answered", round));
+        break;
+      end
+      snoop = last_bisnp_cycle(freeing.line, victim_host);
+      $display("cycle %0d: wake timing, round %0d: NDR of the freeing request at %0d, waiter's BISnpInv at %0d",
+               cycle, round, freeing.response_cycle, snoop);
+      if (snoop < round_start || snoop != freeing.response_cycle + 9)
+        error($sformatf("wake timing, round %0d: waiter's BISnpInv at cycle %0d, expected 9 cycles after the freeing NDR at %0d",
+                        round, snoop, freeing.response_cycle));
+    end
+
+    // Release every host
+    snoop_hold = '0;
+    for (int miss = 0; miss < WAYS; miss++) begin
+      birsp_delay_fixed[miss_host[miss]] = -1;
+      birsp_delay_fixed[1 + miss] = -1;
+    end
+    foreach (waiters[round])
+      wait_applied(waiters[round], 300, "waiter for a way");
+    foreach (occupants[index])
+      wait_applied(occupants[index], 300, "read of an owned line");
+    settle("wake timing");
+  endtask
+
   // Two MemWr of owned lines back to back on each bank, so that both MemWr entries write and retire
   task automatic case_write_pairs();
     $display("cycle %0d: two MemWr back to back on each bank", cycle);
@@ -1205,6 +1307,9 @@ module dir_slice_tb;
     case_two_free();
     case_conflict_in_burst();
     case_waiters_progress();
+    case_wake_timing(0);
+    case_wake_timing(1);
+    case_wake_timing(5);
     case_write_pairs();
     drain("directed cases");
   endtask
