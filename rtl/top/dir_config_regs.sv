@@ -149,18 +149,14 @@ module dir_config_regs
       isolate <= 1'b1;
   end
 
-  // Pass clearing writes to the core clock as a one-cycle pulse
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      write_pulse <= 1'b0;
-      irq_clear <= '0;
-      count_clear <= '0;
-    end else begin
-      write_pulse <= write_now && write_mapped;
-      irq_clear <= (write_now && write_mapped && write_index == REG_IRQ_STATUS && write_strobe[0]) ? write_data[4:0] : 5'd0;
-      for (int slice = 0; slice < SLICES; slice++)
-        count_clear[slice] <= write_now && write_mapped && write_index == 4'(12 + slice);
-    end
+  // Offer the clearing writes to the core clock in the cycle of the write
+  // The core registers these before its status logic, so they leave here one clk_cfg cycle before
+  // BVALID rises, and the core still acts in the first core cycle after it.
+  assign write_pulse = write_now && write_mapped;
+  assign irq_clear = (write_pulse && write_index == REG_IRQ_STATUS && write_strobe[0]) ? write_data[4:0] : 5'd0;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_count_clear
+    assign count_clear[slice] = write_pulse && write_index == 4'(12 + slice);
   end
 
   // Raise the interrupt from a register

@@ -40,6 +40,11 @@ module dir_head_ingress
   localparam int RWD_COUNT_W = $clog2(RWD_QUEUE_DEPTH + 1);
   localparam int BIRSP_DEPTH = 2;
 
+  // Shared region on the core clock
+  logic region_enable;
+  logic [31:0] region_base;
+  logic [31:0] region_limit;
+
   // Request port register
   logic req_port_valid;
   logic [62:0] req_port_flit;
@@ -100,6 +105,21 @@ module dir_head_ingress
   logic [1:0] birsp_count_next;
   logic [8:0] birsp_entry;
 
+  // Copy the shared region onto the core clock
+  // The decode then starts from a register beside it, not from the register block across the die.
+  // The region is static while hosts use it, so a change that lands one cycle later changes no rule.
+  always_ff @(posedge clk) begin
+    if (reset)
+      region_enable <= 1'b0;
+    else
+      region_enable <= shared_enable;
+  end
+
+  always_ff @(posedge clk) begin
+    region_base <= shared_base;
+    region_limit <= shared_limit;
+  end
+
   // Take a request into the port register
   always_ff @(posedge clk) begin
     if (reset)
@@ -116,7 +136,7 @@ module dir_head_ingress
   // Hash the line to its slice and decode the shared region
   assign req_port_queue = slice_of(req_port_flit[62:18]);
   assign req_port_granule = req_port_flit[62:31];
-  assign req_port_shared = shared_enable && req_port_granule >= shared_base && req_port_granule <= shared_limit;
+  assign req_port_shared = region_enable && req_port_granule >= region_base && req_port_granule <= region_limit;
   assign req_port_entry = {req_port_shared, req_port_flit[62:20], req_port_flit[17:0]};
 
   // Decide per queue: land a fetched entry, bypass into the head or store
@@ -246,7 +266,7 @@ module dir_head_ingress
 
   assign rwd_port_queue = slice_of(rwd_port_flit[62:18]);
   assign rwd_port_granule = rwd_port_flit[62:31];
-  assign rwd_port_shared = shared_enable && rwd_port_granule >= shared_base && rwd_port_granule <= shared_limit;
+  assign rwd_port_shared = region_enable && rwd_port_granule >= region_base && rwd_port_granule <= region_limit;
 
   // Queue RwD headers per slice
   for (genvar queue = 0; queue < SLICES; queue++) begin : g_rwd_queue

@@ -25,34 +25,47 @@ module dir_power_control
     STATE_ON
   } power_state_t;
 
+  logic rail_request;
+  logic isolate_request;
   power_state_t state;
   power_state_t state_next;
   logic [3:0] hold_count;
   logic fail_now;
   logic fail_first;
 
+  // Register PWR_CTRL on the core clock before the sequence logic
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rail_request <= 1'b0;
+      isolate_request <= 1'b1;
+    end else begin
+      rail_request <= rail_on;
+      isolate_request <= isolate;
+    end
+  end
+
   // Step through the power-up sequence; iso or a power-good loss ends it
   always_comb begin
     state_next = state;
     case (state)
       STATE_OFF: begin
-        if (rail_on && power_good)
+        if (rail_request && power_good)
           state_next = STATE_HOLD;
       end
       STATE_HOLD: begin
-        if (!rail_on || !power_good)
+        if (!rail_request || !power_good)
           state_next = STATE_OFF;
         else if (hold_count == 4'(HOLD_CYCLES - 1))
           state_next = STATE_CLEAR;
       end
       STATE_CLEAR: begin
-        if (!rail_on || !power_good)
+        if (!rail_request || !power_good)
           state_next = STATE_OFF;
-        else if (!isolate && &clear_done)
+        else if (!isolate_request && &clear_done)
           state_next = STATE_ON;
       end
       STATE_ON: begin
-        if (isolate || !power_good)
+        if (isolate_request || !power_good)
           state_next = STATE_OFF;
       end
       default: state_next = STATE_OFF;

@@ -21,22 +21,40 @@ module dir_status_regs
   output logic [SLICES-1:0][15:0] corrected_count
 );
 
+  logic write_held;
+  logic [4:0] irq_clear_held;
+  logic [SLICES-1:0] count_clear_held;
   logic write_seen;
   logic write_apply;
   logic [4:0] event_bits;
   logic [4:0] clear_bits;
 
-  // Apply a register write once, in the first core cycle of its pulse
+  // Register the clearing write before its wide logic
+  always_ff @(posedge clk) begin
+    if (reset)
+      write_held <= 1'b0;
+    else
+      write_held <= write_pulse;
+  end
+
+  always_ff @(posedge clk) begin
+    irq_clear_held <= irq_clear;
+    count_clear_held <= count_clear;
+  end
+
+  // Apply the write once, in the second core cycle that holds it
+  // That is the first core cycle after BVALID rises, since the register block offers the write one
+  // clk_cfg cycle before it.
   always_ff @(posedge clk) begin
     if (reset)
       write_seen <= 1'b0;
     else
-      write_seen <= write_pulse;
+      write_seen <= write_held;
   end
 
-  assign write_apply = write_pulse && !write_seen;
+  assign write_apply = write_held && write_seen;
   assign event_bits = {power_fail, ecc_uncorrected};
-  assign clear_bits = write_apply ? irq_clear : 5'd0;
+  assign clear_bits = write_apply ? irq_clear_held : 5'd0;
 
   // Set on an event, clear on a write of one; the event wins
   always_ff @(posedge clk) begin
@@ -69,7 +87,7 @@ module dir_status_regs
     always_ff @(posedge clk) begin
       if (reset)
         corrected_count[slice] <= '0;
-      else if (write_apply && count_clear[slice])
+      else if (write_apply && count_clear_held[slice])
         corrected_count[slice] <= 16'(ecc_corrected[slice]);
       else if (ecc_corrected[slice] && corrected_count[slice] != 16'hffff)
         corrected_count[slice] <= corrected_count[slice] + 16'd1;
