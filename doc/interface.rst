@@ -859,7 +859,7 @@ the state changes.
 
 ``rst_n`` puts the controller in off. Off leads to hold whenever ``rail_on`` is 1 and power-good is
 high, whatever came before, so a set ``iso`` does not keep the slices in reset while the rail is on.
-After ``iso`` is set in on, the controller passes off and hold into clear. About 17 cycles after
+After ``iso`` is set in on, the controller passes off and hold into clear. About 18 cycles after
 ``iso`` was set, the slice reset is released, the status clamps open again and the slices clear
 their directories once more. They stay in clear until software clears ``rail_on`` or ``iso``.
 Setting ``iso`` and clearing it again with the rail on therefore resets and clears the slices.
@@ -879,7 +879,7 @@ To power the slices down, follow these steps.
 2. Wait until ``PWR_STATUS[11:8]`` reads all ones, so every slice is idle.
 3. Set ``PWR_CTRL.iso``. Every clamp closes and the slice reset is asserted. With the rail still on,
    the status clamps open again and the slices clear once more, as described above.
-4. Clear ``PWR_CTRL.rail_on``. ``pwr_dir_en`` falls, and at the next ``clk_core`` edge the
+4. Clear ``PWR_CTRL.rail_on``. ``pwr_dir_en`` falls, and at the second ``clk_core`` edge the
    controller returns to off, which closes the status clamps and asserts the slice reset.
 
 To power them up, follow these steps.

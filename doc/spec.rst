@@ -857,8 +857,8 @@ constraints time both clocks together.
 The control registers live on ``clk_cfg`` and reach ``clk_core`` as levels. ``IRQ_STATUS``,
 ``ECC_LOG<k>``, ``ECC_COUNT<k>`` and the status that ``PWR_STATUS`` shows live on ``clk_core``, and
 ``clk_cfg`` reads them as levels, so no event crosses from ``clk_core`` to ``clk_cfg``. A write that
-clears one of them reaches ``clk_core`` as a pulse one ``clk_cfg`` cycle long, and ``clk_core``
-acts on it only in the first of its two cycles. The register block lets at least three ``clk_cfg``
+clears one of them is decoded one ``clk_cfg`` cycle before BVALID rises. ``clk_core`` registers the
+decode and acts on it once, in its first cycle after BVALID rises. The register block lets at least three ``clk_cfg``
 cycles pass between two such pulses. ``irq`` comes from a ``clk_cfg`` register.
 
 The slices use ``clk_core`` only. ``rst_n`` and ``pwr_dir_good`` are asynchronous and pass a
