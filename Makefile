@@ -97,3 +97,24 @@ ci-report:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Sign-off from a clean checkout: both levels to GDS, the sign-off command on each, then the
+# project's own checks. Every step runs, and the target fails if any of them failed.
+SIGNOFF_THREADS ?= 6
+SIGNOFF_STEPS := \
+  "$(MAKE) --no-print-directory synth" \
+  "$(MAKE) --no-print-directory layout" \
+  "signoff run signoff/dir_slice.toml -j $(SIGNOFF_THREADS)" \
+  "signoff run signoff/dir_top.toml -j $(SIGNOFF_THREADS)" \
+  "$(MAKE) --no-print-directory check-floorplan-slice" \
+  "$(MAKE) --no-print-directory checks" \
+  "$(MAKE) --no-print-directory check-scan check-scan-fails"
+
+signoff:
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if sh -c "$$step"; then echo "signoff: PASS $$step"; else echo "signoff: FAIL $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "signoff: $$failed step(s) failed"; \
+	[ $$failed -eq 0 ]

@@ -262,8 +262,7 @@ $(TOP_BUILD)/cases/unbounded.sdc: $(TOP_SDC)
 
 check-flow-top-fails: $(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/cases/unbounded.sdc
 	@$(call expect_failure,NETLIST=$(TOP_NETLIST) SDC_FILES=$(TOP_BUILD)/cases/unbounded.sdc BLOCK_BUILD=$(TOP_BUILD)/cases \
-	  SLICE_VIEWS=$(SLICE_BUILD)/views $(call pnr_exec,flow/dir_top/floorplan.tcl,$(TOP_BUILD)/logs/case_unbounded.log), \
-	  unbounded asynchronous input,$(TOP_BUILD)/logs/case_unbounded.log)
+	  SLICE_VIEWS=$(SLICE_BUILD)/views $(call pnr_exec,flow/dir_top/floorplan.tcl,$(TOP_BUILD)/logs/case_unbounded.log),unbounded asynchronous input,$(TOP_BUILD)/logs/case_unbounded.log)
 
 # Layout pictures, drawn from the final DEF without the supply nets
 PICTURE_WIDTH ?= 640

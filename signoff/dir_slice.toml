@@ -3,6 +3,12 @@ design = "designs/dir_slice.json"
 
 [files]
 synth = "build/synth/dir_slice/dir_slice.v"
+def = "build/dir_slice/8_final.def"
+gds = "build/dir_slice/views/dir_slice.gds"
+
+# Peak activity: a lookup a cycle on hits spread over the four banks
+[power]
+workload = "test=throughput,seed=10"
 
 [[mode]]
 name = "slices_on"

@@ -10,6 +10,14 @@ slice_views = "build/dir_slice/views"
 
 [files]
 synth = "build/synth/dir_top/dir_top.v"
+def = "build/dir_top/8_final.def"
+gds = "build/dir_top/dir_top.gds"
+
+# The sustained window of the workload run
+[power]
+workload = "test=workload,seed=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 [[mode]]
 name = "slices_on"

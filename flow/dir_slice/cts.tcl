@@ -19,8 +19,9 @@ set_wire_rc -clock -layer $clock_rc_layer
 
 # Build the register tree with the SRAM clock pins off it, then hang them on its leaves.
 # Left on, they get a macro tree of their own that clocks them apart from their registers.
+# Skew that the tree lends to late paths stays within the bound, and the tree is kept as built.
 set macro_clocks [detach_clock_pins $macro_masters $macro_clock_pins]
-clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer -no_timing \
+clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_max_diameter $clock_cluster_diameter
 attach_clock_pins $macro_clocks $macro_clock_buffer $macro_clock_levels
 detailed_placement

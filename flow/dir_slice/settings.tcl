@@ -88,7 +88,10 @@ set band_density 30
 set macro_clock_pins {clk}
 set clock_rc_layer M5
 set clock_max_skew 30
-set clock_cluster_diameter 60
+
+# Leaf clusters at most this wide, in um. Wider ones straddled macro columns, whose M4 blockage
+# sent leaf wires round the columns and clocked some registers 100 ps late.
+set clock_cluster_diameter 10
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set macro_clock_buffer BUFx8_ASAP7_75t_R

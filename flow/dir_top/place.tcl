@@ -38,7 +38,11 @@ global_placement -timing_driven -routability_driven -density $placement_density
 
 # Buffer every port, as sign-off asks at each port that switches. Scan inputs drive nothing yet,
 # so each enters its chain's first flop directly once stitched.
+# The slices' scan outputs leave through kept clamp gates, which buffer_ports passes over, so the
+# clamps are freed for this one step and kept again after it
+unset_dont_touch $clamp_cells
 buffer_ports -inputs -outputs
+set_dont_touch $clamp_cells
 
 # Stitch the top's own chains by where the flops landed
 stitch_scan_chains $chains_by_clock $scan_in_port $scan_out_port BUFx2_ASAP7_75t_R $scan_never_last

@@ -17,7 +17,12 @@ set slice_channel 0.0
 set maximum_channel 10.0
 set west_block 27.0
 set south_strip 10.8
-set north_band 58.32
+
+# The slices block M1 to M6 and M7 runs north to south, so every wire between heads and slices
+# runs along the north band. Each head buffer's cut of it, less the buffer's 33.6 um, must carry
+# about 1,500 nets: at 47.52 um global routing could not finish, at 58.32 the narrower die of
+# the twelve-entry slices left the detailed route with faults, and 64.8 routes clean.
+set north_band 64.8
 
 # Slices and head buffers stand on multiples of this grid from the die's origin, where the tracks start
 set macro_grid 2.16
@@ -85,6 +90,9 @@ set clamp_pattern {g_clamp*.u_*_clamp.g_bit*.u_and}
 set macro_clock_pins {wclk rclk}
 set clock_rc_layer M5
 set clock_max_skew 30
+
+# Leaf clusters at most this wide, in um, so that none straddles a block or buffer that blocks M4
+set clock_cluster_diameter 10
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set macro_clock_buffer BUFx8_ASAP7_75t_R
