@@ -1,0 +1,133 @@
+Runs
+====
+
+Each row is one run of the layout flow or of sign-off that decided something. WNS, TNS and hold
+are at the slow corner in ``slices_on`` unless the row says otherwise, from the flow's own timing
+(``reports/*_figures.txt``) or from sign-off where the stage is ``signoff``. Overflow is global
+routing's count of tracks over the adjusted capacity at its last pass. DRC is the router's marker
+count. Area is the cell area without macros. The last column names the run's record in this folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 10 9 9 9 12 7 10 19
+
+   * - run
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - trial placement, first netlist
+     - slice
+     - placement
+     - -14.1
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not kept
+     - Slice trial placement
+   * - trial placement, channel share 0.2
+     - slice
+     - placement
+     - +15.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,870
+     - Slice trial placement
+   * - trial placement
+     - top
+     - placement
+     - -130
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not kept
+     - Top trial placement
+   * - first route, 16 tracker entries
+     - slice
+     - final
+     - +7.2
+     - 0
+     - +13.4 (FF)
+     - not kept
+     - 0
+     - 5,991
+     - Slice first route
+   * - first route
+     - top
+     - final
+     - +8.3
+     - 0
+     - +12.0 (FF)
+     - not kept
+     - 0
+     - 9,368
+     - Top first route
+   * - route, 12 tracker entries
+     - slice
+     - final
+     - +15.9
+     - 0
+     - +10.6 (FF)
+     - 1,737
+     - 0
+     - 5,482
+     - Slice route with twelve tracker entries
+   * - first sign-off, 12 tracker entries
+     - slice
+     - signoff
+     - +9.8
+     - 0
+     - +10.2
+     - 1,737
+     - 0
+     - 5,482
+     - Slice sign-off, first whole run
+   * - clusters of 10 um
+     - slice
+     - signoff
+     - +32.3
+     - 0
+     - +10.1
+     - 3,679
+     - 0
+     - 5,487
+     - Slice sign-off, second whole run
+   * - first sign-off, stale inputs
+     - top
+     - signoff
+     - -70.8
+     - -622
+     - not kept
+     - not kept
+     - 0
+     - 9,338
+     - Top sign-off, first attempt
+   * - config copies, port buffers
+     - top
+     - final
+     - +16.8
+     - 0
+     - +11.9 (FF)
+     - not kept
+     - 0
+     - 9,662
+     - Top sign-off, first attempt
+   * - workload
+     - top
+     - bench
+     - 995 lookups per 1,000 cycles
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Workload throughput
