@@ -25,8 +25,9 @@ CI_THREADS ?= 4
 CI_MAKE = $(MAKE) --no-print-directory SYNTH_THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS) \
   EQUIVALENCE_THREADS=$(CI_THREADS)
 
-# Mutants join once both benches pass
-CI_SIGNOFF_GROUPS := lock,design,bench
+# The slice's mutants run at every landing. The top's join once a whole run has shown them to pass.
+CI_SLICE_GROUPS := lock,design,bench,mutants
+CI_TOP_GROUPS := lock,design,bench
 
 # The later steps read the placed slice, so make must not rebuild or rehash it from several jobs at once
 CI_SLICE_BUILT := -o $(BUILD)/dir_slice/1_floorplan.odb -o $(BUILD)/dir_slice/4_place.odb
@@ -38,9 +39,9 @@ CI_NO_SLICE_VIEWS := $(CI_DIR)/no-slice-views
 CI_STEPS := bench-slice bench-top synth-slice flow-slice flow-checks-fail equivalence-place \
   early-slice synth-top early-top
 
-ci-step-bench-slice: private CI_COMMAND = signoff run signoff/dir_slice.toml --only $(CI_SIGNOFF_GROUPS) \
+ci-step-bench-slice: private CI_COMMAND = signoff run signoff/dir_slice.toml --only $(CI_SLICE_GROUPS) \
   -j $(CI_THREADS) --out $(CI_DIR)/signoff-dir_slice
-ci-step-bench-top: private CI_COMMAND = signoff run signoff/dir_top.toml --only $(CI_SIGNOFF_GROUPS) \
+ci-step-bench-top: private CI_COMMAND = signoff run signoff/dir_top.toml --only $(CI_TOP_GROUPS) \
   -j $(CI_THREADS) --out $(CI_DIR)/signoff-dir_top
 ci-step-synth-slice: private CI_COMMAND = $(CI_MAKE) synth-slice
 ci-step-flow-slice: private CI_COMMAND = $(CI_MAKE) ci-flow-slice
