@@ -131,3 +131,13 @@ count. Area is the cell area without macros. The last column names the run's rec
      - 
      - 
      - Workload throughput
+   * - second sign-off
+     - top
+     - signoff
+     - pass
+     - 0
+     - pass
+     - not kept
+     - not reported
+     - 9,662
+     - Top sign-off, second run
