@@ -61,9 +61,11 @@ set grid_pin_layer M6
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
-set m6_strap_width 0.288
-set m6_strap_spacing 0.096
-set m6_strap_pitch 4.32
+# The M6 straps are the slice's supply pins. They are the widest that M6 allows and close, because
+# the top's grid analysis takes the slice's current where each pin is nearest the slice's centre.
+set m6_strap_width 0.544
+set m6_strap_spacing 0.536
+set m6_strap_pitch 2.16
 
 # Scan: four chains on the one clock
 set chains_by_clock {clk_core 4}
