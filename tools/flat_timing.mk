@@ -1,0 +1,66 @@
+# Flat timing across the top and its slices
+
+.PHONY: flat-timing flat-timing-fails
+
+FLAT_DIR := $(BUILD)/flat_timing
+FLAT_MODES := slices_on slices_off scan_shift
+FLAT_THREADS := 4
+FLAT_TOP_BUILD := $(BUILD)/dir_top
+FLAT_SLICE_BUILD := $(BUILD)/dir_slice
+FLAT_INPUTS := $(FLAT_TOP_BUILD)/8_final.v $(FLAT_TOP_BUILD)/8_final.spef $(FLAT_SLICE_BUILD)/8_final.v \
+  $(FLAT_SLICE_BUILD)/8_final.spef
+FLAT_CASES := tests/cases/flat_timing
+
+# One session a mode and corner, with its own thread count in place of the layout's
+flat_exec = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_BUILD=$(FLAT_TOP_BUILD) FLAT_SLICE_BUILD=$(FLAT_SLICE_BUILD) \
+  FLAT_OUT=$(FLAT_DIR) $(PNR_TIMER) $(PNR) -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
+  > $(FLAT_DIR)/logs/$(1)_$(2).log 2>&1
+
+# Run the modes of one corner in turn, leaving a status file for each session
+define flat_lane
+for mode in $(FLAT_MODES); do \
+  rm -f $(FLAT_DIR)/$${mode}_$(1).rpt $(FLAT_DIR)/$${mode}_$(1)_paths.rpt $(FLAT_DIR)/$${mode}_$(1)_unannotated.rpt; \
+  echo "flat timing: $$mode at $(1) started"; \
+  $(call flat_exec,$${mode},$(1)); status=$$?; \
+  echo $$status > $(FLAT_DIR)/logs/$${mode}_$(1).status; \
+  echo "flat timing: $$mode at $(1) ended with status $$status, $$(tail -n 1 $(FLAT_DIR)/logs/$${mode}_$(1).log)"; \
+done
+endef
+
+# The final netlists and parasitics are read as they stand: naming them as prerequisites would let
+# make rerun the layout. The slow and fast sessions run side by side, two at a time.
+flat-timing:
+	@for file in $(FLAT_INPUTS); do \
+	  test -f $$file || { echo "flat timing: FAIL, no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(FLAT_DIR)/logs
+	@rm -f $(FLAT_DIR)/logs/*.status $(FLAT_DIR)/summary.tsv
+	@{ $(call flat_lane,SS); } & { $(call flat_lane,FF); } & wait
+	@python3 scripts/flat_timing.py --reports $(FLAT_DIR) --logs $(FLAT_DIR)/logs --modes $(FLAT_MODES) \
+	  --top-figures $(FLAT_TOP_BUILD)/reports/final_figures.txt \
+	  --slice-figures $(FLAT_SLICE_BUILD)/reports/final_figures.txt --summary $(FLAT_DIR)/summary.tsv
+	@for mode in $(FLAT_MODES); do for corner in SS FF; do \
+	  test "$$(cat $(FLAT_DIR)/logs/$${mode}_$$corner.status 2>/dev/null)" = 0 || \
+	    { echo "flat timing: FAIL, the $$mode session at $$corner did not end cleanly"; exit 1; }; \
+	done; done
+
+# The good report set must pass, and each bad one must fail with the fault named in its folder
+FLAT_BAD_CASES := negative_slack missing_annotation unannotated_loaded missing_report unparsed_slack
+flat-timing-fails:
+	@mkdir -p $(FLAT_DIR)/cases
+	@python3 scripts/flat_timing.py --reports $(FLAT_CASES)/good --modes slices_on \
+	  --top-figures $(FLAT_CASES)/top_figures.txt --slice-figures $(FLAT_CASES)/slice_figures.txt \
+	  --summary $(FLAT_DIR)/cases/good.tsv > $(FLAT_DIR)/cases/good.log 2>&1 || \
+	  { cat $(FLAT_DIR)/cases/good.log; echo "flat timing: the good case failed, so the check is broken"; exit 1; }
+	@echo "flat timing: good case passed"
+	@for case in $(FLAT_BAD_CASES); do \
+	  if python3 scripts/flat_timing.py --reports $(FLAT_CASES)/$$case --modes slices_on \
+	    --top-figures $(FLAT_CASES)/top_figures.txt --slice-figures $(FLAT_CASES)/slice_figures.txt \
+	    --summary $(FLAT_DIR)/cases/$$case.tsv > $(FLAT_DIR)/cases/$$case.log 2>&1; then \
+	    cat $(FLAT_DIR)/cases/$$case.log; echo "flat timing: $$case passed, so the check is broken"; exit 1; fi; \
+	  grep -E '^flat timing: (FAIL|fault)' $(FLAT_DIR)/cases/$$case.log | head -n 3; \
+	  grep -q '^flat timing: FAIL' $(FLAT_DIR)/cases/$$case.log && \
+	    grep -qF -f $(FLAT_CASES)/$$case/expected_fault $(FLAT_DIR)/cases/$$case.log || \
+	    { echo "flat timing: $$case failed without its own fault"; exit 1; }; \
+	  echo "flat timing: $$case failed, as it must"; \
+	done
