@@ -1,4 +1,4 @@
-include = "signoff/dir_top.limits.toml"
+include = ["signoff/dir_top.limits.toml", "signoff/dir_top.sources.toml"]
 design = "design.json"
 
 # clk_cfg is divided from clk_core outside the block, and its rising edges fall on clk_core rising edges

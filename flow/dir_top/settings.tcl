@@ -64,10 +64,20 @@ set m6_strap_spacing 0.096
 set m6_strap_pitch 4.32
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
-set mesh_width 1.6
-set mesh_pitch 12.5
+set m7_slice_strap_width 1.4
+set m7_slice_strap_gap 0.3
+set m7_slice_strap_pitch 5.184
+set m7_slice_margin 3.0
+set mesh_width 2.0
+set mesh_pitch 6.0
 set mesh_split_gap 1.0
 set bump_pitch 50.0
+
+# Bump columns sit this far from the die's west edge, so that the three columns over each slice
+# leave it no more than 36 um without a bump at either side
+set bump_offset_x 14.0
+set bump_offset_y 25.0
+set bump_pad 16.0
 
 # Scan: the top's own chains 0 to 3, one clock each; a synchronizer's first stage never ends a chain
 set scan_enable_port scan_en
