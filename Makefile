@@ -11,8 +11,12 @@ BUILD := build
 # Protocol models, run outside CI
 -include model/model.mk
 
-# Layout flow stages
+# Layout flow stages and the hand-off package
 -include flow/flow.mk
+-include flow/handoff.mk
+
+# The project's own checks of the layout and the power intent
+-include $(sort $(wildcard scripts/*.mk))
 
 clean:
 	rm -rf $(BUILD)/*

@@ -92,6 +92,11 @@ set summary_line [format "flat: %s check %s wns_ps %.1f tns_ps %.1f endpoints %d
   $key $check $worst $total $endpoints $violating]
 puts $summary_line
 
+# Report the clock trees' insertion delay and skew over both levels
+progress "reporting the clock trees"
+report_clock_latency -digits 1 > ${out}_clock.rpt
+report_clock_skew -$check -digits 1 >> ${out}_clock.rpt
+
 # Write the worst paths in full
 progress "writing the worst paths"
 set paths ${out}_paths.rpt
