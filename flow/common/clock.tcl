@@ -257,3 +257,41 @@ proc freeze_clock_tree {} {
   }
   puts "clock: $nets clock nets, $cells of their drivers and $sinks sinks kept as built"
 }
+
+# Upsize each clock gate whose sinks' slew on the routes exceeds the bound, one size at a time.
+# A gated leaf net that global routing takes round a blockage can miss the clock-pin slew that
+# sign-off sets at the typical corner, although the placement's estimate shows nothing.
+proc size_clock_gates {pattern sizes max_slew} {
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match $pattern $master] || ![regexp {^(ICG[^_]+)(_.*)$} $master -> size flavour]} {
+      continue
+    }
+    set output [$inst findITerm GCLK]
+    if {$output == "NULL" || [$output getNet] == "NULL"} {
+      continue
+    }
+    set net [get_nets [[$output getNet] getName]]
+    set index [lsearch $sizes $size]
+    while {$index >= 0 && $index < [llength $sizes] - 1} {
+      set worst 0.0
+      foreach pin [get_pins -of_objects $net] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst <= $max_slew} {
+        break
+      }
+      incr index
+      set bigger [lindex $sizes $index]$flavour
+      $inst setDoNotTouch 0
+      $inst setPlacementStatus PLACED
+      replace_cell [$inst getName] $bigger
+      $inst setDoNotTouch 1
+      puts [format "clock: %s from %s to %s, sink slew %.1f ps" [$inst getName] $master $bigger $worst]
+      set master $bigger
+      incr resized
+    }
+  }
+  puts "clock: $resized clock gate sizes raised"
+}

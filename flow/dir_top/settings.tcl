@@ -68,6 +68,13 @@ set m7_slice_strap_width 1.4
 set m7_slice_strap_gap 0.3
 set m7_slice_strap_pitch 5.184
 set m7_slice_margin 3.0
+set buffer_m5_width 0.408
+set buffer_m5_spacing 0.072
+set buffer_m5_pitch 8.0
+
+# The buffer's VDD strap is centred on the buffer, half its 8.36 um width from its west edge, with
+# VSS just east of it
+set buffer_m5_offset [expr {4.18 - $buffer_m5_width / 2}]
 set mesh_width 2.0
 set mesh_pitch 6.0
 set mesh_split_gap 1.0
@@ -88,6 +95,12 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_flop_swap {DFFHQN SDFH}
 set clock_gate_pattern ICGx*
+
+# Clock gates in rising drive, and the slew at their sinks on the global routes at SS, in ps, above
+# which global routing raises their size. Sign-off bounds clock-pin slew at 60 ps at the typical
+# corner, and the slow corner reads about 1.6 times that on these nets.
+set clock_gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+set clock_gate_max_slew 80
 set clock_gate_test_pin SE
 set chains_by_clock {clk_core 3 clk_cfg 1}
 set scan_never_last {u_*_sync.first_stage*}
