@@ -113,7 +113,11 @@ SIGNOFF_STEPS := \
   "signoff run signoff/dir_top.toml -j $(SIGNOFF_THREADS)" \
   "$(MAKE) --no-print-directory check-floorplan-slice" \
   "$(MAKE) --no-print-directory checks" \
-  "$(MAKE) --no-print-directory check-scan check-scan-fails"
+  "$(MAKE) --no-print-directory check-scan check-scan-fails" \
+  "$(MAKE) --no-print-directory flat-timing flat-timing-fails" \
+  "$(MAKE) --no-print-directory checks-extra" \
+  "$(MAKE) --no-print-directory pictures-ir" \
+  "$(MAKE) --no-print-directory handoff"
 
 signoff:
 	@failed=0; \

@@ -74,3 +74,24 @@ $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES)
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF), listed in $(@F)"
 
 handoff: $(HANDOFF)/MANIFEST.tsv
+
+# IR drop maps from the last whole sign-off run of each level. VDD_DIR stacks each slice's own map
+# on the top's drop at that slice. The voltage files are read as they stand, so that make never
+# starts a sign-off run for a picture.
+IR_TOP := $(BUILD)/signoff/dir_top/ir
+IR_SLICE := $(BUILD)/signoff/dir_slice/ir
+
+.PHONY: pictures-ir
+pictures-ir: $(BUILD)/pictures/ir_VDD.png $(BUILD)/pictures/ir_VDD_DIR.png
+
+$(BUILD)/pictures/ir_VDD.png: scripts/ir_map.py FORCE
+	@mkdir -p $(@D)
+	@python3 scripts/ir_map.py --net VDD --voltage $(IR_TOP)/VDD.voltage.csv --def $(TOP_BUILD)/8_final.def \
+	  --limits signoff/dir_top.limits.toml --title "dir_top VDD, static drop at peak power" --out $@
+
+$(BUILD)/pictures/ir_VDD_DIR.png: scripts/ir_map.py FORCE
+	@mkdir -p $(@D)
+	@python3 scripts/ir_map.py --net VDD_DIR --voltage $(IR_TOP)/VDD_DIR.voltage.csv --def $(TOP_BUILD)/8_final.def \
+	  --limits signoff/dir_top.limits.toml --slice-voltage $(IR_SLICE)/VDD.voltage.csv \
+	  --slice-limits signoff/dir_slice.limits.toml \
+	  --title "VDD_DIR, top grid and each slice's own grid, static drop at peak power" --out $@

@@ -1,6 +1,6 @@
 # Power intent, slice channels and bump feed points of the routed top
 
-.PHONY: checks-extra check-upf check-upf-fails check-channels check-channels-fails bump-sources bump-sources-fails
+.PHONY: checks-extra check-upf check-upf-fails check-channels check-channels-fails bump-sources bump-sources-fails ir-map-fails
 
 CHECKS_EXTRA_DIR := $(BUILD)/checks_extra
 CHECKS_EXTRA_TOP := $(BUILD)/dir_top
@@ -77,4 +77,13 @@ bump-sources-fails:
 	$(call expect_each_failure,bump-sources-fails,python3 scripts/bump_sources.py --def $(BUMP_CASES)/top.def \
 	  --sites $$case --out $(CHECKS_EXTRA_DIR)/bump_case.toml,$(BUMP_BAD_CASES),^bump_sources: .*(strap|cannot be read))
 
-checks-extra: check-upf check-upf-fails check-channels check-channels-fails bump-sources bump-sources-fails
+checks-extra: check-upf check-upf-fails check-channels check-channels-fails bump-sources bump-sources-fails ir-map-fails
+
+# The IR map must refuse a voltage file that it cannot read
+IR_MAP_CASES := $(sort $(wildcard tests/cases/ir_map/*.csv))
+
+ir-map-fails:
+	@$(call require_built,$(CHECKS_EXTRA_TOP)/8_final.def,ir-map-fails)
+	$(call expect_each_failure,ir-map-fails,python3 scripts/ir_map.py --net VDD --voltage $$case \
+	  --def $(CHECKS_EXTRA_TOP)/8_final.def --limits signoff/dir_top.limits.toml --title case \
+	  --out $(CHECKS_EXTRA_DIR)/ir_map_case.png,$(IR_MAP_CASES),^ir_map: FAIL)
