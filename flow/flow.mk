@@ -63,7 +63,7 @@ $(SLICE_BUILD)/5_cts.odb: $(SLICE_BUILD)/4_place.odb $(SLICE_BUILD)/cts.inputs
 	@cat $(SLICE_BUILD)/reports/cts_clock.txt $(SLICE_BUILD)/reports/cts_figures.txt
 
 # Global route, repair on its wires
-$(SLICE_BUILD)/grt.inputs: flow/common/clock.tcl flow/dir_slice/grt.tcl FORCE
+$(SLICE_BUILD)/grt.inputs: flow/dir_slice/grt.tcl FORCE
 	$(hash_inputs)
 
 $(SLICE_BUILD)/6_grt.odb: $(SLICE_BUILD)/5_cts.odb $(SLICE_BUILD)/grt.inputs
@@ -222,7 +222,7 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/cts.inputs
 	@$(TOP_ENV) $(call pnr_run,flow/dir_top/cts.tcl,$(TOP_BUILD)/logs/5_cts.log)
 	@cat $(TOP_BUILD)/reports/cts_clock.txt $(TOP_BUILD)/reports/cts_figures.txt
 
-$(TOP_BUILD)/grt.inputs: flow/common/clock.tcl flow/dir_top/grt.tcl FORCE
+$(TOP_BUILD)/grt.inputs: flow/dir_top/grt.tcl FORCE
 	$(hash_inputs)
 
 $(TOP_BUILD)/6_grt.odb: $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/grt.inputs

@@ -5,7 +5,6 @@ source flow/dir_slice/settings.tcl
 source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
-source flow/common/clock.tcl
 source flow/common/reports.tcl
 
 read_db $env(BLOCK_BUILD)/5_cts.odb
@@ -28,10 +27,8 @@ repair_design_with_test_ports $test_ports $env(SDC_FILES)
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-size_clock_gates $clock_gate_pattern $clock_gate_sizes $clock_gate_max_slew
 global_route -start_incremental
 detailed_placement
-freeze_clock_tree
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 check_placement -verbose
 check_supplies $supply_nets

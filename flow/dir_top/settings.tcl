@@ -95,12 +95,6 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_flop_swap {DFFHQN SDFH}
 set clock_gate_pattern ICGx*
-
-# Clock gates in rising drive, and the slew at their sinks on the global routes at SS, in ps, above
-# which global routing raises their size. Sign-off bounds clock-pin slew at 60 ps at the typical
-# corner, and the slow corner reads about 1.6 times that on these nets.
-set clock_gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
-set clock_gate_max_slew 80
 set clock_gate_test_pin SE
 set chains_by_clock {clk_core 3 clk_cfg 1}
 set scan_never_last {u_*_sync.first_stage*}
