@@ -29,9 +29,10 @@ CI_THREADS ?= 4
 CI_MAKE = $(MAKE) --no-print-directory SYNTH_THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS) \
   EQUIVALENCE_THREADS=$(CI_THREADS)
 
-# The slice's mutants run at every landing. The top's join once a whole run has shown them to pass.
-CI_SLICE_GROUPS := lock,design,bench,mutants
-CI_TOP_GROUPS := lock,design,bench
+# Both levels' coverage and mutants run at every landing since the RTL freeze. The top's mutants
+# take longest, so they run as a step of their own beside its bench.
+CI_SLICE_GROUPS := lock,design,bench,coverage,mutants
+CI_TOP_GROUPS := lock,design,bench,coverage
 
 # The later steps read the placed slice, so make must not rebuild or rehash it from several jobs at once
 CI_SLICE_BUILT := -o $(BUILD)/dir_slice/1_floorplan.odb -o $(BUILD)/dir_slice/4_place.odb
@@ -40,13 +41,15 @@ CI_SLICE_BUILT := -o $(BUILD)/dir_slice/1_floorplan.odb -o $(BUILD)/dir_slice/4_
 # early run sees the slices without views and judges no path through them.
 CI_NO_SLICE_VIEWS := $(CI_DIR)/no-slice-views
 
-CI_STEPS := bench-slice bench-top synth-slice flow-slice flow-checks-fail equivalence-place \
+CI_STEPS := bench-slice bench-top mutants-top synth-slice flow-slice flow-checks-fail equivalence-place \
   early-slice synth-top early-top
 
 ci-step-bench-slice: private CI_COMMAND = signoff run signoff/dir_slice.toml --only $(CI_SLICE_GROUPS) \
   -j $(CI_THREADS) --out $(CI_DIR)/signoff-dir_slice
 ci-step-bench-top: private CI_COMMAND = signoff run signoff/dir_top.toml --only $(CI_TOP_GROUPS) \
   -j $(CI_THREADS) --out $(CI_DIR)/signoff-dir_top
+ci-step-mutants-top: private CI_COMMAND = signoff run signoff/dir_top.toml --only mutants \
+  -j $(CI_THREADS) --out $(CI_DIR)/signoff-mutants-dir_top
 ci-step-synth-slice: private CI_COMMAND = $(CI_MAKE) synth-slice
 ci-step-flow-slice: private CI_COMMAND = $(CI_MAKE) ci-flow-slice
 ci-step-flow-checks-fail: private CI_COMMAND = $(CI_MAKE) $(CI_SLICE_BUILT) check-floorplan-slice-fails \
@@ -84,7 +87,7 @@ $(addprefix ci-step-,$(CI_STEPS)): | ci-start
 	[ "$$status" = 0 ]
 
 # List the longest chain first, since make -j starts prerequisites in this order where it can
-CI_ORDER := synth-slice flow-slice early-slice equivalence-place flow-checks-fail synth-top early-top \
+CI_ORDER := mutants-top synth-slice flow-slice early-slice equivalence-place flow-checks-fail synth-top early-top \
   bench-top bench-slice
 
 ci: $(addprefix ci-step-,$(CI_ORDER))
