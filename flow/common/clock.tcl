@@ -257,3 +257,81 @@ proc freeze_clock_tree {} {
   }
   puts "clock: $nets clock nets, $cells of their drivers and $sinks sinks kept as built"
 }
+
+# Give the registers that a macro column parts from their clock gate a copy of the gate on their
+# own side, one copy for each side. The SRAM columns block M1 to M4, so a gated leaf net with sinks
+# across a column is routed round the column's end, and the far sinks miss the clock-pin slew that
+# sign-off sets at the typical corner; no gate size mends that wire. Run before the tree is built,
+# so that the tree reaches each copy on its own side.
+proc clone_parted_clock_gates {pattern macro_names} {
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[lsearch $macro_names [[$inst getMaster] getName]] >= 0} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set gates [lsort [lmap inst [$block getInsts] {
+    expr {[string match $pattern [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
+  }]]
+  set copies 0
+  set moved 0
+  foreach name $gates {
+    set gate [$block findInst $name]
+    set output [$gate findITerm GCLK]
+    if {$output == "NULL" || [$output getNet] == "NULL"} {
+      continue
+    }
+    lassign [$gate getLocation] gate_x gate_y
+
+    # Sort the parted sinks by the side they lie on
+    set parted [dict create west {} east {}]
+    foreach iterm [[$output getNet] getITerms] {
+      set sink [$iterm getInst]
+      if {$sink == $gate || [$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$sink getLocation] sink_x sink_y
+      foreach box $macros {
+        if {[$box xMin] > min($gate_x, $sink_x) && [$box xMax] < max($gate_x, $sink_x) &&
+            [$box yMin] < max($gate_y, $sink_y) && [$box yMax] > min($gate_y, $sink_y)} {
+          dict lappend parted [expr {$sink_x < $gate_x ? "west" : "east"}] $iterm
+          break
+        }
+      }
+    }
+
+    # Copy the gate onto each side, with the same clock and enable inputs, among its sinks there
+    foreach side {west east} {
+      set sinks [dict get $parted $side]
+      if {[llength $sinks] == 0} {
+        continue
+      }
+      set copy [odb::dbInst_create $block [$gate getMaster] "${name}_$side"]
+      foreach iterm [$gate getITerms] {
+        set net [$iterm getNet]
+        if {$net != "NULL" && [$iterm isInputSignal]} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+      }
+      set leaf [odb::dbNet_create $block "${name}_${side}_clock"]
+      [$copy findITerm GCLK] connect $leaf
+      set x 0
+      set y 0
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $leaf
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+      }
+      $copy setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+      $copy setPlacementStatus PLACED
+      puts "clock: $name copied to its $side side for [llength $sinks] registers"
+      incr copies
+      incr moved [llength $sinks]
+    }
+  }
+  global_connect
+  puts "clock: $copies clock gate copies for $moved registers parted from their gate by a macro"
+}

@@ -17,6 +17,10 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Price clock wires on the layer they are routed on; the platform's clock value is 2.7 times M5's
 set_wire_rc -clock -layer $clock_rc_layer
 
+# Copy each clock gate to the far side of any SRAM column that parts it from its registers
+clone_parted_clock_gates $clock_gate_pattern $macro_masters
+detailed_placement
+
 # Build the register tree with the SRAM clock pins off it, then hang them on its leaves.
 # Left on, they get a macro tree of their own that clocks them apart from their registers.
 # Skew that the tree lends to late paths stays within the bound, and the tree is kept as built.
