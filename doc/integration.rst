@@ -124,12 +124,31 @@ The UPF states the following intent.
 Bumps
 -----
 
-The bump sites stand on a grid of 50 um. A site over a slice carries VDD_DIR or VSS, and a site
-elsewhere carries VDD or VSS. VDD_DIR bumps therefore stand only over the slices. The IR analysis
-of both levels is fed at these sites, so your bump map must use the block's sites and their rails.
-The floorplan run sets the grid's origin and the count of each rail's sites (to be measured). With
-the estimated slice outline, about three VDD_DIR sites stand over each slice, and each carries
-about 35 mA at 1.25 times peak power.
+The bump sites stand on a grid of 50 um, in columns at x = 14 + 50k um and lines at
+y = 25 + 50k um from the die's origin: 14 columns and 4 lines on the 650.808 by 200.880 um die,
+52 sites in all. Power and ground alternate in a checkerboard. A site whose column and line numbers
+add up to an even number carries power, and the others carry VSS. A power site over the slice row
+carries VDD_DIR, and one elsewhere carries VDD. The exception is every other ground site on the
+row's lowest line (x = 164, 364 and 564 um at y = 25 um), which carries VDD: the M9 straps under
+it bring VDD to the top's cells south of the row, which no other strap reaches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Sites
+   * - VDD_DIR
+     - 18, all over the slice row
+   * - VDD
+     - 11
+   * - VSS
+     - 23
+
+Use pads at least 16 um across. The IR analysis of the top feeds each site through the M9 straps
+under a 16 um square, at points 2 um apart (``signoff/dir_top.sources.toml``, written by
+``scripts/bump_sources.py`` from the routed top and held to it by ``make bump-sources``), so a smaller pad gives a higher drop than the one
+reported. The layout run lists every site with its rail in ``reports/bump_sites.tsv`` of the top's
+build folder.
 
 
 Port budgets

@@ -153,32 +153,30 @@ proc add_slice_straps {layer_name width pitch gap margin} {
 }
 
 # Lay the bump sites on their grid, power and ground in a checkerboard, VDD_DIR only over the slice
-# row. Every other power site of the row's lowest line is VDD instead: the straps under it carry VDD
-# to the top's cells south of the row, which no other strap reaches.
+# row. Every other ground site of the row's lowest line, from the second, is VDD instead: the straps
+# under it carry VDD to the top's cells south of the row, which no other strap reaches. Ground has
+# the most sites to spare, and each slice keeps all its VDD_DIR sites.
 set die [$block getDieArea]
 set pitch [ord::microns_to_dbu $bump_pitch]
 set half_pad [expr {[ord::microns_to_dbu $bump_pad] / 2}]
 lassign $row row_x0 row_y0 row_x1 row_y1
 set bump_sites {}
 set feed_pads {}
-set lowest_power 0
+set lowest_ground 0
 set column 0
 for {set x [ord::microns_to_dbu $bump_offset_x]} {$x < [$die xMax]} {incr x $pitch} {
   set line 0
   for {set y [ord::microns_to_dbu $bump_offset_y]} {$y < [$die yMax]} {incr y $pitch} {
+    set over_row [expr {$x > $row_x0 && $x < $row_x1 && $y > $row_y0 && $y < $row_y1}]
     set net VSS
     if {($column + $line) % 2 == 0} {
-      set net VDD
-      if {$x > $row_x0 && $x < $row_x1 && $y > $row_y0 && $y < $row_y1} {
-        set net VDD_DIR
-        if {$y - $pitch < $row_y0} {
-          if {$lowest_power % 2 == 0} {
-            set net VDD
-            lappend feed_pads [expr {$x - $half_pad}] [expr {$x + $half_pad}] [expr {$y + $half_pad}]
-          }
-          incr lowest_power
-        }
+      set net [expr {$over_row ? "VDD_DIR" : "VDD"}]
+    } elseif {$over_row && $y - $pitch < $row_y0} {
+      if {$lowest_ground % 2 == 1} {
+        set net VDD
+        lappend feed_pads [expr {$x - $half_pad}] [expr {$x + $half_pad}] [expr {$y + $half_pad}]
       }
+      incr lowest_ground
     }
     lappend bump_sites $net $x $y
     incr line

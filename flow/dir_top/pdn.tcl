@@ -39,12 +39,14 @@ add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE -halo 0
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
-# Feed each head buffer through a wide M5 pair over its centre, joined to the M4 bars below and the
-# M6 straps above. A grid analysis takes a macro's current where its supply bars are nearest its
-# centre, and the buffer's 3 mW reaches the mesh through a 0.096 um M4 bar, so a via must sit there.
+# Feed each head buffer through wide M5 straps over its centre, VDD with VSS to each side, joined to
+# the M4 bars below and the M6 straps above. A grid analysis takes a macro's current where its
+# supply bars are nearest its centre, and the buffer's 3 mW reaches the mesh through 0.096 um M4
+# bars, so a via must sit there.
 define_pdn_grid -name buffers -macro -cells $macro_masters -voltage_domains CORE -halo $buffer_halo
 add_pdn_stripe -grid buffers -layer M5 -width $buffer_m5_width -spacing $buffer_m5_spacing \
-  -pitch $buffer_m5_pitch -offset $buffer_m5_offset -number_of_straps 1 -nets {VDD VSS}
+  -pitch $buffer_m5_pitch -offset [expr {$buffer_m5_offset - $buffer_m5_spacing - $buffer_m5_width}] \
+  -number_of_straps 1 -nets {VSS VDD VSS}
 add_pdn_connect -grid buffers -layers {M4 M5}
 add_pdn_connect -grid buffers -layers {M5 M6}
 pdngen

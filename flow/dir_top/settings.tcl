@@ -69,12 +69,12 @@ set m7_slice_strap_gap 0.3
 set m7_slice_strap_pitch 5.184
 set m7_slice_margin 3.0
 set buffer_m5_width 0.408
-set buffer_m5_spacing 0.072
+set buffer_m5_spacing 0.096
 set buffer_m5_pitch 8.0
 
-# The buffer's VDD strap is centred on the buffer, half its 8.36 um width from its west edge, with
-# VSS just east of it
-set buffer_m5_offset [expr {4.18 - $buffer_m5_width / 2}]
+# The buffer's VDD strap is centred on the buffer, half its 8.36 um width from its west edge, with a
+# VSS strap at the spacing to each side. The offsets give the straps' centre lines.
+set buffer_m5_offset 4.18
 set mesh_width 2.0
 set mesh_pitch 6.0
 set mesh_split_gap 1.0
