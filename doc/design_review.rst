@@ -82,7 +82,7 @@ with the models. A bench test or other run is marked planned until it exists.
      - ``clk_cfg`` is an input port, divided by the chip's clock generator, and the AXI4-Lite,
        ``irq`` and ``pwr_dir_en`` budgets are set against it.
      - top bench AXI4-Lite run on ``clk_cfg``, early sign-off run of the top's constraints in every
-       mode (planned)
+       mode (CI, ``early-top``)
    * - DR-9
      - Counted by registers, the grant reached the ports in cycle 10, and registering the slice's
        responses above it for the 415 um path from slice 3 to head 0 made it 11.
@@ -90,7 +90,7 @@ with the models. A bench test or other run is marked planned until it exists.
      - Hash and decode share the port register's cycle, the slice has four registers, and responses
        are registered above their slice, so the completion reaches the head port in cycle 9.
      - top bench, workload run, ``hit_latency_cycles``, and placed timing of the response path
-       (planned)
+       (the routed top meets setup and hold in every mode)
    * - DR-10
      - Lines that share the bank bits read one bank every cycle and each writes a word back. The
        write queue fills after four lookups, and the slice runs at 500 lookups per 1,000 cycles.
@@ -154,7 +154,7 @@ with the models. A bench test or other run is marked planned until it exists.
        ``pwr_dir_en``. The regulator can cut VDD_DIR while the slice chains shift.
      - high
      - A gate after the register holds ``pwr_dir_en`` high while ``scan_mode`` is high.
-     - scan shift simulation that checks ``pwr_dir_en`` stays high (planned)
+     - scan shift simulation that checks ``pwr_dir_en`` stays high (``make check-scan``)
    * - MF-1
      - A lookup that changes no word (an unchanged hit, an error NDR, a MemClnEvct or MemRdI that
        changes nothing) ends without a directory write. If only a write wakes waiters, the requests
@@ -210,7 +210,7 @@ stood then. A slice bench case that is still being added is marked planned.
        compare. An RwD that has waited one cycle goes ahead of resumes and replays, and resumes and
        replays take turns, each picked in rotating order.
      - slice bench, directed run of four back-invalidates whose hosts send BIConflict, with more
-       misses waiting in the set (planned)
+       misses waiting in the set (``case_r21``)
    * - R2-2
      - After a power failure the slices leave reset and clear while ``iso`` keeps the traffic clamps
        closed. The crossbar register still drove its valid into the slice, so the slice took a
@@ -234,7 +234,7 @@ stood then. A slice bench case that is still being added is marked planned.
        that with every lookup needing an NDR the least slice stays a little under 990, so the
        sustained workload sends part of its Req as MemRdI, and the figure is the directory's lookup
        rate.
-     - top bench, workload run, ``lookups_per_kcycle`` (the MemRdI share is planned)
+     - top bench, workload run, ``lookups_per_kcycle`` with a quarter of the Req sent as MemRdI
    * - R2-4
      - A waiter's decision to wait is still in the tracker-update staging register when the write
        that frees a way of its set reaches the macro. A wake-up that looked only at waiting entries
@@ -243,7 +243,7 @@ stood then. A slice bench case that is still being added is marked planned.
      - medium
      - Slice RTL. The wake-up also sees the staging register, so a waiter whose wait is applied in
        that cycle resumes.
-     - slice bench, directed run of that case (planned)
+     - slice bench, directed run of that case (``case_r24``)
    * - R2-5
      - Host 2's MemWr with tag 7 to a line that host 3 shares gets an error NDR and no memory
        command, but its data has already gone down the data path. Host 2's next MemWr with tag 7, to

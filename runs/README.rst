@@ -141,3 +141,53 @@ count. Area is the cell area without macros. The last column names the run's rec
      - not reported
      - 9,662
      - Top sign-off, second run
+   * - M6 straps 0.544 um every 2.16 um
+     - slice
+     - final
+     - +16.4
+     - 0
+     - +10.0 (FF)
+     - 0 edges short
+     - 0
+     - 5,480
+     - Slice sign-off, third whole run
+   * - third sign-off
+     - slice
+     - signoff
+     - +11.3
+     - 0
+     - +10.0
+     - not kept
+     - 0
+     - 5,480
+     - Slice sign-off, third whole run
+   * - bump feeds, mesh 2.0 um every 6.0 um
+     - top
+     - power, ir
+     - VDD 1.91%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Top IR drop at the bump sites, trial run
+   * - clock gate copies (trial)
+     - slice
+     - final
+     - +19.0
+     - 0
+     - +10.3 (FF)
+     - not kept
+     - 0
+     - 5,544
+     - Slice clock slew at the typical corner
+   * - flat timing
+     - both
+     - flat
+     - +16.4
+     - 0
+     - +10.0 (FF)
+     - 
+     - 
+     - 
+     - Flat timing across the hierarchy, first run
