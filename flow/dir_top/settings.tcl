@@ -64,9 +64,11 @@ set m6_strap_spacing 0.096
 set m6_strap_pitch 4.32
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
-set m7_slice_strap_width 1.4
+# M7 is at most 0.544 um wide (the kit's width table and its DRC deck), so the slices' pairs come
+# every 2.592 um, half the 5.184 um that divides the slice pitch
+set m7_slice_strap_width 0.544
 set m7_slice_strap_gap 0.3
-set m7_slice_strap_pitch 5.184
+set m7_slice_strap_pitch 2.592
 set m7_slice_margin 3.0
 set buffer_m5_width 0.408
 set buffer_m5_spacing 0.096
