@@ -1,6 +1,9 @@
 include = ["signoff/dir_top.limits.toml", "signoff/dir_top.sources.toml"]
 design = "design.json"
 
+# The timing audits of the top's 66,000 cells ran past sign-off's default time-out in the third run
+patience = 6
+
 # clk_cfg is divided from clk_core outside the block, and its rising edges fall on clk_core rising edges
 related_clocks = [["clk_core", "clk_cfg"]]
 
