@@ -191,3 +191,13 @@ count. Area is the cell area without macros. The last column names the run's rec
      - 
      - 
      - Flat timing across the hierarchy, first run
+   * - third sign-off
+     - top
+     - signoff
+     - +25.0
+     - 0
+     - +11.5
+     - not kept
+     - 180 (M7 width)
+     - 9,579
+     - Top sign-off, third run
