@@ -14,8 +14,9 @@ AXI4-Lite registers and power controller on VDD.
 The picture is drawn by `make picture-top` (`scripts/layout_picture.tcl`) from the routed top of
 the top flow of commit 2ae1615.
 
-**Neither level is signed off.** `dir_slice`'s last whole sign-off run failed only `clocks` (two
-clock pins 2 ps over the slew bound), which the current slice flow mends in a partial run.
+**Neither level is signed off.** `dir_slice`'s fourth whole sign-off run, on the current slice
+flow, passed every check and failed only on a pending row that nothing failed under any more; the
+row is removed, and the run has not been repeated to print SIGNOFF PASS.
 `dir_top`'s last whole run passed timing in every mode, routing, LVS, power, coverage and mutants,
 and missed IR drop by up to 0.04 percentage points, DRC on the M7 strap width, and four checks
 that ran past the time-out. See "Status". The RTL is frozen at commit 40103de.
@@ -80,9 +81,9 @@ Closed:
 
 Open, each listed in `signoff/pending`:
 
-- `dir_slice:clocks`: two clock pins at 62.0 ps at TT in the last whole run. The current slice
-  flow copies clock gates across the SRAM columns and passes `clocks` in a partial run, but the
-  slice's whole run and the top's layout on its views were not repeated.
+- `dir_slice`: the fourth whole run (flow of commit d90fe1a, clock gates copied across the SRAM
+  columns) passed every check, setup +18.8 ps and hold +10.2 ps; it must be repeated with the
+  removed pending row to print SIGNOFF PASS. The top has not been laid out again on its views.
 - `dir_top:ir`: VDD_DIR 1.64% and VSS 1.62% against 1.6%. The current top flow keeps every
   slice's four VDD_DIR bump sites and flanks each head buffer's VDD strap with VSS; not yet signed
   off.
