@@ -158,8 +158,10 @@ def main():
     axes.set_title(f"{options.title}\nworst {worst:.1f} mV, limit {limit_mv:.1f} mV")
     colour_bar = figure.colorbar(image, ax=axes, orientation="horizontal", fraction=0.08, pad=0.15)
     colour_bar.set_label("static drop (mV)")
-    figure.tight_layout()
-    figure.savefig(options.out)
+    if places:
+        axes.text(0.0, -0.16, "+ where the top's analysis takes each slice's current", transform=axes.transAxes,
+                  fontsize=8, color="teal")
+    figure.savefig(options.out, bbox_inches="tight")
     print(f"ir_map: wrote {options.out}")
 
 

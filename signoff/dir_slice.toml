@@ -1,10 +1,14 @@
 include = ["signoff/dir_slice.limits.toml", "signoff/dir_slice.budget.toml"]
 design = "designs/dir_slice.json"
 
+# The slice layout's folder; -D slice_build=FOLDER points sign-off at another build of it
+[vars]
+slice_build = "build/dir_slice"
+
 [files]
 synth = "build/synth/dir_slice/dir_slice.v"
-def = "build/dir_slice/8_final.def"
-gds = "build/dir_slice/views/dir_slice.gds"
+def = "$slice_build/8_final.def"
+gds = "$slice_build/views/dir_slice.gds"
 
 # Peak activity: a lookup a cycle on hits spread over the four banks
 [power]
