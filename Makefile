@@ -109,11 +109,13 @@ ci-report:
 # Sign-off from a clean checkout: both levels to GDS, the sign-off command on each, then the
 # project's own checks. Every step runs, and the target fails if any of them failed.
 SIGNOFF_THREADS ?= 6
+# SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory synth" \
   "$(MAKE) --no-print-directory layout" \
-  "signoff run signoff/dir_slice.toml -j $(SIGNOFF_THREADS)" \
-  "signoff run signoff/dir_top.toml -j $(SIGNOFF_THREADS)" \
+  "signoff run signoff/dir_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)" \
+  "signoff run signoff/dir_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)" \
   "$(MAKE) --no-print-directory check-floorplan-slice" \
   "$(MAKE) --no-print-directory checks" \
   "$(MAKE) --no-print-directory check-scan check-scan-fails" \
