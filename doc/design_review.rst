@@ -179,8 +179,8 @@ with the models. A bench test or other run is marked planned until it exists.
      - medium
      - None in the slice, because the owner of a poisoned line is unknown. Owning a line before
        MemWr is a host rule, and the MemWr error NDR is a best-effort check.
-     - message model (``protocol_rogue_poison`` shows the case), slice bench run of a non-owner
-       MemWr to a poisoned line, which expects the write forwarded (planned)
+     - message model (``protocol_rogue_poison`` shows the case), slice bench ECC run, MF-3 step: a
+       non-owner's MemWr to a poisoned line in each way, which expects the write forwarded
 
 
 Review of the changed plan
@@ -272,8 +272,8 @@ stood then. A slice bench case that is still being added is marked planned.
      - Slice RTL. The MemWr is judged on the newest word, the staged write and the bypass included,
        so its outcome follows S0 order. The interface specification tells hosts that a sole sharer's
        MemWr can be refused this way, and that a host takes the line in E to be sure of its write.
-     - slice bench, directed run of a sole sharer's MemWr one cycle behind another host's read
-       (planned)
+     - slice bench, directed run ``case_r27``: a sole sharer's MemWr from 3 cycles ahead of to 4
+       cycles behind another host's MemRdS, each outcome checked against S0 order
    * - R2-8
      - Counted from the request's handshake to the completion's handshake, an uncontended hit takes
        10 cycles, not the 9 that the specification claimed. The figure's end point was not defined.
