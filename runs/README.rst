@@ -201,3 +201,63 @@ count. Area is the cell area without macros. The last column names the run's rec
      - 180 (M7 width)
      - 9,579
      - Top sign-off, third run
+   * - fourth sign-off
+     - slice
+     - signoff
+     - +18.8
+     - 0
+     - +10.2 (FF)
+     - not kept
+     - 0
+     - 5,543
+     - Slice sign-off, fourth whole run
+   * - fourth layout, 0.544 um M7 straps, south feeds on ground sites
+     - top
+     - global route
+     - -28.7
+     - -1,017
+     - -1.5 (FF)
+     - 1,632
+     - not run
+     - 9,858
+     - Top sign-off, fourth run
+   * - fourth layout
+     - top
+     - final
+     - +16.2
+     - 0
+     - +10.7 (FF)
+     - 
+     - 0
+     - 9,958
+     - Top sign-off, fourth run
+   * - fifth sign-off, first make signoff
+     - slice
+     - signoff
+     - +18.8
+     - 0
+     - +10.2 (FF)
+     - not kept
+     - 0
+     - 5,543
+     - Slice sign-off, fifth whole run (first make signoff)
+   * - fourth sign-off
+     - top
+     - signoff
+     - +18.0
+     - 0
+     - +10.9 (FF)
+     - not kept
+     - 0
+     - 9,958
+     - Top sign-off, fourth run
+   * - first make signoff, clean clone
+     - both
+     - all
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - make signoff, first run from a clean clone

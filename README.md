@@ -12,50 +12,49 @@ AXI4-Lite registers and power controller on VDD.
 ![dir_top after routing: the four slices in a row under the north band](doc/layout_top.png)
 
 The picture is drawn by `make picture-top` (`scripts/layout_picture.tcl`) from the routed top of
-the top flow of commit 2ae1615.
+the top flow of commit 7e36fa6.
 
-**Neither level is signed off.** `dir_slice`'s fourth whole sign-off run, on the current slice
-flow, passed every check and failed only on a pending row that nothing failed under any more; the
-row is removed, and the run has not been repeated to print SIGNOFF PASS.
-`dir_top`'s last whole run passed timing in every mode, routing, LVS, power, coverage and mutants,
-and missed IR drop by up to 0.04 percentage points, DRC on the M7 strap width, and four checks
-that ran past the time-out. See "Status". The RTL is frozen at commit 40103de.
+**Both levels are signed off.** `dir_slice` printed SIGNOFF PASS in the first `make signoff`, run
+on a clean clone of commit b51bccd, and `dir_top` printed SIGNOFF PASS in its fourth whole run, on
+commit f759cc4, with that slice by its views. `make signoff` has not yet ended in one piece: its
+top step was stopped for stale pending rows and run again on its own (see "Status"). The RTL is
+frozen at commit 40103de.
 
 ## Targets and results
 
-Slice figures come from the slice's third whole sign-off run (slice flow of commit 47a0a84) unless
-the row says otherwise. Top figures come from the top's third whole sign-off run (RTL 40103de,
-top flow of commit 2ae1615, that slice by its views). Flat timing comes from `make flat-timing`
-on the same two layouts. The records are in `runs/`.
+Figures come from the slice's fifth sign-off run and the top's fourth (RTL 40103de, slice flow
+d90fe1a, top flow 7e36fa6); flat timing, the project's own checks and the synthesis figures from
+the first `make signoff` on the same, byte-identical layouts. The records are in `runs/`.
 
 | target | limit | dir_slice | dir_top | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | FAIL: `clocks` only | FAIL: `drc`, `levels`; `clocks`, `sdc`, `constrained`, `exceptions` not judged (time-out); `ir` open | Slice sign-off, third run; Top sign-off, third run |
-| clock | 1.0 ns (`clk_cfg` 2.0 ns) | setup +11.3 ps, hold +10.0 ps | setup +25.0 ps (SS), hold +11.5 ps (FF), every mode at SS, TT and FF | sign-off `slack` |
-| flat timing, both levels | no negative slack | | setup +16.4 ps (SS), hold +10.0 ps (FF) in every functional mode; across the slice boundary +59.0 ps out of and +143.2 ps into the slices | Flat timing across the hierarchy, first run |
-| clock-pin slew at TT | 60 ps | 62.0 ps on 2 of 6,336 pins (fail); 37.6 ps worst with the current flow, `clocks` 15 of 15 in a partial run | not judged (time-out) | sign-off `clocks`; Slice clock slew at the typical corner |
-| clock latency, skew (SS) | skew at port registers 50 ps | 298 ps, 51 ps, port skew 14 ps | flat: `clk_core` 570 to 792 ps | sign-off `clocks`; flat timing |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | Slice sign-off, fifth whole run; Top sign-off, fourth run |
+| clock | 1.0 ns (`clk_cfg` 2.0 ns) | setup +18.8 ps (SS), hold +10.2 ps (FF), every mode | setup +18.0 ps (SS), hold +10.9 ps (FF), every mode at SS, TT and FF; TNS 0 | sign-off `slack` |
+| flat timing, both levels | no negative slack | | setup +17.1 ps (SS), hold +10.3 ps (FF) in every functional mode; +114.1 ps into and +27.2 ps out of the slices | make signoff, first run |
+| clock-pin slew at TT | 60 ps | 30.1 ps | 29.1 ps | sign-off `clocks` |
+| clock latency, skew, port skew (SS) | port skew 50 ps | 345.7 ps, 100.9 ps, 25.3 ps | 835.7 ps, 44.4 ps, 27.6 ps | sign-off `clocks` |
 | cells at synthesis | about 26,000 and 16,000 (ceilings 52,000 and 32,000) | 29,202 | 39,353 | synthesis of the frozen RTL |
-| SLVT share | at most 28% per level | 7.5% at synthesis, 17.1% routed | 2.4% at synthesis, 13.5% routed | `scripts/slvt_share.py`, flow reports |
-| slice utilization | 56% at floorplan | 56.0% at floorplan, 61.9% routed | | floorplan check, sign-off `placement` |
+| SLVT share | at most 28% per level | 7.5% at synthesis, 18.0% routed | 2.4% at synthesis, 13.0% routed | `scripts/slvt_share.py`, flow reports |
+| slice utilization | 56% at floorplan | 56.0% at floorplan, 62.2% routed | 67.5% routed | floorplan check, sign-off `placement` |
 | channels between slices | at most 10 um | | 0.432 um each | `make check-channels` |
-| static IR drop at peak | 0.8% slice, 1.6% top | VDD 0.63%, VSS 0.59% at its M6 pins | VDD 1.56%, VDD_DIR 1.64%, VSS 1.62%, fed at the bump sites | sign-off `ir` |
-| power at peak | | 106.4 mW | 485.6 mW, the slices included | sign-off `power` |
+| static IR drop at peak | 0.8% slice, 1.6% top | 0.48% | VDD 1.53%, VDD_DIR 1.18%, VSS 1.41%, fed at the bump sites | sign-off `ir` |
+| power at peak | | 107.0 mW | 489.3 mW, the slices included | sign-off `power` |
 | throughput `lookups_per_kcycle` | at least 990 | 1,000 at the slice's ports | 995 at seed 1 (971 to 993 at seeds 2 to 5) | Workload throughput |
 | hit latency `hit_latency_cycles` | at most 10 | | 9 | top bench workload run |
 | coverage | 90% lines and branches | 99.3% and 98.3% | 99.2% and 98.5% | sign-off `coverage` |
-| mutants caught | 85% of all, 70% of control | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 | sign-off `mutants` |
-| router violations, DRC | none beyond a stock block's | 0, 0 | 0, 180 (M7 width) | sign-off `routing`, `drc` |
+| mutants caught | 85% of all, 70% of control | 86.7%, 95.0% | 86.7%, 90.0% | sign-off `mutants` |
+| router violations, DRC, LVS | none beyond a stock block's | 0, 0, pass | 0, 0, pass | sign-off `routing`, `drc`, `lvs` |
 
 ![Static IR drop of VDD at the top](doc/ir_VDD.png)
 ![Static IR drop of VDD_DIR, the top's drop at each slice added to the slice's own map](doc/ir_VDD_DIR.png)
 
-The IR maps are drawn by `make pictures-ir` (`scripts/ir_map.py`) from the top's third and the
-slice's third sign-off runs. Every SRAM path rests on the macros' typical-only timing views, and
-all power and IR figures on the estimated 3 mW a macro, so they are estimates. The throughput
-figure comes from a workload in which a quarter of the lookups are MemRdI, which needs no NDR,
-because the four head response ports together carry exactly as many NDRs as the slices make; with
-an NDR for every lookup the same run prints `lookups_per_kcycle_all_ndr` 979 at seed 1.
+The IR maps are drawn by `make pictures-ir` (`scripts/ir_map.py`) from the top's fourth and the
+slice's fifth sign-off runs. Every SRAM path rests on the macros' typical-only timing views, and
+all power and IR figures on the estimated 3 mW a macro, so they are estimates. DRC is judged on a
+sample of windows of each die. The throughput figure comes from a workload in which a quarter of
+the lookups are MemRdI, which needs no NDR, because the four head response ports together carry
+exactly as many NDRs as the slices make; with an NDR for every lookup the same run prints
+`lookups_per_kcycle_all_ndr` 979 at seed 1.
 
 ## Status
 
@@ -65,40 +64,35 @@ review or a failing test, written in its commit message.
 Closed:
 
 - The specification, interface, reviews and integration notes in `doc/`, with both plan reviews
-  and the protocol model findings in `doc/design_review.rst`.
+  and the protocol model findings in `doc/design_review.rst`; every finding has its test or run.
 - Two Murphi models (`make model`): the design passes both, and every review fault reappears with
   its fix switched off.
 - RTL of both levels, the reference model and both testbenches; all runs pass.
 - Both levels to GDS with no router violation, scan chains stitched, clock trees with the SRAM
   clocks on the register tree, the slice's and the top's LEF and SS, TT and FF Liberty views, the
   UPF, and `make handoff`, which gathers the hand-off package.
-- Setup and hold in every mode at SS, TT and FF at both levels, and flat across the hierarchy.
+- SIGNOFF PASS at both levels, every mode at SS, TT and FF; flat timing across the hierarchy.
 - The project's own checks, each seen to fail on its bad input: four-state clamp simulation,
   four-state reset check, clamp structure, scan shift through all chains of both levels, floorplan
   and scan targets, SLVT share, flat timing, the UPF against the routed clamps, slice channels,
   the bump feed points and the IR map's input.
-- CI runs coverage at both levels and the mutants of both levels.
+- CI runs coverage at both levels and the mutants of both levels; it passed 10 of 10 on commit
+  f759cc4.
 
-Open, each listed in `signoff/pending`:
+Open:
 
-- `dir_slice`: the fourth whole run (flow of commit d90fe1a, clock gates copied across the SRAM
-  columns) passed every check, setup +18.8 ps and hold +10.2 ps; it must be repeated with the
-  removed pending row to print SIGNOFF PASS. The top has not been laid out again on its views.
-- `dir_top:ir`: VDD_DIR 1.64% and VSS 1.62% against 1.6%. The current top flow keeps every
-  slice's four VDD_DIR bump sites and flanks each head buffer's VDD strap with VSS; not yet signed
-  off.
-- `dir_top:drc`: the 1.4 um M7 straps over the slices broke M7's 640 nm width rule; the current
-  flow draws them 0.544 um wide. Not yet signed off.
-- `dir_top:clocks`, `sdc`, `constrained`, `exceptions`: not judged because one timing audit ran
-  past the time-out; the top's configuration now sets `patience = 6`.
-- `dir_top:levels`: follows the slice's verdict.
-- `workload_seeds`: the throughput figure misses 990 at three of five seeds (971 to 993); the
-  cause, the workload's independent random choice of slice, is written in the pending row.
+- `make signoff` has not ended in one piece: in its first run the top's step was stopped, because
+  the configuration at that commit still listed pending rows for checks that now pass, and the
+  IR maps and hand-off steps failed for want of that step's output. The top was then signed off
+  alone, and the maps and package were made from that run.
+- `workload_seeds` (in `signoff/pending`): the throughput figure misses 990 at three of five seeds
+  (971 to 993); the cause, the workload's independent random choice of slice, is in the row.
+- Surviving mutants: four of all and one of control at the slice, four of all and two of control
+  at the top (named in the sign-off reports); each still needs a sharper bench check.
 - The top's own logic is 39,353 cells at synthesis, over twice its 16,000 estimate and over the
   32,000 that the limits name as its ceiling (sign-off's size check allows 48,000). The cause, the
   plan's register queues and ASAP7's inverted-output scan flops, is stated in the specification.
-- `make signoff` was not run from a clean checkout in one piece with the current flow; its steps
-  ran separately as recorded in `runs/`.
+- The VDD drop at head buffer 2 (1.53%) leaves 0.07 points to the limit.
 
 ## Using the repository
 
