@@ -10,9 +10,9 @@ the top on eight, for 36 minutes, and ended::
 
    SIGNOFF PASS dir_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
 
-The clone's folder has no specification lock beside it, so this run printed ``N/A lock`` (there
-is no ../shared/lock, so nothing was compared); ``signoff lock`` in the working repository then
-printed ``LOCK PASS``, 0 of 2 locked files missing or changed.
+The clone's folder has no specification lock beside it, so this run printed ``N/A lock`` and
+compared nothing; ``signoff lock`` in the working repository then printed ``LOCK PASS``, 0 of 2
+locked files missing or changed.
 
 .. list-table::
    :header-rows: 1
