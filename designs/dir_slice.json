@@ -57,7 +57,8 @@
       "+test=stream +seed=7",
       "+test=reset +seed=8",
       "+test=reset_random_start +seed=9 +verilator+rand+reset+2",
-      "+test=throughput +seed=10"
+      "+test=throughput +seed=10",
+      "+test=ways +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

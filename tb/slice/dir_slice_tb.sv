@@ -1314,6 +1314,188 @@ module dir_slice_tb;
     drain("directed cases");
   endtask
 
+  // First BISnp of a line to any host at or after a cycle, 0 if none
+  function automatic longint unsigned first_bisnp_since(input slice_line_t line, input longint unsigned since);
+    longint unsigned first;
+    first = 0;
+    for (int host = 0; host < HOSTS; host++) begin
+      line_host_t key;
+      bisnp_time_t sent[$];
+      key = {line, 4'(host)};
+      if (!bisnp_log.exists(key))
+        continue;
+      sent = bisnp_log[key];
+      foreach (sent[index])
+        if (sent[index].cycle >= since && (first == 0 || sent[index].cycle < first))
+          first = sent[index].cycle;
+    end
+    return first;
+  endfunction
+
+  // Hold three ways of a set: host 10 takes host 9's lines while host 9 stays silent
+  task automatic hold_owned(input slice_line_t owned[3]);
+    longint unsigned start;
+    int seen;
+    snoop_hold[9] = 1'b1;
+    start = cycle;
+    for (int way = 0; way < 3; way++)
+      void'(ask(10, OP_MEMRDA, owned[way], 0));
+    seen = 0;
+    while (seen < 3 && cycle < start + 100) begin
+      wait_cycles(1);
+      seen = 0;
+      for (int way = 0; way < 3; way++)
+        seen += bisnps_since(owned[way], 9, start) > 0;
+    end
+    if (seen < 3)
+      error($sformatf("held ways: only %0d of 3 BISnps reached host 9", seen));
+    wait_cycles(10);
+  endtask
+
+  // A miss whose only eligible victim is the line of a replay two cycles behind it. The younger replay names
+  // that line, so the miss passes it over: the replay hits, and its Cmp-S leaves before any BISnpInv of the
+  // line. A first pass without the miss measures when the replay enters S0, from its Cmp-S four cycles later.
+  task automatic case_replay_behind_miss();
+    logic [SET_W-1:0] set;
+    logic [1:0] bank;
+    slice_line_t owned[3];
+    slice_line_t line;
+    txn_c first;
+    txn_c replay;
+    txn_c miss;
+    int replay_offset;
+    longint unsigned snoop;
+    $display("cycle %0d: a miss whose only eligible victim is named by a replay two cycles behind it", cycle);
+
+    // Fill the set with three lines of host 9 and one that host 5 shares, then hold host 9's ways
+    bank = random_below(BANKS);
+    set = fresh_set();
+    for (int way = 0; way < 3; way++) begin
+      owned[way] = line_of(bank, set, way);
+      void'(ask(9, OP_MEMRDA, owned[way], 0));
+    end
+    line = line_of(bank, set, 3);
+    void'(ask(5, OP_MEMRDS, line, 0));
+    settle("replay behind a miss, set filled");
+    hold_owned(owned);
+
+    // Measure the replay: host 2's MemRdS waits behind host 1's and replays when its entry retires
+    first = ask(1, OP_MEMRDS, line, 0);
+    replay = ask(2, OP_MEMRDS, line, 0);
+    wait_applied(replay, 200, "replay without a miss");
+    replay_offset = int'(replay.response_cycle - 4 - first.accept_cycle);
+    $display("cycle %0d: replay enters S0 %0d cycles after the first request's handshake", cycle, replay_offset);
+    if (replay_offset < 4)
+      error($sformatf("replay behind a miss: the replay entered S0 %0d cycles after the first request, too soon for a miss ahead of it",
+                      replay_offset));
+    wait_cycles(20);
+
+    // Repeat with the miss two cycles ahead of the replay
+    first = ask(6, OP_MEMRDS, line, 0);
+    replay = ask(7, OP_MEMRDS, line, 0);
+    while (!first.accepted)
+      wait_cycles(1);
+    miss = ask(8, OP_MEMRDS, line_of(bank, set, 4), replay_offset - 3);
+    wait_applied(replay, 300, "replay behind a miss");
+    wait_applied(miss, 300, "miss ahead of a replay");
+    snoop = first_bisnp_since(line, first.accept_cycle);
+    $display("cycle %0d: miss at %0d, replay Cmp-S at %0d, first BISnpInv of its line at %0d, miss Cmp-S at %0d", cycle,
+             miss.accept_cycle, replay.response_cycle, snoop, miss.response_cycle);
+    if (miss.accept_cycle != first.accept_cycle + replay_offset - 2)
+      error($sformatf("replay behind a miss: the miss was accepted at cycle %0d, not two cycles before the replay at %0d",
+                      miss.accept_cycle, first.accept_cycle + replay_offset));
+    if (!replay.completed || replay.response != RSP_CMP_S || replay.response_cycle != first.accept_cycle + replay_offset + 4)
+      error($sformatf("replay behind a miss: host 7 got %s at cycle %0d, expected Cmp-S at %0d",
+                      replay.completed ? rsp_name(replay.response) : "nothing", replay.response_cycle,
+                      first.accept_cycle + replay_offset + 4));
+    if (snoop == 0)
+      error("replay behind a miss: the miss evicted some other line, so the replay's line was not the only eligible victim");
+    else if (snoop < replay.response_cycle)
+      error($sformatf("replay behind a miss: the miss chose the replay's line as its victim, BISnpInv at cycle %0d", snoop));
+
+    // Release host 9
+    snoop_hold[9] = 1'b0;
+    settle("replay behind a miss");
+  endtask
+
+  // Waiters for a way stay quiet while no way of their set is freed, so Reqs to other sets, one every other
+  // cycle, each enter S0 at their handshake and get their NDR four cycles later. Every way of the waiters'
+  // set is held by an entry whose host is silent, and both MemWr entries have held a way before.
+  task automatic case_quiet_waiters();
+    logic [SET_W-1:0] set;
+    logic [1:0] bank;
+    slice_line_t hot[8];
+    slice_line_t owned[3];
+    slice_line_t fourth;
+    slice_line_t written[2];
+    txn_c waiters[2];
+    txn_c reads[$];
+    int late;
+    $display("cycle %0d: waiters for a way stay quiet while Reqs to other sets pass every other cycle", cycle);
+
+    // Share lines of other sets with host 0, for hits that write nothing
+    for (int index = 0; index < 8; index++) begin
+      hot[index] = line_of(2'(index % BANKS), fresh_set(), 60 + index);
+      void'(ask(0, OP_MEMRDS, hot[index], 0));
+    end
+
+    // Write two owned lines back to back, one in each MemWr entry
+    for (int index = 0; index < 2; index++) begin
+      written[index] = line_of(random_below(BANKS), fresh_set(), 70 + index);
+      make_dirty(5 + index, written[index]);
+    end
+    void'(host_write(5, written[0], 0));
+    void'(host_write(6, written[1], 0));
+    settle("quiet waiters, writes");
+
+    // Fill the set, hold every way, then let two misses wait
+    bank = random_below(BANKS);
+    set = fresh_set();
+    for (int way = 0; way < 3; way++) begin
+      owned[way] = line_of(bank, set, way);
+      void'(ask(9, OP_MEMRDA, owned[way], 0));
+    end
+    fourth = line_of(bank, set, 3);
+    void'(ask(3, OP_MEMRDA, fourth, 0));
+    settle("quiet waiters, set filled");
+    snoop_hold[3] = 1'b1;
+    void'(ask(4, OP_MEMRDA, fourth, 0));
+    hold_owned(owned);
+    waiters[0] = ask(11, OP_MEMRDS, line_of(bank, set, 10), 0);
+    waiters[1] = ask(12, OP_MEMRDS, line_of(bank, set, 11), 0);
+    wait_cycles(30);
+
+    // Offer Reqs every other cycle and time each NDR
+    for (int index = 0; index < 32; index++)
+      reads.push_back(ask(0, OP_MEMRDS, hot[index % 8], 2 * index));
+    foreach (reads[index])
+      wait_applied(reads[index], 200, "Req beside quiet waiters");
+    late = 0;
+    foreach (reads[index])
+      if (reads[index].response_cycle != reads[index].accept_cycle + 4) begin
+        late++;
+        error($sformatf("quiet waiters: host 0 MemRdS accepted at cycle %0d got its NDR at %0d, not 4 cycles later",
+                        reads[index].accept_cycle, reads[index].response_cycle));
+      end
+    $display("cycle %0d: %0d of %0d Reqs beside the waiters took more than 4 cycles", cycle, late, reads.size());
+    foreach (waiters[index])
+      if (waiters[index].completed)
+        error($sformatf("quiet waiters: host %0d's miss completed while every way of its set was held", waiters[index].host));
+
+    // Release the silent hosts
+    snoop_hold[3] = 1'b0;
+    snoop_hold[9] = 1'b0;
+    settle("quiet waiters");
+  endtask
+
+  task automatic run_ways();
+    issue_per_mille = 0;
+    birsp_delay_max = 4;
+    case_replay_behind_miss();
+    case_quiet_waiters();
+    drain("way cases");
+  endtask
+
   // Flip stored bits of one word of one macro
   task automatic inject(input logic [1:0] bank, input int way, input logic [SET_W-1:0] set, input logic [63:0] mask);
     dir_mem_fault_pkg::target = $sformatf("g_bank[%0d].u_bank.g_way[%0d].u_way.u_macro", bank, way);
@@ -1648,6 +1830,10 @@ module dir_slice_tb;
       "throughput": begin
         cycle_limit = 30000;
         run_throughput();
+      end
+      "ways": begin
+        cycle_limit = 20000;
+        run_ways();
       end
       "reset", "reset_random_start": begin
         cycle_limit = 100000;
