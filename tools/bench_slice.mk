@@ -25,7 +25,8 @@ BENCH_SLICE_RUNS := test=random+seed=1 \
                     test=stream+seed=7 \
                     test=reset+seed=8 \
                     test=reset_random_start+seed=9+verilator+rand+reset+2 \
-                    test=throughput+seed=10
+                    test=throughput+seed=10 \
+                    test=ways+seed=11
 BENCH_SLICE_PERIOD := +period_ns=1.0
 
 BENCH_SLICE_BINARY := $(BENCH_SLICE_OUT)/verilator/Vdir_slice_tb
