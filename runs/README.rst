@@ -261,3 +261,13 @@ count. Area is the cell area without macros. The last column names the run's rec
      - 
      - 
      - make signoff, first run from a clean clone
+   * - second make signoff, clean clone, every step
+     - both
+     - signoff
+     - +18.8 / +18.0
+     - 0
+     - +10.2 / +10.9 (FF)
+     - not kept
+     - 0
+     - 5,543 / 9,958
+     - make signoff, second run from a clean clone

@@ -14,23 +14,21 @@ AXI4-Lite registers and power controller on VDD.
 The picture is drawn by `make picture-top` (`scripts/layout_picture.tcl`) from the routed top of
 the top flow of commit 7e36fa6.
 
-**Both levels are signed off.** `dir_slice` printed SIGNOFF PASS in the first `make signoff`, run
-on a clean clone of commit b51bccd, and `dir_top` printed SIGNOFF PASS in its fourth whole run, on
-commit f759cc4, with that slice by its views. `make signoff` has not yet ended in one piece: its
-top step was stopped for stale pending rows and run again on its own (see "Status"). The RTL is
-frozen at commit 40103de.
+**Both levels are signed off.** The second `make signoff`, run on a clean clone of commit c76ad50,
+ended in one piece: SIGNOFF PASS for `dir_slice` and for `dir_top` (the slice by its views), and
+every project check passed. The RTL is frozen at commit 40103de.
 
 ## Targets and results
 
-Figures come from the slice's fifth sign-off run and the top's fourth (RTL 40103de, slice flow
-d90fe1a, top flow 7e36fa6); flat timing, the project's own checks and the synthesis figures from
-the first `make signoff` on the same, byte-identical layouts. The records are in `runs/`.
+Figures come from the second `make signoff` (commit c76ad50: RTL 40103de, slice flow d90fe1a, top
+flow 7e36fa6), whose sign-off figures equal those of the slice's fifth and the top's fourth whole
+runs value for value. The records are in `runs/`.
 
 | target | limit | dir_slice | dir_top | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | Slice sign-off, fifth whole run; Top sign-off, fourth run |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | make signoff, second run |
 | clock | 1.0 ns (`clk_cfg` 2.0 ns) | setup +18.8 ps (SS), hold +10.2 ps (FF), every mode | setup +18.0 ps (SS), hold +10.9 ps (FF), every mode at SS, TT and FF; TNS 0 | sign-off `slack` |
-| flat timing, both levels | no negative slack | | setup +17.1 ps (SS), hold +10.3 ps (FF) in every functional mode; +114.1 ps into and +27.2 ps out of the slices | make signoff, first run |
+| flat timing, both levels | no negative slack | | setup +17.1 ps (SS), hold +10.3 ps (FF) in every functional mode; +114.1 ps into and +27.2 ps out of the slices | make signoff, second run |
 | clock-pin slew at TT | 60 ps | 30.1 ps | 29.1 ps | sign-off `clocks` |
 | clock latency, skew, port skew (SS) | port skew 50 ps | 345.7 ps, 100.9 ps, 25.3 ps | 835.7 ps, 44.4 ps, 27.6 ps | sign-off `clocks` |
 | cells at synthesis | about 26,000 and 16,000 (ceilings 52,000 and 32,000) | 29,202 | 39,353 | synthesis of the frozen RTL |
@@ -48,8 +46,8 @@ the first `make signoff` on the same, byte-identical layouts. The records are in
 ![Static IR drop of VDD at the top](doc/ir_VDD.png)
 ![Static IR drop of VDD_DIR, the top's drop at each slice added to the slice's own map](doc/ir_VDD_DIR.png)
 
-The IR maps are drawn by `make pictures-ir` (`scripts/ir_map.py`) from the top's fourth and the
-slice's fifth sign-off runs. Every SRAM path rests on the macros' typical-only timing views, and
+The IR maps are drawn by `make pictures-ir` (`scripts/ir_map.py`) from the second `make signoff`.
+Every SRAM path rests on the macros' typical-only timing views, and
 all power and IR figures on the estimated 3 mW a macro, so they are estimates. DRC is judged on a
 sample of windows of each die. The throughput figure comes from a workload in which a quarter of
 the lookups are MemRdI, which needs no NDR, because the four head response ports together carry
@@ -72,6 +70,7 @@ Closed:
   clocks on the register tree, the slice's and the top's LEF and SS, TT and FF Liberty views, the
   UPF, and `make handoff`, which gathers the hand-off package.
 - SIGNOFF PASS at both levels, every mode at SS, TT and FF; flat timing across the hierarchy.
+- `make signoff` from a clean clone, every step in one run, in 94 minutes (the second run).
 - The project's own checks, each seen to fail on its bad input: four-state clamp simulation,
   four-state reset check, clamp structure, scan shift through all chains of both levels, floorplan
   and scan targets, SLVT share, flat timing, the UPF against the routed clamps, slice channels,
@@ -81,10 +80,6 @@ Closed:
 
 Open:
 
-- `make signoff` has not ended in one piece: in its first run the top's step was stopped, because
-  the configuration at that commit still listed pending rows for checks that now pass, and the
-  IR maps and hand-off steps failed for want of that step's output. The top was then signed off
-  alone, and the maps and package were made from that run.
 - `workload_seeds` (in `signoff/pending`): the throughput figure misses 990 at three of five seeds
   (971 to 993); the cause, the workload's independent random choice of slice, is in the row.
 - Surviving mutants: four of all and one of control at the slice, four of all and two of control
