@@ -100,6 +100,7 @@ package dir_top_env_pkg;
     int snoop_delay_max;
     logic [HOSTS-1:0] slow_hosts;
     int slow_delay;
+    int host_delay[logic [3:0]];
     int completion_timeout;
     bit traffic_on;
     bit workload;
@@ -231,6 +232,8 @@ package dir_top_env_pkg;
 
     // Time a host takes to look at a BISnp
     function int snoop_delay(input logic [3:0] host);
+      if (host_delay.exists(host))
+        return host_delay[host];
       if (slow_hosts[host])
         return slow_delay;
       return snoop_delay_min + int'(below(snoop_delay_max - snoop_delay_min + 1));

@@ -755,6 +755,93 @@ module dir_top_tb;
       fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h under 0x%08h", what, address, data, value, mask));
   endtask
 
+  // Correct a single-bit error in each data bit of every way and slice, judged by a hit's BISnps. A tag,
+  // state or owner bit left wrong changes whom an owned line's hit invalidates, and a sharer bit whom a
+  // shared line's hit invalidates.
+  task automatic correct_every_data_bit();
+    localparam int DATA_BITS = TAG_W + 3 + HOSTS + 4;
+    localparam int SHARERS_LOW = TAG_W + 3;
+    line_t lines [$];
+    logic [HOSTS-1:0] expected [$];
+    logic [3:0] requesters [$];
+    logic [3:0] completions [$];
+    int ids [$];
+    line_t line;
+    logic [3:0] owner;
+    logic [3:0] other;
+    logic [3:0] requester;
+    bit sharer_bit;
+    bit fresh;
+    int checked;
+
+    // Fill set b of bank b % 4 for data bit b in every slice, one line per way
+    $display("bench: single-bit error in each of the %0d data bits of every way of every slice", DATA_BITS);
+    for (int bit_index = 0; bit_index < DATA_BITS; bit_index++) begin
+      sharer_bit = bit_index >= SHARERS_LOW && bit_index < SHARERS_LOW + HOSTS;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          fresh = 1'b0;
+          while (!fresh) begin
+            line = env.shared_line_at(env.random(), slice, bit_index % BANKS, bit_index);
+            fresh = 1'b1;
+            for (int index = lines.size() - way; index < lines.size(); index++)
+              if (lines[index] == line)
+                fresh = 1'b0;
+          end
+          owner = 4'(way * 4 + slice);
+          other = owner ^ 4'h5;
+          requester = owner ^ 4'hA;
+          if (sharer_bit && requester == 4'(bit_index - SHARERS_LOW))
+            requester = owner ^ 4'hF;
+          lines.push_back(line);
+          requesters.push_back(requester);
+          if (sharer_bit) begin
+            void'(env.issue(1'b0, OP_MEMRDS, owner, line));
+            void'(env.issue(1'b0, OP_MEMRDS, other, line));
+            expected.push_back(host_bit(owner) | host_bit(other));
+            completions.push_back(RSP_CMP_E);
+          end else begin
+            void'(env.issue(1'b0, OP_MEMRDA, owner, line));
+            expected.push_back(host_bit(owner));
+            completions.push_back(RSP_CMP_S);
+          end
+        end
+      end
+    end
+    drain(20000);
+
+    // Flip the bit in all four ways of each set
+    for (int bit_index = 0; bit_index < DATA_BITS; bit_index++)
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int way = 0; way < WAYS; way++)
+          inject(slice, bit_index % BANKS, way, bit_index, 64'h1 << bit_index);
+
+    // Hit every line from another host: an owned line with MemRdS, a shared one with MemRdA
+    env.snoop_log.delete();
+    foreach (lines[index]) begin
+      ids.push_back(env.issue(1'b0, completions[index] == RSP_CMP_E ? OP_MEMRDA : OP_MEMRDS, requesters[index],
+                              lines[index]));
+      env.requests[ids[$]].keep = 1'b1;
+    end
+    drain(20000);
+
+    // Compare each hit's BISnps and completion with the word as written
+    checked = 0;
+    foreach (lines[index]) begin
+      if (!env.finished.exists(ids[index]))
+        continue;
+      checked++;
+      if (env.snooped(lines[index]) != expected[index] || env.finished[ids[index]].completion != completions[index])
+        fail($sformatf("hit over a single-bit error in bit %0d, slice %0d: BISnp to %04h and %s, not %04h and %s",
+                       index / (SLICES * WAYS), index / WAYS % SLICES, env.snooped(lines[index]),
+                       env.rsp_name(env.finished[ids[index]].completion), expected[index],
+                       env.rsp_name(completions[index])));
+    end
+    $display("bench: %0d hits over corrected words checked", checked);
+    if (checked != lines.size())
+      fail($sformatf("%0d of %0d hits over corrected words finished", checked, lines.size()));
+  endtask
+
   // Run 4: single- and double-bit errors in a directory word
   task automatic run_ecc();
     localparam int SLICE = 2;
@@ -912,6 +999,8 @@ module dir_top_tb;
     expect_register(REG_ECC_LOG, 32'hFFFF_FFFF, 32'd0, "ECC_LOG0 after the clear");
     expect_register(REG_IRQ_STATUS, 32'h0000_0001, 32'h0, "IRQ_STATUS[0] after the clear");
 
+    correct_every_data_bit();
+
     // The rest of the slice works as before
     build_random_pool(4, 8);
     env.req_rate_pct = 40;
@@ -944,6 +1033,64 @@ module dir_top_tb;
     drain(20000);
   endtask
 
+  // Space a burst of write-backs on each bank by the bank's write-queue places. The first four fill the
+  // places of S0 to S2 and the staged write, so each later one waits for a cycle in which the queue writes
+  // a word, and the memory commands leave 1, 1, 1, 2 and 2 cycles apart.
+  task automatic write_burst();
+    localparam int WRITES = 6;
+    localparam int GAPS [WRITES - 1] = '{1, 1, 1, 2, 2};
+    line_t lines [WRITES];
+    logic [3:0] owners [WRITES];
+    int ids [WRITES];
+    longint cycles [$];
+    request_t result;
+    int slice;
+    int bank;
+
+    for (int place = 0; place < SLICES * BANKS; place++) begin
+      slice = place / BANKS;
+      bank = place % BANKS;
+      $display("bench: burst of %0d write-backs on slice %0d bank %0d", WRITES, slice, bank);
+
+      // Own a line of each set, one owner per head first
+      for (int index = 0; index < WRITES; index++) begin
+        lines[index] = env.shared_line_at(env.random(), slice, bank, 110 + index);
+        owners[index] = 4'((index % HEADS) * 4 + index / HEADS);
+        request(1'b0, OP_MEMRDA, owners[index], lines[index], 1'b0, result);
+        if (!env.copies_of(lines[index]).dirty[owners[index]])
+          env.make_dirty(owners[index], lines[index]);
+      end
+      wait_cycles(10);
+
+      // Write every line back at once
+      for (int index = 0; index < WRITES; index++) begin
+        ids[index] = env.write_back(owners[index], lines[index], 1'b0);
+        env.requests[ids[index]].keep = 1'b1;
+      end
+      foreach (ids[index])
+        wait_done(ids[index], 2000);
+      drain(2000);
+
+      // Compare the spacing of the memory commands
+      cycles.delete();
+      foreach (ids[index])
+        if (env.finished.exists(ids[index]) && env.finished[ids[index]].mem_seen)
+          cycles.push_back(env.finished[ids[index]].mem_cycle);
+      cycles.sort();
+      if (cycles.size() != WRITES) begin
+        fail($sformatf("burst on slice %0d bank %0d: %0d of %0d write-backs reached memory", slice, bank,
+                       cycles.size(), WRITES));
+        continue;
+      end
+      $display("bench: memory commands at cycles %0d, %0d, %0d, %0d, %0d and %0d", cycles[0], cycles[1], cycles[2],
+               cycles[3], cycles[4], cycles[5]);
+      for (int index = 1; index < WRITES; index++)
+        if (cycles[index] - cycles[index - 1] != GAPS[index - 1])
+          fail($sformatf("burst on slice %0d bank %0d: write-back %0d left %0d cycles after the last, not %0d",
+                         slice, bank, index + 1, cycles[index] - cycles[index - 1], GAPS[index - 1]));
+    end
+  endtask
+
   task automatic run_stride();
     line_t lines [128];
     int changing_rate;
@@ -969,6 +1116,8 @@ module dir_top_tb;
           void'(env.issue(1'b0, OP_MEMRDS, 4'({head, 2'(3 - pass)}), lines[(index + head * 32 + 16) % 128]));
     stream_rate(2048, unchanged_rate);
     $display("FIGURE stride_unchanged_lookups_per_kcycle %0d", unchanged_rate);
+
+    write_burst();
 
     // The specification states half rate for the first stream and a lookup a cycle for the second
     if (changing_rate < 450 || changing_rate > 510)
@@ -1546,6 +1695,166 @@ module dir_top_tb;
       expect_completion(env.finished[id], completion, what);
   endtask
 
+  // General tracker entries of a slice
+  localparam int GENERAL_ENTRIES = 10;
+
+  // Back-invalidate with the ten general tracker entries of each slice at once, while two more reads wait
+  task automatic tracker_capacity();
+    localparam int LINES = GENERAL_ENTRIES + 2;
+    line_t lines [SLICES][LINES];
+    logic [LINES-1:0] snooped [SLICES];
+
+    // Own every line by a host of heads 0 and 1
+    $display("bench: %0d reads of owned lines in each slice, owners slow", LINES);
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int index = 0; index < LINES; index++) begin
+        lines[slice][index] = env.shared_line_at(env.random(), slice, index % BANKS, 100 + index);
+        void'(env.issue(1'b0, OP_MEMRDA, 4'((slice * LINES + index) % 8), lines[slice][index]));
+      end
+    drain(4000);
+
+    // Read every line from a host of heads 2 and 3, and count the lines back-invalidated before any owner answers
+    env.slow_hosts = 16'h00FF;
+    env.slow_delay = 300;
+    env.snoop_log.delete();
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int index = 0; index < LINES; index++)
+        void'(env.issue(1'b0, OP_MEMRDS, 4'(8 + (slice * LINES + index) % 8), lines[slice][index]));
+    wait_cycles(150);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int index = 0; index < LINES; index++)
+        snooped[slice][index] = env.snooped(lines[slice][index]) != '0;
+      $display("bench: slice %0d back-invalidates %0d lines at once", slice, $countones(snooped[slice]));
+      if ($countones(snooped[slice]) != GENERAL_ENTRIES)
+        fail($sformatf("slice %0d back-invalidated %0d of %0d owned lines at once, expected %0d", slice,
+                       $countones(snooped[slice]), LINES, GENERAL_ENTRIES));
+    end
+    drain(4000);
+    env.slow_hosts = '0;
+  endtask
+
+  // Resume a miss at once when a way of its set is given up in the cycle of its decision. The owner writes
+  // its line back during a MemRdI's back-invalidate, so the resumed MemRdI writes nothing and only gives up
+  // its way. Slow victims hold the other ways, so a miss that waits is seen. Every slice runs the case at
+  // once, for the MemRdI in each general entry and for the miss at each offset from the owner's BIRspI.
+  localparam int RELEASE_OFFSETS = 4;
+  localparam logic [3:0] RELEASE_OWNER = 4'd1;
+  localparam logic [3:0] RELEASE_READER = 4'd6;
+  localparam logic [15:0] RELEASE_SLOW_HOSTS = 16'h4204;
+  line_t blocker_lines [SLICES][GENERAL_ENTRIES - 1];
+  logic [3:0] blocker_owners [SLICES][GENERAL_ENTRIES - 1];
+
+  task automatic release_pass(input int slice, input int pass, input int blockers, input int offset);
+    logic [3:0] victim_owners [3];
+    logic [3:0] missers [3];
+    logic [3:0] late;
+    int bank;
+    int set;
+    line_t held;
+    int ids [$];
+    int id;
+    int entry;
+    longint sent;
+    bit answered;
+
+    victim_owners = '{4'd2, 4'd9, 4'd14};
+    missers = '{4'd0, 4'd8, 4'd13};
+    late = slice == 0 ? 4'd3 : slice == 1 ? 4'd4 : slice == 2 ? 4'd10 : 4'd15;
+    bank = (pass % 2) * 2;
+    set = 60 + pass / 2;
+
+    // Fill a set with a dirty line of the owner and three lines of slow hosts
+    held = env.shared_line_at(env.random(), slice, bank, set);
+    ids.push_back(env.issue(1'b0, OP_MEMRDA, RELEASE_OWNER, held));
+    for (int index = 0; index < 3; index++)
+      ids.push_back(env.issue(1'b0, OP_MEMRDA, victim_owners[index],
+                              env.shared_line_at(env.random(), slice, bank, set)));
+    foreach (ids[index])
+      wait_done(ids[index], 2000);
+    if (!env.copies_of(held).dirty[RELEASE_OWNER])
+      env.make_dirty(RELEASE_OWNER, held);
+
+    // Take the lower entries with reads of the blocker lines, then hold the owner's way with a MemRdI from
+    // the same head, which therefore comes after them
+    ids.delete();
+    for (int index = 0; index < blockers; index++) begin
+      blocker_owners[slice][index] = blocker_owners[slice][index] == 4'd5 ? 4'd7 : 4'd5;
+      ids.push_back(env.issue(1'b0, OP_MEMRDA, blocker_owners[slice][index], blocker_lines[slice][index]));
+    end
+    void'(env.issue(1'b0, OP_MEMRDI, RELEASE_READER, held));
+    entry = -1;
+    for (int cycle = 0; cycle < 200 && entry < 0; cycle++) begin
+      @(posedge clk_core);
+      foreach (env.snoops[index])
+        if (env.snoops[index].line == held)
+          entry = int'(env.snoops[index].bi_tag[4:0]);
+    end
+    if (pass % RELEASE_OFFSETS == 0)
+      $display("bench: slice %0d: the MemRdI holds entry %0d", slice, entry);
+    foreach (ids[index])
+      wait_done(ids[index], 2000);
+
+    // Take the other three ways as victims of three misses
+    for (int index = 0; index < 3; index++) begin
+      void'(env.issue(1'b0, OP_MEMRDS, missers[index], env.shared_line_at(env.random(), slice, bank, set)));
+      wait_cycles(4);
+    end
+
+    // Send the late miss the given number of cycles after the owner's BIRspI transfer
+    answered = 1'b0;
+    for (int cycle = 0; cycle < 300 && !answered; cycle++) begin
+      @(posedge clk_core);
+      answered = birsp_valid[RELEASE_OWNER[3:2]] && birsp_ready[RELEASE_OWNER[3:2]] === 1'b1 &&
+                 birsp_data[RELEASE_OWNER[3:2]][5:4] == RELEASE_OWNER[1:0] &&
+                 birsp_data[RELEASE_OWNER[3:2]][12:11] == 2'(slice);
+    end
+    if (!answered)
+      fail($sformatf("owner's BIRspI not seen in slice %0d", slice));
+    wait_cycles(offset);
+    id = env.issue(1'b0, OP_MEMRDS, late, env.shared_line_at(env.random(), slice, bank, set));
+    sent = core_cycle;
+    while (!env.done(id) && core_cycle - sent < 60)
+      @(posedge clk_core);
+    if (!env.done(id))
+      fail($sformatf("miss in slice %0d, sent %0d cycles after the BIRspI for entry %0d, still waits after 60 cycles",
+                     slice, offset, entry));
+  endtask
+
+  task automatic release_in_decision();
+    int pass;
+
+    // Own the blocker lines
+    $display("bench: a way given up in the cycle of a miss's decision");
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int index = 0; index < GENERAL_ENTRIES - 1; index++) begin
+        blocker_lines[slice][index] = env.shared_line_at(env.random(), slice, 3, 64 + index);
+        blocker_owners[slice][index] = 4'd5;
+        void'(env.issue(1'b0, OP_MEMRDA, 4'd5, blocker_lines[slice][index]));
+      end
+    drain(4000);
+
+    // Run every slice at once for each entry and offset
+    env.host_delay[RELEASE_OWNER] = 100;
+    env.host_delay[4'd5] = 15;
+    env.host_delay[4'd7] = 15;
+    env.slow_hosts = RELEASE_SLOW_HOSTS;
+    env.slow_delay = 200;
+    pass = 0;
+    for (int blockers = 0; blockers < GENERAL_ENTRIES; blockers++)
+      for (int offset = 1; offset <= RELEASE_OFFSETS; offset++) begin
+        fork
+          release_pass(0, pass, blockers, offset);
+          release_pass(1, pass, blockers, offset);
+          release_pass(2, pass, blockers, offset);
+          release_pass(3, pass, blockers, offset);
+        join
+        drain(4000);
+        pass++;
+      end
+    env.host_delay.delete();
+    env.slow_hosts = '0;
+  endtask
+
   // Run 12: directed cases of the protocol models and the design review
   task automatic run_directed();
     line_t x;
@@ -1635,20 +1944,26 @@ module dir_top_tb;
     drain(8000);
     env.slow_hosts = '0;
 
-    // A completed write must not coexist with another host's copy
-    $display("bench: writes from hosts that do not own the line");
-    y = env.shared_line_at(env.random(), 0, 3, 50);
-    request(1'b0, OP_MEMRDS, 4'd2, y, 1'b0, result);
-    request(1'b0, OP_MEMRDS, 4'd3, y, 1'b0, result);
-    plain_write(4'd8, y, RSP_ERR, "MemWr from a host without the line");
-    plain_write(4'd2, y, RSP_ERR, "MemWr from one of two sharers");
-    request(1'b0, OP_MEMCLNEVCT, 4'd3, y, 1'b0, result);
-    if (env.cache_state(4'd3, y) != 0)
-      env.set_copy(4'd3, y, 0, 1'b0, 0, "MemClnEvct");
-    plain_write(4'd2, y, RSP_CMP, "MemWr from the only sharer");
-    request(1'b0, OP_MEMRDA, 4'd5, y, 1'b0, result);
-    plain_write(4'd8, y, RSP_ERR, "MemWr to a line owned by another host");
-    expect_snoops(OP_MEMRDS, 4'd12, y, 16'h0020, RSP_CMP_S, "MemRdS after the refused writes");
+    // A completed write must not coexist with another host's copy. Each slice takes a line and the line
+    // with address bits 28:4 inverted, so that a MemWr that looks in a wrong set or bank is seen.
+    $display("bench: writes from hosts that do not own the line, in every slice");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      x = env.shared_line_at(env.random(), slice, 3, 50);
+      for (int inverted = 0; inverted < 2; inverted++) begin
+        y = inverted ? x ^ 45'h0000_1FFF_FFF0 : x;
+        request(1'b0, OP_MEMRDS, 4'd2, y, 1'b0, result);
+        request(1'b0, OP_MEMRDS, 4'd3, y, 1'b0, result);
+        plain_write(4'd8, y, RSP_ERR, "MemWr from a host without the line");
+        plain_write(4'd2, y, RSP_ERR, "MemWr from one of two sharers");
+        request(1'b0, OP_MEMCLNEVCT, 4'd3, y, 1'b0, result);
+        if (env.cache_state(4'd3, y) != 0)
+          env.set_copy(4'd3, y, 0, 1'b0, 0, "MemClnEvct");
+        plain_write(4'd2, y, RSP_CMP, "MemWr from the only sharer");
+        expect_snoops(OP_MEMRDA, 4'd5, y, 16'h0000, RSP_CMP_E, "MemRdA after the only sharer's write");
+        plain_write(4'd8, y, RSP_ERR, "MemWr to a line owned by another host");
+        expect_snoops(OP_MEMRDS, 4'd12, y, 16'h0020, RSP_CMP_S, "MemRdS after the refused writes");
+      end
+    end
 
     // Misses with no eligible way wait and replay
     $display("bench: a miss with no eligible way");
@@ -1670,6 +1985,9 @@ module dir_top_tb;
       wait_done(ids[index], 4000);
     drain(4000);
     env.slow_hosts = '0;
+
+    tracker_capacity();
+    release_in_decision();
 
     // pwr_dir_en stays high while scan_mode is high, with the rail off
     $display("bench: scan shift with the rail off");
