@@ -271,3 +271,13 @@ count. Area is the cell area without macros. The last column names the run's rec
      - 0
      - 5,543 / 9,958
      - make signoff, second run from a clean clone
+   * - sharper benches for the surviving mutants
+     - both
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Surviving mutants, sharper benches

@@ -40,7 +40,7 @@ runs value for value. The records are in `runs/`.
 | throughput `lookups_per_kcycle` | at least 990 | 1,000 at the slice's ports | 995 at seed 1 (971 to 993 at seeds 2 to 5) | Workload throughput |
 | hit latency `hit_latency_cycles` | at most 10 | | 9 | top bench workload run |
 | coverage | 90% lines and branches | 99.3% and 98.3% | 99.2% and 98.5% | sign-off `coverage` |
-| mutants caught | 85% of all, 70% of control | 86.7%, 95.0% | 86.7%, 90.0% | sign-off `mutants` |
+| mutants caught | 85% of all, 70% of control | 90.0%, 100% (86.7%, 95.0% in make signoff) | 100%, 95.0% (86.7%, 90.0% in make signoff) | sign-off `mutants` in CI of commit 799c339; Surviving mutants, sharper benches |
 | router violations, DRC, LVS | none beyond a stock block's | 0, 0, pass | 0, 0, pass | sign-off `routing`, `drc`, `lvs` |
 
 ![Static IR drop of VDD at the top](doc/ir_VDD.png)
@@ -76,14 +76,18 @@ Closed:
   and scan targets, SLVT share, flat timing, the UPF against the routed clamps, slice channels,
   the bump feed points and the IR map's input.
 - CI runs coverage at both levels and the mutants of both levels; it passed 10 of 10 on commit
-  f759cc4.
+  799c339, in 664 s on a clean clone with an empty home folder.
 
 Open:
 
 - `workload_seeds` (in `signoff/pending`): the throughput figure misses 990 at three of five seeds
   (971 to 993); the cause, the workload's independent random choice of slice, is in the row.
-- Surviving mutants: four of all and one of control at the slice, four of all and two of control
-  at the top (named in the sign-off reports); each still needs a sharper bench check.
+- Four mutants survive the sharpened benches: three of all at the slice and one of control at the
+  top. Each changes no port in any run and, by the reading of the RTL in the record "Surviving
+  mutants, sharper benches", in no reachable state, but the sign-off command's proof of that did
+  not end in its time, so they stay counted as survivors.
+- The benches changed after the second `make signoff`, so its mutant figures are the old benches';
+  the new figures come from the command's mutant check in CI.
 - The top's own logic is 39,353 cells at synthesis, over twice its 16,000 estimate and over the
   32,000 that the limits name as its ceiling (sign-off's size check allows 48,000). The cause, the
   plan's register queues and ASAP7's inverted-output scan flops, is stated in the specification.
