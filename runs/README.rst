@@ -281,3 +281,13 @@ count. Area is the cell area without macros. The last column names the run's rec
      - 
      - 
      - Surviving mutants, sharper benches
+   * - third make signoff, clean clone, sharper benches
+     - both
+     - signoff
+     - +18.8 / +18.0
+     - 0
+     - +10.2 / +10.9 (FF)
+     - not kept
+     - 0
+     - 5,543 / 9,958
+     - make signoff, third run from a clean clone

@@ -14,21 +14,21 @@ AXI4-Lite registers and power controller on VDD.
 The picture is drawn by `make picture-top` (`scripts/layout_picture.tcl`) from the routed top of
 the top flow of commit 7e36fa6.
 
-**Both levels are signed off.** The second `make signoff`, run on a clean clone of commit c76ad50,
+**Both levels are signed off.** The third `make signoff`, run on a clean clone of commit 5109cbe,
 ended in one piece: SIGNOFF PASS for `dir_slice` and for `dir_top` (the slice by its views), and
 every project check passed. The RTL is frozen at commit 40103de.
 
 ## Targets and results
 
-Figures come from the second `make signoff` (commit c76ad50: RTL 40103de, slice flow d90fe1a, top
-flow 7e36fa6), whose sign-off figures equal those of the slice's fifth and the top's fourth whole
-runs value for value. The records are in `runs/`.
+Figures come from the third `make signoff` (commit 5109cbe: RTL 40103de, slice flow d90fe1a, top
+flow 7e36fa6). Apart from the bench's mutant figures, they equal those of the second run and of the
+slice's fifth and the top's fourth whole runs value for value. The records are in `runs/`.
 
 | target | limit | dir_slice | dir_top | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | make signoff, second run |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | make signoff, third run |
 | clock | 1.0 ns (`clk_cfg` 2.0 ns) | setup +18.8 ps (SS), hold +10.2 ps (FF), every mode | setup +18.0 ps (SS), hold +10.9 ps (FF), every mode at SS, TT and FF; TNS 0 | sign-off `slack` |
-| flat timing, both levels | no negative slack | | setup +17.1 ps (SS), hold +10.3 ps (FF) in every functional mode; +114.1 ps into and +27.2 ps out of the slices | make signoff, second run |
+| flat timing, both levels | no negative slack | | setup +17.1 ps (SS), hold +10.3 ps (FF) in every functional mode; +114.1 ps into and +27.2 ps out of the slices | make signoff, third run |
 | clock-pin slew at TT | 60 ps | 30.1 ps | 29.1 ps | sign-off `clocks` |
 | clock latency, skew, port skew (SS) | port skew 50 ps | 345.7 ps, 100.9 ps, 25.3 ps | 835.7 ps, 44.4 ps, 27.6 ps | sign-off `clocks` |
 | cells at synthesis | about 26,000 and 16,000 (ceilings 52,000 and 32,000) | 29,202 | 39,353 | synthesis of the frozen RTL |
@@ -40,13 +40,13 @@ runs value for value. The records are in `runs/`.
 | throughput `lookups_per_kcycle` | at least 990 | 1,000 at the slice's ports | 995 at seed 1 (971 to 993 at seeds 2 to 5) | Workload throughput |
 | hit latency `hit_latency_cycles` | at most 10 | | 9 | top bench workload run |
 | coverage | 90% lines and branches | 99.3% and 98.3% | 99.2% and 98.5% | sign-off `coverage` |
-| mutants caught | 85% of all, 70% of control | 90.0%, 100% (86.7%, 95.0% in make signoff) | 100%, 95.0% (86.7%, 90.0% in make signoff) | sign-off `mutants` in CI of commit 799c339; Surviving mutants, sharper benches |
+| mutants caught | 85% of all, 70% of control | 90.0%, 100% | 100%, 95.0% | sign-off `mutants`; Surviving mutants, sharper benches |
 | router violations, DRC, LVS | none beyond a stock block's | 0, 0, pass | 0, 0, pass | sign-off `routing`, `drc`, `lvs` |
 
 ![Static IR drop of VDD at the top](doc/ir_VDD.png)
 ![Static IR drop of VDD_DIR, the top's drop at each slice added to the slice's own map](doc/ir_VDD_DIR.png)
 
-The IR maps are drawn by `make pictures-ir` (`scripts/ir_map.py`) from the second `make signoff`.
+The IR maps are drawn by `make pictures-ir` (`scripts/ir_map.py`) from the third `make signoff`.
 Every SRAM path rests on the macros' typical-only timing views, and
 all power and IR figures on the estimated 3 mW a macro, so they are estimates. DRC is judged on a
 sample of windows of each die. The throughput figure comes from a workload in which a quarter of
@@ -70,7 +70,8 @@ Closed:
   clocks on the register tree, the slice's and the top's LEF and SS, TT and FF Liberty views, the
   UPF, and `make handoff`, which gathers the hand-off package.
 - SIGNOFF PASS at both levels, every mode at SS, TT and FF; flat timing across the hierarchy.
-- `make signoff` from a clean clone, every step in one run, in 94 minutes (the second run).
+- `make signoff` from a clean clone, every step in one run (the second run, in 94 minutes, and the
+  third, with the sharper benches, in 119).
 - The project's own checks, each seen to fail on its bad input: four-state clamp simulation,
   four-state reset check, clamp structure, scan shift through all chains of both levels, floorplan
   and scan targets, SLVT share, flat timing, the UPF against the routed clamps, slice channels,
@@ -86,8 +87,6 @@ Open:
   top. Each changes no port in any run and, by the reading of the RTL in the record "Surviving
   mutants, sharper benches", in no reachable state, but the sign-off command's proof of that did
   not end in its time, so they stay counted as survivors.
-- The benches changed after the second `make signoff`, so its mutant figures are the old benches';
-  the new figures come from the command's mutant check in CI.
 - The top's own logic is 39,353 cells at synthesis, over twice its 16,000 estimate and over the
   32,000 that the limits name as its ceiling (sign-off's size check allows 48,000). The cause, the
   plan's register queues and ASAP7's inverted-output scan flops, is stated in the specification.
