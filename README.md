@@ -77,7 +77,7 @@ Closed:
   and scan targets, SLVT share, flat timing, the UPF against the routed clamps, slice channels,
   the bump feed points and the IR map's input.
 - CI runs coverage at both levels and the mutants of both levels; it passed 10 of 10 on commit
-  799c339, in 664 s on a clean clone with an empty home folder.
+  26c3bb3, in 702 s on a clean clone with an empty home folder.
 
 Open:
 
