@@ -3,8 +3,9 @@ Design review
 
 The specification was reviewed twice before design work, by working concrete cases through it.
 Rows DR-1 to DR-11 come from the first review and SR-1 to SR-6 from the second. Rows MF-1 to MF-3
-come from the protocol models. Every fault in the first table held for the specification as first
-written and is fixed in the current one, except MF-3, which the slice cannot fix. The changed plan
+come from the protocol models, and RN-1 from the runs of the finished design. Every fault in the
+first table held for the specification as first written and is fixed in the current one, except
+MF-3, which the slice cannot fix. The changed plan
 was reviewed again, and its findings are in the second table. A model run named below is recorded
 with the models. A bench test or other run is marked planned until it exists.
 
@@ -282,3 +283,34 @@ stood then. A slice bench case that is still being added is marked planned.
        cycles in which the memory command and the completion are valid at their ports, which gives
        9. Counted to the handshakes, the same hit takes 10, also within the limit.
      - top bench, workload run, ``hit_latency_cycles``
+
+Findings from the runs
+----------------------
+
+The runs of the finished design showed one more case against the plan's budgets. It was worked
+through in the same way, with its figures from the top bench and a model of the head queues.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RN-1
+     - Every head sends a request in every cycle, each to a slice picked at random. A head takes a
+       request only while all four of its queues have room, so the slices together take exactly
+       what they can serve and the backlog of each slice wanders with nothing to refill it. Once a
+       slice's queues in all four heads run dry it idles while the others stay full. With 32
+       entries a queue the least slice reads 971 to 995 lookups per 1,000 cycles over 32 seeds
+       (mean 986.1), against the bar of 990.
+     - medium
+     - None within the plan. A crossbar preference for full queues gained under three lookups per
+       1,000 cycles on the mean and none on the least seed. The model reaches 990 at every seed
+       only with about 128 entries a queue, four times what each head's 128-entry register file
+       holds. The figure at seed 1, which sign-off takes, passes, and the shortfall at other seeds
+       stays open.
+     - top bench, workload run at seeds 1 to 32, and ``model/head_queues.py`` (record "Workload
+       throughput")

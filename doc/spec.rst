@@ -830,8 +830,7 @@ slices take. The response ports then set the limit. Each head's ``rsp`` port car
 per cycle, four in all, and the four slices together can produce four per cycle. With random
 destinations the answers for one head come in bursts, and a cycle in which a head's port idles while
 another head's answers wait can never be made up. When every lookup needs an NDR, the least slice
-therefore stays a little under 990 lookups per 1,000 cycles (the all-NDR figure is to be measured by
-the workload run). The response queues per slice and head, the crossbars' preference for heads with
+therefore stays a little under 990 lookups per 1,000 cycles (979 in the workload run at seed 1). The response queues per slice and head, the crossbars' preference for heads with
 few queued answers and the head arbiter's turns for nearly full queues keep that loss small. With
 one response queue per slice, an answer for a busy head would block the answers behind it for idle
 heads, and random destinations would saturate near 655 lookups per 1,000 cycles. The memory ports
@@ -842,7 +841,13 @@ The sustained workload therefore sends part of its Req as MemRdI, which get a me
 NDR, so that the NDRs stay below the capacity of the head ports. Every lookup still hits a line
 shared by all 16 hosts, so the workload is also the peak case for power. It chooses hosts and
 slices at random. ``lookups_per_kcycle`` is the directory's lookup rate, the lookups that each
-slice accepts over the sustained window, taken for the least of the four slices (to be measured).
+slice accepts over the sustained window, taken for the least of the four slices.
+
+Because every request picks its slice at random and the heads take requests no faster than the
+slices serve them, the backlog of one slice wanders up and down with nothing that restores it. A
+slice whose backlog runs out in all four heads idles while the others stay busy. With 32 entries
+a queue the least slice therefore varies with the random sequence: 995 lookups per 1,000 cycles
+at seed 1, 971 to 995 over 32 seeds.
 
 Clocks
 ------

@@ -30,7 +30,7 @@ MODEL_FAULTS := protocol_admission protocol_write_rule protocol_set_wake protoco
   protocol_rogue_poison pipeline_dr2 pipeline_dr3 pipeline_dr4 pipeline_admission \
   pipeline_set_wake pipeline_wake
 
-.PHONY: model model-faults
+.PHONY: model model-faults model-queues
 .PRECIOUS: $(MODEL_BUILD)/%
 
 model: $(addprefix model-pass-,$(MODEL_PASSES))
@@ -85,3 +85,8 @@ model-fault-%: $(MODEL_BUILD)/%
 	else \
 	  echo "model $*: FAIL, no counterexample, see $<.log"; exit 1; \
 	fi
+
+# Head queue throughput model, random slices at full load
+model-queues:
+	@echo "model-queues: least slice per seed, 24 seeds a depth"
+	@python3 $(MODEL_SOURCE)/head_queues.py

@@ -94,11 +94,144 @@ window in the same run is printed as ``lookups_per_kcycle_all_ndr``.
      - 988
      - 9
 
+Diagnosis
+---------
+
+Seed 1, which the sign-off bench runs, passes. Seeds 3 to 5 missed the limit by up to 19, and the
+mean of 32 seeds was 986.1. In seed 5 slice 0 took 11,654 lookups in 12,000 cycles while each head
+held its Req back 5,491 to 5,717 cycles::
+
+   bench: head 0: Req held 5717 cycles, RwD held 2031 cycles, 739 completions per 1,000 cycles
+   bench: slice 0 took 11654 lookups (5351 RwD accepted, 43 then 111 unanswered) in 12000 cycles
+   bench: slice 1 took 11992 lookups (5503 RwD accepted, 138 then 83 unanswered) in 12000 cycles
+
+A diagnostic copy of the top RTL (simulation-only counters, not kept) sorted every cycle of the
+window in which a slice took nothing by where its nearest request stood. For the least slice of
+each seed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - figure
+     - at the slice port, other port open
+     - at the slice port, both shut
+     - in a head register
+     - in the register file only
+     - none
+   * - 1
+     - 995
+     - 20
+     - 9
+     - 19
+     - 7
+     - 0
+   * - 3
+     - 989
+     - 43
+     - 11
+     - 51
+     - 18
+     - 7
+   * - 4
+     - 984
+     - 66
+     - 4
+     - 74
+     - 26
+     - 19
+   * - 5
+     - 971
+     - 133
+     - 8
+     - 140
+     - 35
+     - 32
+   * - 8
+     - 974
+     - 112
+     - 9
+     - 126
+     - 43
+     - 11
+
+The busiest slices lose only 8 to 13 cycles, all with both ports shut. The least slice loses its
+cycles while its backlog has run out and single requests trickle through the head register and
+the crossbar register. The slice opens one port a cycle, chosen a cycle ahead from the valids that
+it saw, so a Req that reaches the port just after the last RwD waits one cycle more. With every
+such cycle counted as taken, the least of seeds 1 to 12 would still be 982, with 5 of 12 seeds
+under 990, so the port turn is not the cause.
+
+Every head picks each request's slice at random and independently, and a head takes a request
+only while all four of its queues have room for two more. The heads are then held by whichever
+slice's queues are fullest, and every slice receives the same mean rate, which equals what one
+slice can take. The number of requests waiting for one slice therefore wanders up and down with
+nothing that pulls it back, and a slice loses cycles whenever its backlog in all four heads runs
+out.
+
+Crossbar preference
+-------------------
+
+The third attempt gave each slice's Req and RwD crossbars a preference for the heads whose queue
+for that slice holds the head's port closed (28 or more of 32 Req entries, 2 or more of 4 RwD
+entries), so that a held head is released sooner. It was built on a scratch copy of the RTL in two
+orders, the preference applied inside and outside the existing preference for heads with few
+queued answers, and each was run at seeds 1 to 32. Every run passed every other check of the
+workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossbar
+     - seed 1
+     - mean of 32 seeds
+     - least
+     - seeds under 990
+   * - as in the RTL
+     - 995
+     - 986.1
+     - 971
+     - 20
+   * - full queues first, inside the answer preference
+     - 986
+     - 988.7
+     - 971
+     - 16
+   * - full queues first, outside it
+     - 995
+     - 988.8
+     - 972
+     - 16
+
+The preference raises the mean by under three lookups per 1,000 cycles and leaves the least seed
+where it was, so it is not in the RTL.
+
+Queue depth
+-----------
+
+``model/head_queues.py`` models only the head queues, their ready rule and the slices' intake
+(four heads, Req on every cycle and RwD at half rate, each to a random slice, one lookup a cycle
+per slice, Req and RwD in turn). It leaves out the response path, conflicts and every register
+between queue and slice. It prints the least slice of each seed over the same 12,000-cycle window
+after 2,000 cycles of settling. At the RTL's depth of 32 its mean of 983.3 is close to the bench's
+986.1::
+
+   depth  crossbar     least  mean   seeds under 990
+      32  round robin    968  983.3  20 of 24
+      32  full first     977  985.8  18 of 24
+      64  round robin    978  992.7  7 of 24
+      64  full first     980  994.9  4 of 24
+     128  round robin    986  999.3  1 of 24
+     128  full first     997  999.9  0 of 24
+
+The figure is set by the queues' depth against random slice choice. The 990 bar holds at every
+seed only from about 128 entries a queue, four times the specification's 32 entries, which fill
+each head's 128-entry register file.
+
 Open
 ----
 
-Seed 1, which the sign-off bench runs, passes. Seeds 3 to 5 miss the limit by up to 19. In seed 5
-slice 0 took 11,654 lookups in 12,000 cycles while its Req and RwD ports were held back 20 to 45%
-of the time, so about 3% of the slice's cycles are lost with work waiting. The cause lies inside
-the slice or the top (same-line replays, write-queue admission, or the rule that ``req_ready`` and
-``rwd_ready`` are never high together) and has not been found.
+The throughput figure passes at seed 1 and misses 990 at 20 of 32 seeds, with the least at 971.
+Three attempts (response path, workload window and crossbar preference) did not close it, and the
+cause lies in the queue sizes that the specification fixes. ``workload_seeds`` in
+``signoff/pending`` holds the figure and the cause.

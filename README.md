@@ -37,7 +37,7 @@ slice's fifth and the top's fourth whole runs value for value. The records are i
 | channels between slices | at most 10 um | | 0.432 um each | `make check-channels` |
 | static IR drop at peak | 0.8% slice, 1.6% top | 0.48% | VDD 1.53%, VDD_DIR 1.18%, VSS 1.41%, fed at the bump sites | sign-off `ir` |
 | power at peak | | 107.0 mW | 489.3 mW, the slices included | sign-off `power` |
-| throughput `lookups_per_kcycle` | at least 990 | 1,000 at the slice's ports | 995 at seed 1 (971 to 993 at seeds 2 to 5) | Workload throughput |
+| throughput `lookups_per_kcycle` | at least 990 | 1,000 at the slice's ports | 995 at seed 1 (under 990 at 20 of 32 seeds, least 971) | Workload throughput |
 | hit latency `hit_latency_cycles` | at most 10 | | 9 | top bench workload run |
 | coverage | 90% lines and branches | 99.3% and 98.3% | 99.2% and 98.5% | sign-off `coverage` |
 | mutants caught | 85% of all, 70% of control | 90.0%, 100% | 100%, 95.0% | sign-off `mutants`; Surviving mutants, sharper benches |
@@ -81,8 +81,11 @@ Closed:
 
 Open:
 
-- `workload_seeds` (in `signoff/pending`): the throughput figure misses 990 at three of five seeds
-  (971 to 993); the cause, the workload's independent random choice of slice, is in the row.
+- `workload_seeds` (in `signoff/pending`): the throughput figure passes at seed 1, which sign-off
+  runs, and misses 990 at 20 of 32 seeds (least 971, mean 986.1). With each request's slice picked
+  at random, a slice's backlog wanders until it runs out. Three attempts did not close it, and a
+  model of the head queues needs about four times the specified 32 entries a queue (record
+  "Workload throughput", review row RN-1).
 - Four mutants survive the sharpened benches: three of all at the slice and one of control at the
   top. Each changes no port in any run and, by the reading of the RTL in the record "Surviving
   mutants, sharper benches", in no reachable state, but the sign-off command's proof of that did
@@ -100,7 +103,7 @@ Open:
 | `make synth` | synthesis of both levels into `build/synth/` |
 | `make layout` | both levels from netlist to GDS, and the slice's LEF and Liberty views |
 | `make checks`, `make check-scan` | the project's own clamp, reset, clamp-structure and scan shift checks |
-| `make model` | the Murphi protocol models (outside CI; needs Debian's `rumur`) |
+| `make model`, `make model-queues` | the Murphi protocol models (outside CI; needs Debian's `rumur`), and the head queue throughput model |
 | `make flat-timing`, `make checks-extra` | flat timing of both levels; the UPF, channel, bump feed and IR map checks |
 | `make pictures-ir`, `make handoff` | the IR maps from the last sign-off runs; the hand-off package in `build/handoff` |
 | `make signoff` | both levels from a clean checkout to GDS, then the sign-off command on each level and the project's own checks |
