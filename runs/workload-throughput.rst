@@ -155,12 +155,12 @@ each seed:
      - 43
      - 11
 
-The busiest slices lose only 8 to 13 cycles, all with both ports shut. The least slice loses its
-cycles while its backlog has run out and single requests trickle through the head register and
-the crossbar register. The slice opens one port a cycle, chosen a cycle ahead from the valids that
-it saw, so a Req that reaches the port just after the last RwD waits one cycle more. With every
-such cycle counted as taken, the least of seeds 1 to 12 would still be 982, with 5 of 12 seeds
-under 990, so the port turn is not the cause.
+The busiest slices, over 11,980 lookups, lose 6 to 17 cycles, most of them with both ports shut. The
+least slice loses its cycles while its backlog has run out and single requests trickle through the
+head register and the crossbar register. The slice opens one port a cycle, chosen a cycle ahead from
+the valids that it saw, so a Req that reaches the port just after the last RwD waits one cycle more.
+With every such cycle counted as taken, the least of seeds 1 to 12 would still be 982, with 5 of 12
+seeds under 990, so the port turn is not the cause.
 
 Every head picks each request's slice at random and independently, and a head takes a request
 only while all four of its queues have room for two more. The heads are then held by whichever
