@@ -291,3 +291,13 @@ count. Area is the cell area without macros. The last column names the run's rec
      - 0
      - 5,543 / 9,958
      - make signoff, third run from a clean clone
+   * - throughput at 32 seeds, crossbar preference on a scratch copy
+     - top
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Workload throughput
