@@ -301,3 +301,13 @@ count. Area is the cell area without macros. The last column names the run's rec
      - 
      - 
      - Workload throughput
+   * - fourth make signoff, clean clone
+     - both
+     - signoff
+     - +18.8 / +18.0
+     - 0
+     - +10.2 / +10.9 (FF)
+     - not kept
+     - 0
+     - 5,543 / 9,958
+     - make signoff, fourth run from a clean clone

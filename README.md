@@ -14,21 +14,22 @@ AXI4-Lite registers and power controller on VDD.
 The picture is drawn by `make picture-top` (`scripts/layout_picture.tcl`) from the routed top of
 the top flow of commit 7e36fa6.
 
-**Both levels are signed off.** The third `make signoff`, run on a clean clone of commit 5109cbe,
+**Both levels are signed off.** The fourth `make signoff`, run on a clean clone of commit ba643d5,
 ended in one piece: SIGNOFF PASS for `dir_slice` and for `dir_top` (the slice by its views), and
 every project check passed. The RTL is frozen at commit 40103de.
 
 ## Targets and results
 
-Figures come from the third `make signoff` (commit 5109cbe: RTL 40103de, slice flow d90fe1a, top
-flow 7e36fa6). Apart from the bench's mutant figures, they equal those of the second run and of the
-slice's fifth and the top's fourth whole runs value for value. The records are in `runs/`.
+Figures come from the fourth `make signoff` (commit ba643d5: RTL 40103de, slice flow d90fe1a, top
+flow 7e36fa6). They equal those of the third run (commit 5109cbe) value for value, and apart from
+the bench's mutant figures those of the second run and of the slice's fifth and the top's fourth
+whole runs. The records are in `runs/`.
 
 | target | limit | dir_slice | dir_top | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | make signoff, third run |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | make signoff, fourth run |
 | clock | 1.0 ns (`clk_cfg` 2.0 ns) | setup +18.8 ps (SS), hold +10.2 ps (FF), every mode | setup +18.0 ps (SS), hold +10.9 ps (FF), every mode at SS, TT and FF; TNS 0 | sign-off `slack` |
-| flat timing, both levels | no negative slack | | setup +17.1 ps (SS), hold +10.3 ps (FF) in every functional mode; +114.1 ps into and +27.2 ps out of the slices | make signoff, third run |
+| flat timing, both levels | no negative slack | | setup +17.1 ps (SS), hold +10.3 ps (FF) in every functional mode; +114.1 ps into and +27.2 ps out of the slices | make signoff, fourth run |
 | clock-pin slew at TT | 60 ps | 30.1 ps | 29.1 ps | sign-off `clocks` |
 | clock latency, skew, port skew (SS) | port skew 50 ps | 345.7 ps, 100.9 ps, 25.3 ps | 835.7 ps, 44.4 ps, 27.6 ps | sign-off `clocks` |
 | cells at synthesis | about 26,000 and 16,000 (ceilings 52,000 and 32,000) | 29,202 | 39,353 | synthesis of the frozen RTL |
@@ -46,7 +47,7 @@ slice's fifth and the top's fourth whole runs value for value. The records are i
 ![Static IR drop of VDD at the top](doc/ir_VDD.png)
 ![Static IR drop of VDD_DIR, the top's drop at each slice added to the slice's own map](doc/ir_VDD_DIR.png)
 
-The IR maps are drawn by `make pictures-ir` (`scripts/ir_map.py`) from the third `make signoff`.
+The IR maps are drawn by `make pictures-ir` (`scripts/ir_map.py`) from the fourth `make signoff`.
 Every SRAM path rests on the macros' typical-only timing views, and
 all power and IR figures on the estimated 3 mW a macro, so they are estimates. DRC is judged on a
 sample of windows of each die. The throughput figure comes from a workload in which a quarter of
@@ -70,14 +71,14 @@ Closed:
   clocks on the register tree, the slice's and the top's LEF and SS, TT and FF Liberty views, the
   UPF, and `make handoff`, which gathers the hand-off package.
 - SIGNOFF PASS at both levels, every mode at SS, TT and FF; flat timing across the hierarchy.
-- `make signoff` from a clean clone, every step in one run (the second run, in 94 minutes, and the
-  third, with the sharper benches, in 119).
+- `make signoff` from a clean clone, every step in one run (the second run, in 94 minutes, the
+  third, with the sharper benches, in 119, and the fourth in 106).
 - The project's own checks, each seen to fail on its bad input: four-state clamp simulation,
   four-state reset check, clamp structure, scan shift through all chains of both levels, floorplan
   and scan targets, SLVT share, flat timing, the UPF against the routed clamps, slice channels,
   the bump feed points and the IR map's input.
 - CI runs coverage at both levels and the mutants of both levels; it passed 10 of 10 on commit
-  26c3bb3, in 702 s on a clean clone with an empty home folder.
+  ba643d5, in 701 s on a clean clone with an empty home folder.
 
 Open:
 
