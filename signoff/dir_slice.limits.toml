@@ -4,7 +4,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned 26,000 cells; the ceiling is twice that.
+# The requirements estimate 26,000 cells for a slice. The setting is twice that, for the spread that
+# synthesis settings alone give.
 cells = 52000
 
 [limits]
@@ -30,3 +31,8 @@ name = ["clk_core"]
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at 56% utilization of the synthesized cells and macros over the core, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 19000

@@ -4,7 +4,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned 16,000 cells of the top's own logic; the ceiling is twice that.
+# The requirements estimate 16,000 cells for the top's own logic. The setting is twice that, for the
+# spread that synthesis settings alone give.
 cells = 32000
 
 [limits]
@@ -94,3 +95,8 @@ min = 990
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 10
+
+# Outline of the slice row with the north band, south strip and west block, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 131000
