@@ -116,7 +116,7 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory layout" \
   "signoff run signoff/dir_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)" \
   "signoff run signoff/dir_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)" \
-  "$(MAKE) --no-print-directory check-floorplan-slice" \
+  "$(MAKE) --no-print-directory check-floorplan-slice check-floorplan-top" \
   "$(MAKE) --no-print-directory checks" \
   "$(MAKE) --no-print-directory check-scan check-scan-fails" \
   "$(MAKE) --no-print-directory flat-timing flat-timing-fails" \

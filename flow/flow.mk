@@ -1,7 +1,7 @@
 # Layout flow
 
 .PHONY: floorplan-slice scan-slice pdn-slice place-slice cts-slice grt-slice route-slice views-slice gds-slice check-floorplan-slice check-floorplan-slice-fails check-flow-slice-fails early-slice ci-flow-slice
-.PHONY: floorplan-top scan-top pdn-top place-top cts-top grt-top route-top gds-top layout picture-slice picture-top check-flow-top-fails
+.PHONY: floorplan-top scan-top pdn-top place-top cts-top grt-top route-top gds-top layout picture-slice picture-top check-flow-top-fails check-floorplan-top
 FORCE:
 
 SLICE_BUILD := $(BUILD)/dir_slice
@@ -131,8 +131,13 @@ gds-slice: $(SLICE_BUILD)/views/dir_slice.gds
 
 # Hold the floorplan and the placed design to the plan's targets
 CHECK_FLOORPLAN = CHECK_STAGE=$(1) CHECK_DB=$(2) CHECK_SETTINGS=$(3) $(call pnr_exec,scripts/check_floorplan.tcl,$(4))
+CHECK_OUTLINE = CHECK_DB=$(1) CHECK_SETTINGS=$(2) SLICE_VIEWS=$(SLICE_BUILD)/views $(call pnr_exec,scripts/check_outline.tcl,$(3))
 
 check-floorplan-slice: $(SLICE_BUILD)/1_floorplan.odb $(SLICE_BUILD)/4_place.odb
+	@echo "check slice outline"
+	@$(call CHECK_OUTLINE,$(SLICE_BUILD)/1_floorplan.odb,flow/dir_slice/settings.tcl,$(SLICE_BUILD)/logs/check_outline.log) \
+	  || { grep -E '^(PASS|FAIL)' $(SLICE_BUILD)/logs/check_outline.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(SLICE_BUILD)/logs/check_outline.log
 	@echo "check slice floorplan"
 	@$(call CHECK_FLOORPLAN,floorplan,$(SLICE_BUILD)/1_floorplan.odb,flow/dir_slice/settings.tcl,$(SLICE_BUILD)/logs/check_floorplan.log) \
 	  || { grep -E '^(PASS|FAIL)' $(SLICE_BUILD)/logs/check_floorplan.log; exit 1; }
@@ -143,13 +148,18 @@ check-floorplan-slice: $(SLICE_BUILD)/1_floorplan.odb $(SLICE_BUILD)/4_place.odb
 	@grep -E '^(PASS|FAIL)' $(SLICE_BUILD)/logs/check_placed.log
 
 # See the check fail on a design broken by a test case
-check-floorplan-slice-fails: $(SLICE_BUILD)/4_place.odb
+check-floorplan-slice-fails: $(SLICE_BUILD)/1_floorplan.odb $(SLICE_BUILD)/4_place.odb
 	@echo "break the placed slice and expect the check to fail"
 	@$(SLICE_ENV) $(call pnr_run,tests/cases/check_floorplan/break_slice.tcl,$(SLICE_BUILD)/logs/break_slice.log)
 	@if $(call CHECK_FLOORPLAN,placed,$(SLICE_BUILD)/broken.odb,flow/dir_slice/settings.tcl,$(SLICE_BUILD)/logs/check_broken.log); then \
 	  echo "the check passed a broken slice"; exit 1; fi
 	@grep -E '^FAIL' $(SLICE_BUILD)/logs/check_broken.log
 	@echo "the check failed the broken slice, as it should"
+	@echo "check the slice outline against a wrong frozen width and expect it to fail"
+	@if $(call CHECK_OUTLINE,$(SLICE_BUILD)/1_floorplan.odb,tests/cases/check_floorplan/wrong_width.tcl,$(SLICE_BUILD)/logs/check_wrong_width.log); then \
+	  echo "the outline check passed a wrong width"; exit 1; fi
+	@grep -E '^FAIL' $(SLICE_BUILD)/logs/check_wrong_width.log
+	@echo "the outline check failed the wrong width, as it should"
 
 # Judge the placed slice's constraints and taps before routing
 early-slice: $(SLICE_BUILD)/4_place.def
@@ -259,6 +269,13 @@ $(TOP_BUILD)/dir_top.gds: $(TOP_BUILD)/8_final.odb $(SLICE_BUILD)/views/dir_slic
 $(TOP_BUILD)/cases/unbounded.sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
 	@grep -v '^set_max_delay' $< > $@
+
+# Hold the top's die to its frozen outline
+check-floorplan-top: $(TOP_BUILD)/1_floorplan.odb
+	@echo "check top outline"
+	@$(call CHECK_OUTLINE,$(TOP_BUILD)/1_floorplan.odb,flow/dir_top/settings.tcl,$(TOP_BUILD)/logs/check_outline.log) \
+	  || { grep -E '^(PASS|FAIL)' $(TOP_BUILD)/logs/check_outline.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(TOP_BUILD)/logs/check_outline.log
 
 check-flow-top-fails: $(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/cases/unbounded.sdc
 	@$(call expect_failure,NETLIST=$(TOP_NETLIST) SDC_FILES=$(TOP_BUILD)/cases/unbounded.sdc BLOCK_BUILD=$(TOP_BUILD)/cases \

@@ -35,10 +35,10 @@ set column_height [expr {$way_rows * $macro_height + ($way_rows - 1) * $column_g
 set column_bottom [expr {ceil(($core_margin + $south_band) / $macro_grid) * $macro_grid}]
 set column_top [expr {$column_bottom + $column_height}]
 set core_height [expr {ceil(($column_top + $north_band - $core_margin) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / (2 * $site_width)) * 2 * $site_width}]
-if {$frozen_core_width != ""} {
-  set core_width $frozen_core_width
-}
+set sized_width [expr {ceil($core_area / $core_height / (2 * $site_width)) * 2 * $site_width}]
+set core_width $frozen_core_width
+puts [format "floorplan: %.0f%% utilization would give a core %.3f um wide, frozen at %.3f um" \
+  [expr {100 * $core_utilization}] $sized_width $core_width]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 

@@ -10,8 +10,9 @@ set supply_nets {VDD VSS}
 set core_utilization 0.56
 set core_margin 1.08
 
-# Empty while the RTL still changes, so the width follows each synthesis; a width in um freezes the outline
-set frozen_core_width ""
+# Outline frozen with the RTL, so that no later synthesis moves it: the width that 56% gave for
+# the frozen netlist in the fourth make signoff, a die of 155.088 x 122.040 um
+set frozen_core_width 152.928
 
 # Macros
 # Banks are columns, ways are rows; the names come from the RTL's bank and way generate loops

@@ -30,8 +30,16 @@ for {set index 0} {$index < 4} {incr index} {
 # Size the core: the row sets its width, the south strip, a slice and the north band its height
 set site_width 0.054
 set row_height 0.27
-set core_width [snap_up [expr {[lindex $slice_x 3] + $slice_width - $core_margin}] $site_width]
-set core_height [snap_up [expr {$slice_y + $slice_height + $north_band - $core_margin}] $row_height]
+set row_width [snap_up [expr {[lindex $slice_x 3] + $slice_width - $core_margin}] $site_width]
+set row_height_needed [snap_up [expr {$slice_y + $slice_height + $north_band - $core_margin}] $row_height]
+
+# Keep the frozen outline; stop if the slice row and its bands no longer fit in it
+if {$row_width > $frozen_core_width + 1e-6 || $row_height_needed > $frozen_core_height + 1e-6} {
+  error [format "floorplan: the slice row needs a core of %.3f x %.3f um, more than the frozen %.3f x %.3f um" \
+    $row_width $row_height_needed $frozen_core_width $frozen_core_height]
+}
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: core %.2f x %.2f um, slices at x %s" $core_width $core_height $slice_x]

@@ -13,6 +13,11 @@ set block_views [list $env(SLICE_VIEWS)/$slice_master]
 # Slices sit in a row, slice 0 at the west. They abut but for the snap to the macro grid, so the
 # gaps of under 2.16 um carry no rows and the mesh over the row has no hole.
 set core_margin 1.08
+
+# Outline frozen with the RTL, so that no later synthesis moves it: the core of the fourth make
+# signoff, a die of 650.808 x 200.880 um
+set frozen_core_width 648.648
+set frozen_core_height 198.72
 set slice_channel 0.0
 set maximum_channel 10.0
 set west_block 27.0
