@@ -228,6 +228,93 @@ The figure is set by the queues' depth against random slice choice. The 990 bar 
 seed only from about 128 entries a queue, four times the specification's 32 entries, which fill
 each head's 128-entry register file.
 
+Shared pool
+-----------
+
+With ``--queues shared`` the model gives each head one pool of 128 entries, which its four slice
+queues share through a free list and a next pointer per entry, in place of four fixed queues of 32.
+A head takes a request while its pool has room for two more. The RwD queues, the slices' intake
+and the window are as before, and the full-queue preference serves the heads whose pool holds the
+port closed. ``make model-queues`` runs both rules at seeds 1 to 24, which is the script's own
+set. At the present size::
+
+   $ python3 model/head_queues.py --depths 32
+   fixed queues
+   depth  crossbar     least  mean   seeds under 990
+      32  round robin    968  983.3  20 of 24
+      32  full first     977  985.8  18 of 24
+
+   shared queues
+   depth  crossbar     least  mean   seeds under 990
+      32  round robin    986  996.2  3 of 24
+      32  full first     982  995.6  3 of 24
+
+.. list-table::
+   :header-rows: 1
+
+   * - queues, round-robin crossbar
+     - least
+     - mean
+     - seeds under 990
+   * - four of 32 entries a head
+     - 968
+     - 983.3
+     - 20 of 24
+   * - one pool of 128 entries a head
+     - 986
+     - 996.2
+     - 3 of 24
+
+The seeds that still miss are 2, 14 and 21 (987, 986 and 989). A pool of 256 entries a head passes
+every seed in the model (least 996), but it is twice the head's register file.
+
+The pool keeps the 62-bit entries in the register file as they are. Its two spare bits cannot hold
+a 7-bit next pointer, so the pointers are registers. The free list is threaded through the same
+next pointers. Counted per head, with the head registers and RwD queues unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers per head
+     - fixed queues
+     - shared pool
+   * - next pointers
+     - 0
+     - 896 (128 x 7)
+   * - free list head and tail
+     - 0
+     - 14
+   * - queue read pointers
+     - 20 (4 x 5)
+     - 28 (4 x 7)
+   * - queue write pointers
+     - 20 (4 x 5)
+     - 28 (4 x 7)
+   * - stored counts
+     - 24 (4 x 6)
+     - 32 (4 x 8)
+   * - pool count, for the ready rule
+     - 0
+     - 8
+   * - pointer of the read in flight
+     - 5
+     - 7
+   * - total
+     - 69
+     - 1,013
+
+The fixed queues' 69 registers per head are those that synthesis keeps today. The pool adds 944
+registers per head, 3,776 over the four heads. The top has about 3.3 cells a register at synthesis,
+so the pool would add about 12,600 cells to the 39,353 and take the top to about 52,000, past the
+48,000 that the sign-off size check allows. This cell figure is an estimate and was not
+synthesized. Each pool also needs two 128-to-1 reads and two writes of its next pointers per cycle,
+which are wider than the top's average register logic.
+
+The shared pool is not in the frozen RTL of release 1.0. In the model it would raise the least seed
+from 968 to 986 and the mean from 983.3 to 996.2, but 3 of 24 seeds would still miss 990, so it
+does not close the figure. It would cost about 3,800 registers and 12,600 cells, a top over its
+size limit, and a change to the frozen RTL that every level would have to sign off again.
+
 Open
 ----
 
