@@ -776,6 +776,14 @@ Synthesis of the current RTL, after the change of the response path (five-entry 
 the crossbar preference and the head arbiter's turns), gives 38,799 cells and 11,533 registers for
 the top's own logic.
 
+The planned sizes are therefore corrected to those of the frozen RTL. A slice is about 29,200
+cells with twelve tracker entries (29,202 at synthesis), and the top's own logic about 39,400
+(39,353). The slice is over its estimate of 26,000 by the tracker entries, since twelve is the
+smallest count that the pipeline accepts. The top is over its estimate of 16,000 by the register
+queues and the inverted-output scan flops described above. Neither level is padded or cut to
+approach an estimate. The sign-off limits set twice each estimate, and the size check allows
+1.5 times that setting, so both levels pass it.
+
 
 Hit latency
 -----------
@@ -948,8 +956,39 @@ macros (16.72 um by 21.6 um each), divided by 0.56. The width follows from the f
 (66.9 um), the two decoder channels and the centre, and the height from the area. At an assumed
 0.14 um\ :sup:`2` per cell, the slice's cells at first synthesis take about 4,000 um\ :sup:`2`,
 which gives a core near 130 um square. Four such slices and their channels are about 550 um wide,
-and the longest response path, from slice 3 to head 0, about 415 um. The floorplan run gives the
-real outline (to be measured). The utilization of 56% is deliberately high, to keep the die small.
+and the longest response path, from slice 3 to head 0, about 415 um. The utilization of 56% is
+deliberately high, to keep the die small.
+
+At the RTL freeze both outlines were fixed as numbers in the flow settings, so that no later
+synthesis moves them. They come from the floorplan of the fourth ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Core (um)
+     - Die (um)
+     - Die area (um\ :sup:`2`)
+   * - ``dir_slice``
+     - 152.928 x 119.880
+     - 155.088 x 122.040
+     - 18,926.9
+   * - ``dir_top``
+     - 648.648 x 198.720
+     - 650.808 x 200.880
+     - 130,734.3
+
+The slice's height follows from the four macro rows and the north and south bands, and its width
+from 56% of the frozen netlist. The top's width follows from the west block and the four slices,
+and its height from the south strip, a slice and the north band. The floorplan stops if the slice
+row no longer fits, and an outline check holds each die to these numbers.
+
+.. figure:: layout_slice.png
+
+   The routed slice: the four macro columns with the decoder channels between columns 0 and 1 and
+   between columns 2 and 3, the centre between them, the ``mem_req`` pins on the south edge and
+   every other pin on the north edge.
 
 
 Power grid and IR drop
