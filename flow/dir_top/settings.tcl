@@ -75,7 +75,10 @@ set m7_slice_strap_width 0.544
 set m7_slice_strap_gap 0.3
 set m7_slice_strap_pitch 2.592
 set m7_slice_margin 3.0
-set buffer_m5_width 0.408
+# The analysis takes each head buffer's current at one point of its centre strap, which spreads it
+# to six M6 straps through the M5 strap's vias. At 0.408 um head buffer 2 read 10.7 mV of the 11.2 mV
+# limit; at 0.792 um, in the kit's width table, it reads 10.0 mV and the north band still routes clean.
+set buffer_m5_width 0.792
 set buffer_m5_spacing 0.096
 set buffer_m5_pitch 8.0
 
