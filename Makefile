@@ -109,7 +109,8 @@ ci-report:
 # Sign-off from a clean checkout: both levels to GDS, the sign-off command on each, then the
 # project's own checks. Every step runs, and the target fails if any of them failed.
 SIGNOFF_THREADS ?= 6
-# SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv
+# SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv, and --release adds the
+# release bars
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory synth" \
@@ -122,7 +123,8 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory flat-timing flat-timing-fails" \
   "$(MAKE) --no-print-directory checks-extra" \
   "$(MAKE) --no-print-directory pictures-ir" \
-  "$(MAKE) --no-print-directory handoff"
+  "$(MAKE) --no-print-directory handoff" \
+  "$(MAKE) --no-print-directory check-handoff check-handoff-fails"
 
 signoff:
 	@failed=0; \
