@@ -1,93 +1,572 @@
 Integration notes
 =================
 
-You place ``dir_top`` on the chip as one hard block. It holds the four hardened slices
-``u_slice0`` to ``u_slice3`` on the switched rail VDD_DIR, and its own logic on VDD. The block
-needs two related clocks, an asynchronous reset, a regulator for VDD_DIR with a power-good signal,
-and bumps on a fixed grid. This document gives what you need to build those and to check the block
-in its place.
+You place ``dir_top`` on the chip as one hard block of 650.808 um by 200.880 um. It holds the four
+hardened slices ``u_slice0`` to ``u_slice3`` (cell ``dir_slice``, 155.088 um by 122.040 um each) on
+the switched rail VDD_DIR, and its own logic and head buffers on VDD. The block needs two related
+clocks, an asynchronous reset, a regulator for VDD_DIR with a power-good signal, bumps on a fixed
+grid and a tester for its 20 scan chains. This document gives what you need to build those and to
+check the block in its place from the hand-off package alone.
+
+Figures marked "fourth make signoff" come from the fourth ``make signoff`` run on commit ba643d5,
+the run that the README cites. Every timing figure of a path through an SRAM rests on the kit's
+``fakeram7_128x64`` and ``fakeregfile_128x64`` models, which have typical-only timing, and every IR
+figure rests on an estimated 3 mW per macro. Both kinds are estimates and are marked so below.
 
 
-Hand-off views
---------------
+Hand-off package
+----------------
+
+``make handoff`` gathers the package into ``build/handoff`` from the routed layouts of both levels,
+the constraints, the UPF and the IR maps of the last sign-off runs. It needs ``make layout`` and
+``make pictures-ir`` to have run, and it is the last step of ``make signoff``. The package holds
+the following files.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 30 70
 
-   * - View
-     - Level
+   * - File
      - Contents
-   * - GDS
-     - ``dir_top``
-     - the full layout with the slices placed in it. The SRAM macros are black boxes named by their
-       cell.
-   * - LEF
-     - ``dir_top``, ``dir_slice``
-     - abstracts with pins, obstructions and supply pins. The slice's supply pins are its M6
-       straps.
-   * - Liberty
-     - ``dir_top``, ``dir_slice``
-     - timing views at SS, TT and FF
-   * - Verilog netlist
-     - ``dir_top``, ``dir_slice``
-     - the routed netlists, with the scan chains stitched
-   * - SPEF
-     - ``dir_top``, ``dir_slice``
-     - parasitics at each corner
-   * - SDC
-     - ``dir_top``, ``dir_slice``
-     - one set for each mode: ``slices_on``, ``slices_off`` and ``scan_shift``
-   * - UPF
-     - ``dir_top``
-     - the power intent described below
-   * - IR maps
-     - ``dir_top`` (VDD and VDD_DIR), ``dir_slice``
-     - pictures of the static drop at peak power
+   * - ``dir_top.gds``
+     - layout of the whole block with the slice layout merged. The SRAMs are empty cells named by
+       their kit cell, because the kit has no layout of them.
+   * - ``dir_top.lef``
+     - abstract of the block with its signal pins, blockages and the supply pins VDD, VDD_DIR and
+       VSS, which are its M9 straps
+   * - ``dir_top_SS.lib``, ``dir_top_TT.lib``, ``dir_top_FF.lib``
+     - timing models of the block at SS, TT and FF, each built with the slice's model of the same
+       corner. Estimate.
+   * - ``dir_top.v``
+     - routed netlist of the top, with the scan chains stitched. The slices appear as instances of
+       ``dir_slice``.
+   * - ``dir_top.spef``
+     - parasitics that sign-off extracted from the routed top, slices excluded. ASAP7 has one RC
+       set, so one file serves every corner.
+   * - ``dir_top_MODE_CORNER.sdc``, nine files
+     - constraints of the top in each mode (``slices_on``, ``slices_off``, ``scan_shift``) at each
+       corner (``SS``, ``TT``, ``FF``)
+   * - ``dir_top.upf``
+     - power intent of the top and its switched slices
+   * - ``dir_slice.gds``
+     - layout of the slice, with its SRAMs as empty cells
+   * - ``dir_slice.lef``
+     - abstract of the slice with its pins, blockages and the supply pins VDD and VSS, which are its
+       M6 straps
+   * - ``dir_slice_SS.lib``, ``dir_slice_TT.lib``, ``dir_slice_FF.lib``
+     - timing models of the slice at SS, TT and FF. Estimate.
+   * - ``dir_slice.v``
+     - routed netlist of the slice, with its four scan chains stitched
+   * - ``dir_slice.spef``
+     - parasitics that sign-off extracted from the routed slice
+   * - ``dir_slice_MODE_CORNER.sdc``, nine files
+     - constraints of the slice in each mode at each corner
+   * - ``ir_VDD.png``
+     - static IR drop of VDD over the top at peak power. Estimate.
+   * - ``ir_VDD_DIR.png``
+     - static IR drop of VDD_DIR at peak power, the top's drop at each slice added to the slice's own
+       map. Estimate.
+   * - ``MANIFEST.tsv``
+     - one line per file with its name, size in bytes, SHA-256 and a description
 
-The views come from the layout flow of each level. Figures that rest on the kit's abstract or
-typical-only SRAM models are estimates.
+Check the files against ``MANIFEST.tsv`` after every copy. ``make handoff`` removes any file of
+``build/handoff`` that the manifest no longer names, so the folder never holds a stale view.
+
+Constraints in the package
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's own constraints in ``constraints/`` set their port delays through a procedure of the
+sign-off installation, which places each budget at the mean clock arrival of the block's registers.
+The package's SDC files need no such procedure. Each is written by a timing session that has read
+the routed database, sign-off's parasitics and the project's constraints for that level and mode,
+with one corner loaded, so every port delay stands as a number. Each delay is given against the
+clock pin of the register nearest the mean clock arrival at that corner (``-reference_pin``).
+That register differs between corners, so each mode has one file a corner, and you read the file
+of the corner that your session times. The files are plain SDC, and ``make handoff`` stops when
+one holds anything else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Mode
+     - ``dir_top``
+     - ``dir_slice``
+   * - ``slices_on``
+     - the functional block, ``clk_core`` at 1.0 ns and ``clk_cfg`` at 2.0 ns, ``scan_mode`` and
+       ``scan_en`` held at 0. This is the main mode.
+     - the functional slice at 1.0 ns, ``scan_en`` held at 0
+   * - ``slices_off``
+     - as ``slices_on``, with the enable pin of every clamp held at 0, so no slice output reaches
+       the top's logic
+     - as ``slices_on``, with ``rst_n`` held at 0
+   * - ``scan_shift``
+     - ``scan_mode`` and ``scan_en`` held at 1, both clocks at 10 ns
+     - ``scan_en`` held at 1, ``clk_core`` at 10 ns
+
+Every mode sets a setup uncertainty of 30 ps on ``clk_core`` and 60 ps on ``clk_cfg`` and on paths
+between the two, a hold uncertainty of 8 ps, and derates of 0.95 and 1.05. The SRAM cells get 0.90
+and 1.10 on their cell delays, because their views are typical only. Sign-off timed the project's
+own versions of these files at SS (0.63 V, 100 C), TT and FF.
+
+Read-back check
+~~~~~~~~~~~~~~~
+
+``make check-handoff`` reads the package back as you would. For each level, mode and corner it
+runs one timing session that reads only the package's netlist, parasitics and SDC of that corner,
+the slice's LEF and Liberty for the top, and the kit's own standard-cell and SRAM views and LEFs.
+It then compares each session's worst setup and hold slack with the figure of the same mode and
+corner in the last sign-off report of that level. It fails when a figure at SS or FF differs by
+more than 1 ps, when a session ends without a result, or when the package lacks a file.
+``make check-handoff-fails`` shows it failing on a package with one input delay moved by 50 ps and
+on one without its SPEF.
+
+TT is read back and listed but not held to 1 ps. At TT the top's port budgets hang on a register
+whose clock arrival ties with the register that sign-off picks (their midpoints lie 0.01 ps
+apart), and the two differ by 1.9 ps in late arrival, so the top's setup at TT reads 2 ps under
+sign-off's. The package of the fourth ``make signoff`` read back as follows, in ps (worst of the
+three modes where they agree; SRAM paths are estimates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 8 16 16 16 14
+
+   * - Level
+     - Mode
+     - Corner
+     - Setup, read back
+     - Setup, sign-off
+     - Hold, read back
+     - Hold, sign-off
+   * - ``dir_top``
+     - ``slices_on``
+     - SS
+     - 17.403
+     - 17.979
+     - 28.492
+     - 28.490
+   * - ``dir_top``
+     - ``slices_off``
+     - SS
+     - 20.983
+     - 21.074
+     - 28.492
+     - 28.490
+   * - ``dir_top``
+     - ``scan_shift``
+     - SS
+     - 833.548
+     - 833.510
+     - 28.492
+     - 28.490
+   * - ``dir_top``
+     - ``slices_on``, ``slices_off``
+     - FF
+     - 238.962
+     - 239.040
+     - 10.852
+     - 10.855
+   * - ``dir_top``
+     - ``scan_shift``
+     - FF
+     - 920.439
+     - 920.403
+     - 10.852
+     - 10.855
+   * - ``dir_top``
+     - ``slices_on``, ``slices_off``
+     - TT (listed)
+     - 160.013
+     - 161.996
+     - 17.489
+     - 17.490
+   * - ``dir_slice``
+     - ``slices_on``, ``slices_off``
+     - SS
+     - 19.311
+     - 18.777
+     - 26.346
+     - 26.347
+   * - ``dir_slice``
+     - ``scan_shift``
+     - SS
+     - 3,619.312
+     - 3,618.776
+     - 26.346
+     - 26.347
+   * - ``dir_slice``
+     - every mode
+     - FF
+     - 159.415 (``scan_shift`` 3,759.415)
+     - 159.208 (3,759.208)
+     - 10.168
+     - 10.167
 
 
 Clocks
 ------
 
-``clk_core`` runs at 1.0 GHz. ``clk_cfg`` runs at 500 MHz and must come from your clock generator
-as ``clk_core`` divided by two, with its rising edges on alternate rising edges of ``clk_core`` at
-the block's ports. Either set of alternate edges will do, and the block uses rising edges only.
-Paths between the two clocks are timed over one ``clk_core`` cycle with both clock ports taken as
-aligned. Keep the offset between the two ports within the hold uncertainty that the specification
-gives, or give the block's constraints the offset as clock latency.
+``clk_core`` runs at 1.0 GHz and ``clk_cfg`` at 500 MHz. Your clock generator must make
+``clk_cfg`` by dividing ``clk_core`` by two, so that the rising edges of ``clk_cfg`` fall on
+alternate rising edges of ``clk_core`` at the block's ports. Either set of alternate edges will do,
+and the block uses rising edges only. Paths between the two clocks are synchronous, have no
+synchronizer and are timed over one ``clk_core`` cycle, with both clock ports taken as aligned and
+the uncertainties above between them. Deliver the two clocks aligned at the ports. If your tree
+leaves an offset between them, add it to the constraints as source latency and time the block
+again.
 
-In scan shift the tester drives both clocks at 100 MHz, in phase.
+In scan shift your tester drives both clocks at 100 MHz, in phase.
 
-The block's clock insertion delay at each corner comes from its clock tree run (to be measured).
-Balance your tree to it.
+Balance your tree to the block's clock insertion delay, the mean clock arrival at its registers
+from the clock port (fourth make signoff, sign-off ``clocks``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``, ``dir_top``
+     - 835.7 ps
+     - 600.6 ps
+     - 463.8 ps
+   * - ``clk_cfg``, ``dir_top``
+     - 770.0 ps
+     - 527.1 ps
+     - 391.8 ps
+   * - ``clk_core``, ``dir_slice`` alone
+     - 345.7 ps
+     - 242.9 ps
+     - 184.4 ps
+
+The same run gives a clock skew of 44.4 ps over the top's registers and 27.6 ps over its port
+registers, at SS.
+
+
+Port budgets
+------------
+
+Each budget is the time that your side of a path may take, counted from the mean clock arrival at
+the block's own registers. Every port, clocks and resets included, is timed with a
+``BUFx2_ASAP7_75t_R`` driver and a load of 5 fF. The minimum delays are 0 ps, so the block's own
+hold checks assume that your side adds no time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - Ports of ``dir_top``
+     - Clock
+     - ``slices_on``, ``slices_off``
+     - ``scan_shift``
+   * - ``head<n>_*``
+     - ``clk_core``
+     - 450 ps
+     - 2,000 ps
+   * - ``mem<c>_req_*``
+     - ``clk_core``
+     - 400 ps
+     - 2,000 ps
+   * - ``axi_*``, ``irq``, ``pwr_dir_en``
+     - ``clk_cfg``
+     - 1,000 ps
+     - 2,000 ps
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - ``clk_core``
+     - 200 ps
+     - 2,000 ps
+
+Each figure applies to inputs and outputs alike. ``rst_n`` and ``pwr_dir_good`` are asynchronous.
+Their delay from the port to the first register of their synchronizer is held to 1,000 ps, without
+clock latency, and they have no hold check. Head ``n`` has its pins on the north edge above slice
+``n``, channel ``c`` on the south edge below slice ``c``, and every other port on the west edge.
+
+The slice's budgets split each boundary between the top and the slice. The top's side takes 60% of
+the cycle, which leaves the slice 400 ps of the 1.0 ns cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Ports of ``dir_slice``
+     - ``slices_on``, ``slices_off``
+     - ``scan_shift``
+   * - every signal port, inputs and outputs
+     - 600 ps
+     - 6,000 ps
 
 
 Reset and power-good
 --------------------
 
-``rst_n`` is asynchronous and active low, with the minimum length that the interface specification
-gives. Reset the host links and the AXI4-Lite master together with it, because requests that the
-block had accepted get no answer after a reset.
+``rst_n`` is asynchronous and active low. It resets the whole block through a two-register
+synchronizer on ``clk_core``, which resets every register on both clocks. The slice reset is driven
+by the top's power controller and needs nothing from you. Reset the host links and the AXI4-Lite
+master together with ``rst_n``, because requests that the block had accepted get no answer after a
+reset.
 
-``pwr_dir_good`` is asynchronous. Raise it only once VDD_DIR is within its tolerance. The block
-synchronizes it on ``clk_core``. ``pwr_dir_en`` is the regulator's enable, driven from a
-``clk_cfg`` register. The power sequence, the registers that drive it and what ``scan_mode`` forces
-are in the interface specification.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
 
-On a power failure the slices must keep working until their clamps are closed, because an output of
-a failing slice that passes an open clamp can put a false write command on a memory channel or a
-false NDR or BISnp on a head port. The two-register synchronizer and the power controller's
-register close every clamp at the third ``clk_core`` edge after ``pwr_dir_good`` falls, or at the
-fourth when the synchronizer's first register misses the first edge. That is less than 4 ns after
-the fall. Your regulator must therefore drop ``pwr_dir_good`` at least 4 ``clk_core`` cycles
-(4 ns) before VDD_DIR falls below 0.63 V, the lowest voltage at which the slices are signed off.
+   * - Signal
+     - Minimum
+     - Reason
+   * - ``rst_n`` low
+     - 4 ``clk_core`` cycles (4 ns)
+     - The synchronizer's first register may miss the edge nearest each end of the pulse. Four
+       cycles leave two edges that see it low, and two ``clk_core`` cycles hold one ``clk_cfg``
+       edge.
+   * - ``pwr_dir_good`` low
+     - 2 ``clk_core`` cycles (2 ns)
+     - A shorter low pulse may be missed by its two-register synchronizer.
+   * - slice reset, held by the power controller
+     - 16 ``clk_core`` cycles after synchronized power-good
+     - The slice itself needs 1 cycle. The other cycles cover the rail's settling.
+   * - slice clear, after the slice reset is released
+     - 129 ``clk_core`` cycles to ``clear_done``
+     - The clear walker writes one of 128 sets per cycle, starting one cycle after the release.
 
-When software clears ``PWR_CTRL.rail_on``, the status clamps close and the slice reset is asserted
-at the first ``clk_core`` edge after ``pwr_dir_en`` falls. Keep VDD_DIR within its tolerance for at
-least 2 ns after ``pwr_dir_en`` falls.
+The interface specification gives the edge at which each port accepts its first transfer after
+a reset.
+
+Raise ``pwr_dir_good`` only while VDD_DIR is within its tolerance (0.63 V to 0.77 V, the UPF's on
+state). ``pwr_dir_en`` is the regulator's enable. It comes from a ``clk_cfg`` register and is high
+whenever ``scan_mode`` is high.
+
+
+Power sequences
+---------------
+
+Software drives the sequences through ``PWR_CTRL`` (``rail_on``, reset value 0, and ``iso``, reset
+value 1) and watches them in ``PWR_STATUS``. The power controller on ``clk_core`` follows these
+bits and the synchronized power-good, and drives the slice reset and the two clamp groups from
+registers. The status clamps cover ``clear_done``, ``idle`` and the ECC outputs. The traffic clamps
+cover every other slice output. A closed clamp drives 0.
+
+To power the slices up, follow these steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Step
+     - Software
+     - Block and regulator
+   * - 1
+     - sets ``PWR_CTRL.rail_on``
+     - ``pwr_dir_en`` rises, and your regulator brings VDD_DIR up and raises ``pwr_dir_good``
+   * - 2
+     - waits until ``PWR_STATUS[7:4]`` reads all ones
+     - After synchronized power-good the controller holds the slice reset for 16 cycles, then opens
+       the status clamps and releases the reset. Each slice clears its directory and raises
+       ``clear_done`` 129 cycles later.
+   * - 3
+     - clears ``PWR_CTRL.iso``
+     - The traffic clamps open only once power-good and every ``clear_done`` are high, which
+       ``PWR_STATUS[3]`` shows.
+   * - 4
+     - sets ``CTRL.shared_en``
+     - Shared requests reach the slices.
+
+To power them down, follow these steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Step
+     - Software
+     - Block and regulator
+   * - 1
+     - clears ``CTRL.shared_en`` once every host has released the shared region
+     - Every new request is pooled.
+   * - 2
+     - waits until ``PWR_STATUS[11:8]`` reads all ones
+     - Every slice is idle.
+   * - 3
+     - sets ``PWR_CTRL.iso``
+     - Every clamp closes and the slice reset is asserted. With the rail still on, the status
+       clamps open again and the slices clear once more.
+   * - 4
+     - clears ``PWR_CTRL.rail_on``
+     - ``pwr_dir_en`` falls. At the second ``clk_core`` edge after the ``clk_cfg`` edge that
+       lowered it, the status clamps close and the slice reset is asserted. Your regulator may
+       then turn VDD_DIR off.
+
+Two interlocks protect the sequence. A write that clears ``rail_on`` is ignored while ``iso`` reads
+0, so software cannot turn the rail off before ``iso`` has closed the clamps. The traffic clamps do not open
+on a cleared ``iso`` until power-good and all four ``clear_done`` bits are high, so no slice takes a
+lookup before its directory is cleared. Your regulator must keep VDD_DIR within its tolerance for at
+least 2 ns (2 ``clk_core`` cycles) after ``pwr_dir_en`` falls, so that the status clamps are closed
+before the rail drops.
+
+While the traffic clamps are closed, the top accepts every shared Req and RwD bound for the slices
+and answers it with an error NDR, and discards every BIRsp for them, so pooled traffic keeps moving.
+
+Power failure
+~~~~~~~~~~~~~
+
+If ``pwr_dir_good`` falls while the traffic clamps are open, the power controller closes every
+clamp, asserts the slice reset, sets ``PWR_CTRL.iso`` and sets ``IRQ_STATUS[4]``, which raises ``irq`` when enabled. The clamps close
+at the third ``clk_core`` edge after the fall, or at the fourth when the synchronizer's first
+register misses the first edge, which is less than 4 ns after the fall. Until then an output of a
+failing slice passes an open clamp and can put a false write command on a memory channel or a false
+NDR or BISnp on a head port. Your regulator must therefore lower ``pwr_dir_good`` at least
+4 ``clk_core`` cycles (4 ns) before VDD_DIR falls below 0.63 V, the lowest voltage at which the
+slices are signed off.
+
+To recover, software clears ``CTRL.shared_en`` and ``IRQ_STATUS[4]``, waits for power-good and
+follows the power-up sequence from step 2, since ``rail_on`` is still 1. The slices' directories
+are cleared, so every host must release the shared region before ``iso`` is cleared.
+
+
+Power intent
+------------
+
+``dir_top.upf`` states the following intent.
+
+- There are three supply ports and nets. VDD is on whenever the chip runs. VDD_DIR is switched by
+  the board regulator, and the block has no power switch of its own. VSS is common to both.
+- Both rails are on between 0.63 V and 0.77 V, 0.7 V nominal, so there are no level shifters.
+- The top is in domain ``PD_TOP`` on VDD. The four slice instances are in domain ``PD_SLICE`` on
+  VDD_DIR, and their VDD and VSS pins connect to VDD_DIR and VSS.
+- Three power states are legal: ``slices_on`` and ``scan_shift`` with both rails on, and
+  ``slices_off`` with VDD on and VDD_DIR off. VDD_DIR on with VDD off is not used.
+- Every slice output is isolated in the parent on VDD, clamped to 0 while its group's enable
+  (``status_clamp_open`` or ``traffic_clamp_open``) is low. The isolation cells are the AND2 cells
+  that the RTL instantiates behind ``dir_clamp``, one a bit, and the UPF names each of them with
+  the slice output bit that it isolates, so no new cell is inserted.
+- Inputs of the slices need no isolation, because the top is on whenever the slices are.
+- Nothing is retained. A slice's state is rebuilt by its reset and its directory clear.
+
+
+Bumps
+-----
+
+The block's supply pins are its M9 straps, and it expects bumps on a grid of 50 um, in columns at
+x = 14 + 50i um and lines at y = 25 + 50j um from the die's origin. That gives 13 columns and
+4 lines on the die, 52 sites in all. Power and ground alternate in a checkerboard. A site whose
+column and line numbers add up to an even number carries power, and the others carry VSS. A power
+site over the slice row carries VDD_DIR, and one elsewhere carries VDD. The exception is every other
+ground site on the row's lowest line (x = 164, 364 and 564 um at y = 25 um), which carries VDD,
+because the M9 straps under it bring VDD to the top's cells south of the row, which no other strap
+reaches. The layout writes the same sites to ``reports/bump_sites.tsv`` of the top's build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - x = 14
+     - 64
+     - 114
+     - 164
+     - 214
+     - 264
+     - 314
+     - 364
+     - 414
+     - 464
+     - 514
+     - 564
+     - 614
+   * - 175
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 125
+     - VDD
+     - VSS
+     - DIR
+     - VSS
+     - DIR
+     - VSS
+     - DIR
+     - VSS
+     - DIR
+     - VSS
+     - DIR
+     - VSS
+     - DIR
+   * - 75
+     - VSS
+     - DIR
+     - VSS
+     - DIR
+     - VSS
+     - DIR
+     - VSS
+     - DIR
+     - VSS
+     - DIR
+     - VSS
+     - DIR
+     - VSS
+   * - 25
+     - VDD
+     - VSS
+     - DIR
+     - VDD
+     - DIR
+     - VSS
+     - DIR
+     - VDD
+     - DIR
+     - VSS
+     - DIR
+     - VDD
+     - DIR
+
+DIR stands for VDD_DIR. The rails have 18 VDD_DIR sites, all over the slice row, 11 VDD sites and
+23 VSS sites.
+
+Use pads at least 16 um across. The IR analysis of the top feeds each site through the M9 straps
+under a 16 um square, at points 2 um apart (``scripts/bump_sources.py`` writes them from the
+routed top into ``signoff/dir_top.sources.toml``, and ``make bump-sources`` holds that file to the
+layout), so a smaller pad gives a higher drop than the one reported.
+
+The static drop limit is 3% at 1.25 times peak power, which is 2.4% at peak. Of that, the top's
+grid from bump to slice pin takes 1.6% and each slice's own grid 0.8%. Peak is four slices at one
+lookup per cycle with every line shared by 16 hosts. The fourth make signoff gives the following
+drops at peak, all estimates. The slice's figures are its own grid, fed at its M6 pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Rail
+     - Drop
+     - Where
+   * - VDD, top
+     - 1.53%
+     - at head buffer 2
+   * - VDD_DIR, top
+     - 1.18%
+     - at ``u_slice0``
+   * - VSS, top
+     - 1.41%
+     - at head buffer 2
+   * - VDD_DIR, slice's own grid
+     - 0.48%
+     - at the slice's VDD pins
+   * - VSS, slice's own grid
+     - 0.46%
+     - at the slice's VSS pins
+
+The power run of the same sign-off gives 489.3 mW for the block at peak, the slices' 107.0 mW each
+included, also an estimate.
 
 
 Write data
@@ -101,116 +580,53 @@ host and tag is paired. Otherwise the next write with that tag can take the stal
 holds for any other RwD that carried data and got an error NDR.
 
 
-Power intent
-------------
-
-The UPF states the following intent.
-
-- There are three supply nets. VDD is on whenever the chip runs. VDD_DIR is switched by the board
-  regulator, and the block has no power switch of its own. VSS is common to both.
-- The top is in a domain on VDD. The four slice instances are in a domain on VDD_DIR.
-- Two power states are legal, both rails on, and VDD on with VDD_DIR off. VDD_DIR on with VDD off is
-  not used.
-- Every output of a slice is isolated in the top's domain, clamped to 0. The isolation cells are
-  the AND2 cells that the RTL instantiates behind ``dir_clamp``, in two groups with their own
-  enables from the power controller, so the UPF maps isolation onto those instances and no new cell
-  is inserted. The status group covers ``clear_done``, ``idle`` and the ECC outputs, and the traffic
-  group every other output.
-- Inputs of the slices need no isolation, because the top is on whenever the slices are.
-- Both rails are at 0.7 V, so there are no level shifters.
-- Nothing is retained. A slice's state is rebuilt by its reset and its directory clear.
-
-
-Bumps
------
-
-The bump sites stand on a grid of 50 um, in columns at x = 14 + 50k um and lines at
-y = 25 + 50k um from the die's origin: 14 columns and 4 lines on the 650.808 by 200.880 um die,
-52 sites in all. Power and ground alternate in a checkerboard. A site whose column and line numbers
-add up to an even number carries power, and the others carry VSS. A power site over the slice row
-carries VDD_DIR, and one elsewhere carries VDD. The exception is every other ground site on the
-row's lowest line (x = 164, 364 and 564 um at y = 25 um), which carries VDD: the M9 straps under
-it bring VDD to the top's cells south of the row, which no other strap reaches.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - Sites
-   * - VDD_DIR
-     - 18, all over the slice row
-   * - VDD
-     - 11
-   * - VSS
-     - 23
-
-Use pads at least 16 um across. The IR analysis of the top feeds each site through the M9 straps
-under a 16 um square, at points 2 um apart (``signoff/dir_top.sources.toml``, written by
-``scripts/bump_sources.py`` from the routed top and held to it by ``make bump-sources``), so a smaller pad gives a higher drop than the one
-reported. The layout run lists every site with its rail in ``reports/bump_sites.tsv`` of the top's
-build folder.
-
-
-Port budgets
-------------
-
-Each budget is the time that your side of a path may take, counted from the mean clock arrival at
-the block's own registers. Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a load of
-5 fF.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 36 16 24 24
-
-   * - Ports
-     - Clock
-     - Input delay, max
-     - Output delay, max
-   * - ``head<n>_*``
-     - ``clk_core``
-     - 450 ps
-     - 450 ps
-   * - ``mem<c>_req_*``
-     - ``clk_core``
-     - 400 ps
-     - 400 ps
-   * - ``axi_*``, ``irq``, ``pwr_dir_en``
-     - ``clk_cfg``
-     - 1,000 ps
-     - 1,000 ps
-   * - every port, in ``scan_shift``
-     - both
-     - 2.0 ns
-     - 2.0 ns
-
-The minimum delays are 0 ps. ``rst_n`` and ``pwr_dir_good`` are asynchronous and have no budget.
-The pin edges are in the interface specification. Head ``n`` sits above slice ``n`` and channel
-``c`` below slice ``c``.
-
-
 Scan chains
 -----------
 
-The block has 20 chains, shifted by ``scan_en`` while ``scan_mode`` is high.
+Every register is an ASAP7 ``SDFH`` scan flip-flop. The block has 20 chains, shifted by
+``scan_en`` while ``scan_mode`` is high. While ``scan_mode`` is high every clamp is open, so the
+slice chains reach ``scan_out``, and ``pwr_dir_en`` is high whatever the registers hold. The slice
+chains need VDD_DIR, so start shifting only after your regulator shows power-good. The lengths
+below come from the scan check of the fourth make signoff, which shifted a pattern through every
+chain of the routed netlists.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 30 30
+   :widths: 16 20 18 18 28
 
-   * - Chains
+   * - Chain
      - Level
      - Clock
      - Length
-   * - 0 to 3
+     - Output
+   * - 0
      - ``dir_top``
-     - ``clk_core`` and ``clk_cfg``, with a lockup latch where a chain passes from one to the other
-     - to be measured
+     - ``clk_core``
+     - 3,877
+     - inverted
+   * - 1, 2
+     - ``dir_top``
+     - ``clk_core``
+     - 3,878 each
+     - not inverted
+   * - 3
+     - ``dir_top``
+     - ``clk_cfg``
+     - 162
+     - not inverted
    * - ``4+4k`` to ``7+4k``
      - slice ``k``
      - ``clk_core``
-     - to be measured
+     - 1,584 each
+     - not inverted
 
-The chains are stitched by location after the first global placement. ASAP7's scan flip-flops
-invert, so the stitching run reports each chain's length and whether a pattern leaves it inverted.
-The slice chains need VDD_DIR, which ``scan_mode`` keeps on through ``pwr_dir_en``. Start shifting
-only after the regulator shows power-good.
+The chains are stitched by location after the first global placement, each clock's chains of equal
+length. Every chain keeps to one clock, so none needs a lockup latch, and none has one. A chain that
+joined flops of both clocks would need a lockup latch where it passes from one clock to the other.
+
+The ``SDFH`` cell has only an inverted output (QN), and its QN drives the next flop's scan input.
+Each flop therefore passes its bit on inverted, and a chain inverts from ``scan_in`` to
+``scan_out`` when it holds an odd number of flops. Along a chain the polarity of the stored bit
+alternates from flop to flop, so your pattern tool must take each flop's polarity from the
+netlists. Clock gates take ``scan_en`` as their test enable, so every register sees its clock
+during shift.
