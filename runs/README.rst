@@ -311,3 +311,13 @@ count. Area is the cell area without macros. The last column names the run's rec
      - 0
      - 5,543 / 9,958
      - make signoff, fourth run from a clean clone
+   * - wider head buffer straps, top flow, power, ir and drc
+     - top
+     - route
+     - +16.1
+     - 0
+     - +10.3 (FF)
+     - not kept
+     - 0
+     - 9,798
+     - Head buffer supply strap, trial run

@@ -53,7 +53,10 @@ power,ir`` with its own output folder (1,347 s for ``ir``), then ``--only drc``.
    VDD.log:Percentage drop  : 1.43 %
    VSS.log:Percentage drop  : 1.38 %
    PASS  ir           3 of 3 items passed, 1347 s
+   PASS  drc          3 of 3 items passed, 3727 s
+         note: the deck ran on 278 of the die's 1386 windows; --seed draws others
 
 The margin at head buffer 2 grows from 0.07 to 0.17 points, and the wider straps take about five
-M5 tracks over each buffer, which the north band's routing did not notice. The change is taken
-into the flow, and the next whole sign-off judges it with every other check.
+M5 tracks over each buffer, which the north band's routing did not notice. The sampled DRC passed
+on the trial layout. The change is taken into the flow. Timing, clocks, LVS, the benches and the
+other checks were not run on this layout; the next whole sign-off judges them.
