@@ -321,3 +321,13 @@ count. Area is the cell area without macros. The last column names the run's rec
      - 0
      - 9,798
      - Head buffer supply strap, trial run
+   * - slice sign-off with the release bars and the die-area goal
+     - slice
+     - signoff
+     - +18.8
+     - 0
+     - +10.2 (FF)
+     - not kept
+     - 0
+     - 5,543
+     - Slice sign-off with the release bars

@@ -113,9 +113,10 @@ Open:
   M5 straps over each head buffer took it to 1.43% in a trial (record "Head buffer supply strap,
   trial run"); that layout still needs its whole sign-off.
 - The whole `make signoff` with the die-area goals and the release bars (`SIGNOFF_FLAGS="--record
-  --release"`) has not run on the current commit, so the goals are judged only by the outline
-  check (slice die 18,926.9 um2 against 19,000, top 130,734.3 um2 against 131,000) and release 1.0
-  is open.
+  --release"`) has not run on the current commit, so release 1.0 is open. The slice alone passed
+  with the release bars and its goal (SIGNOFF PASS, 29 passed, die 18,926.9 um2 against 19,000;
+  record "Slice sign-off with the release bars"). The top's goal (130,734.3 um2 against 131,000)
+  is held so far only by the outline check.
 - The hand-off read-back holds SS and FF to 1 ps. At TT the top's setup reads 2.0 ps under
   sign-off's, because the reference register of its port budgets ties with sign-off's pick; TT is
   listed, not judged (`doc/integration.rst`, Read-back check).
