@@ -11,8 +11,12 @@ FLAT_INPUTS := $(FLAT_TOP_BUILD)/8_final.v $(FLAT_TOP_BUILD)/8_final.spef $(FLAT
   $(FLAT_SLICE_BUILD)/8_final.spef
 FLAT_CASES := tests/cases/flat_timing
 
+# The top's hand-off constraints of each mode at SS and FF, with sign-off's port budgets as numbers
+FLAT_SDC = $(HANDOFF)/dir_top_$(1)_$(2).sdc
+FLAT_SDC_FILES = $(foreach mode,$(FLAT_MODES),$(call FLAT_SDC,$(mode),SS) $(call FLAT_SDC,$(mode),FF))
+
 # One session a mode and corner, with its own thread count in place of the layout's
-flat_exec = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_BUILD=$(FLAT_TOP_BUILD) FLAT_SLICE_BUILD=$(FLAT_SLICE_BUILD) \
+flat_exec = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(call FLAT_SDC,$(1),$(2)) FLAT_TOP_BUILD=$(FLAT_TOP_BUILD) FLAT_SLICE_BUILD=$(FLAT_SLICE_BUILD) \
   FLAT_OUT=$(FLAT_DIR) $(PNR_TIMER) $(PNR) -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
   > $(FLAT_DIR)/logs/$(1)_$(2).log 2>&1
 
@@ -27,11 +31,15 @@ for mode in $(FLAT_MODES); do \
 done
 endef
 
-# The final netlists and parasitics are read as they stand: naming them as prerequisites would let
-# make rerun the layout. The slow and fast sessions run side by side, two at a time.
+# The final netlists, parasitics and hand-off constraints are read as they stand: naming them as
+# prerequisites would let make rerun the layout or sign-off. The slow and fast sessions run side by
+# side, two at a time.
 flat-timing:
 	@for file in $(FLAT_INPUTS); do \
 	  test -f $$file || { echo "flat timing: FAIL, no $$file"; exit 1; }; \
+	done
+	@for file in $(FLAT_SDC_FILES); do \
+	  test -f $$file || { echo "flat timing: FAIL, no $$file (make handoff-sdc writes it after sign-off)"; exit 1; }; \
 	done
 	@mkdir -p $(FLAT_DIR)/logs
 	@rm -f $(FLAT_DIR)/logs/*.status $(FLAT_DIR)/summary.tsv
