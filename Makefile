@@ -110,7 +110,8 @@ ci-report:
 # project's own checks. Every step runs, and the target fails if any of them failed.
 SIGNOFF_THREADS ?= 6
 # SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv, and --release adds the
-# release bars
+# release bars. They don't go together: a release run compares the figures with that file, so the
+# figures are recorded in a run of their own first.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory synth" \
@@ -120,11 +121,11 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory check-floorplan-slice check-floorplan-top" \
   "$(MAKE) --no-print-directory checks" \
   "$(MAKE) --no-print-directory check-scan check-scan-fails" \
-  "$(MAKE) --no-print-directory flat-timing flat-timing-fails" \
   "$(MAKE) --no-print-directory checks-extra" \
   "$(MAKE) --no-print-directory pictures-ir" \
   "$(MAKE) --no-print-directory handoff" \
-  "$(MAKE) --no-print-directory check-handoff check-handoff-fails"
+  "$(MAKE) --no-print-directory check-handoff check-handoff-fails" \
+  "$(MAKE) --no-print-directory flat-timing flat-timing-fails"
 
 signoff:
 	@failed=0; \

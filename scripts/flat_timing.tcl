@@ -36,11 +36,15 @@ foreach slice $slices {
   }
 }
 
-# Read the mode's constraints. Port budgets are taken from the tree's mean clock arrival, as in the
-# flow's timing after the clock tree, so the tree counts as built.
-progress "reading constraints/dir_top/$mode.sdc"
+# Read the top's hand-off constraints of this mode and corner. They hold the port budgets as
+# numbers against the register that the top's sign-off picked at this corner. The project's own
+# constraints would pick that register again here, from the mean clock arrival of every register
+# of both levels, the slices' included, and so time the top's ports against other budgets than
+# the ones that the top was signed off and is handed off with.
+set constraints $env(FLAT_SDC)
+progress "reading $constraints"
 set ::clock_tree_built 1
-read_checked_constraints constraints/dir_top/$mode.sdc
+read_checked_constraints $constraints
 set_propagated_clock [all_clocks]
 
 # Read the top's parasitics, then each slice's under its instance
