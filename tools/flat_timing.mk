@@ -35,11 +35,11 @@ endef
 # prerequisites would let make rerun the layout or sign-off. The slow and fast sessions run side by
 # side, two at a time.
 flat-timing:
-	@for file in $(FLAT_INPUTS); do \
-	  test -f $$file || { echo "flat timing: FAIL, no $$file"; exit 1; }; \
-	done
 	@for file in $(FLAT_SDC_FILES); do \
 	  test -f $$file || { echo "flat timing: FAIL, no $$file (make handoff-sdc writes it after sign-off)"; exit 1; }; \
+	done
+	@for file in $(FLAT_INPUTS); do \
+	  test -f $$file || { echo "flat timing: FAIL, no $$file"; exit 1; }; \
 	done
 	@mkdir -p $(FLAT_DIR)/logs
 	@rm -f $(FLAT_DIR)/logs/*.status $(FLAT_DIR)/summary.tsv
@@ -72,3 +72,9 @@ flat-timing-fails:
 	    { echo "flat timing: $$case failed without its own fault"; exit 1; }; \
 	  echo "flat timing: $$case failed, as it must"; \
 	done
+	@rm -rf $(FLAT_DIR)/cases/no_package
+	@if $(MAKE) --no-print-directory flat-timing HANDOFF=$(FLAT_DIR)/cases/no_package > $(FLAT_DIR)/cases/no_package.log 2>&1; then \
+	  cat $(FLAT_DIR)/cases/no_package.log; echo "flat timing: no_package passed, so the check is broken"; exit 1; fi
+	@grep -q '^flat timing: FAIL, no $(FLAT_DIR)/cases/no_package/dir_top_slices_on_SS.sdc' $(FLAT_DIR)/cases/no_package.log || \
+	  { cat $(FLAT_DIR)/cases/no_package.log; echo "flat timing: no_package failed without its own fault"; exit 1; }
+	@echo "flat timing: no_package (no hand-off constraints) failed, as it must"
