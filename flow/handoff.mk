@@ -77,8 +77,8 @@ $(HANDOFF_PICTURES):
 
 # Fingerprint each level's routed database and sign-off's parasitics of it, so that the
 # constraints are written again only when either changes
-HANDOFF_LAYOUT.dir_top := $(TOP_BUILD)/8_final.odb $(HANDOFF_SOURCE.dir_top.spef) $(SLICE_FINAL_VIEWS)
-HANDOFF_LAYOUT.dir_slice := $(SLICE_BUILD)/8_final.odb $(HANDOFF_SOURCE.dir_slice.spef)
+HANDOFF_LAYOUT.dir_top := $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def $(HANDOFF_SOURCE.dir_top.spef) $(SLICE_FINAL_VIEWS)
+HANDOFF_LAYOUT.dir_slice := $(SLICE_BUILD)/8_final.odb $(SLICE_BUILD)/8_final.def $(HANDOFF_SOURCE.dir_slice.spef)
 
 $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level).layout): FORCE
 	@mkdir -p $(@D)
@@ -92,17 +92,32 @@ $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level).layout): FORCE
 # alone, sign-off's parasitics and the project's constraints, as sign-off does. The port budgets
 # then stand as numbers against the register that sign-off picked at that corner, and the package
 # needs no procedure of the sign-off installation. A file with anything but plain SDC stops the build.
+# The functional modes run in OpenROAD, the timer that sign-off uses, whose body of the budget
+# procedure ranks the registers as sign-off does; the layout tool's body picked another register of
+# nearly equal clock arrival at the top's FF corner, which moved setup by 1.6 ps. The scan mode runs
+# in the layout tool: OpenROAD passes no clock through a clock gate whose scan enable is held at 1,
+# so in scan_shift it saw 1,263 of the slice's 6,336 registers and took their mean (354.6 ps at SS,
+# against sign-off's 345.7), while sign-off and the layout tool time every register (record "make
+# signoff, fifth run from a clean clone").
 HANDOFF_BUILD.dir_top := $(TOP_BUILD)
 HANDOFF_BUILD.dir_slice := $(SLICE_BUILD)
-HANDOFF_SDC_INPUTS := scripts/handoff_sdc.tcl scripts/handoff_check_sdc.py flow/common/setup.tcl flow/common/checks.tcl
+HANDOFF_SDC_INPUTS := scripts/handoff_sdc.tcl scripts/handoff_check_sdc.py flow/common/setup.tcl
+HANDOFF_LAYOUT_TOOL_MODES := scan_shift
+HANDOFF_TIMER := openroad -no_splash -threads 1 -exit
+
+# The session of one level, mode and corner, into its log
+handoff_sdc_session = $(if $(filter $(2),$(HANDOFF_LAYOUT_TOOL_MODES)),\
+  HANDOFF_LAYOUT=$(HANDOFF_BUILD.$(1))/8_final.odb $(call pnr_run,scripts/handoff_sdc.tcl,$(3)),\
+  HANDOFF_LAYOUT=$(HANDOFF_BUILD.$(1))/8_final.def $(HANDOFF_TIMER) scripts/handoff_sdc.tcl > $(3) 2>&1 || \
+  { tail -n 25 $(3); exit 1; })
 
 define handoff_sdc_rule
 $(HANDOFF)/$(1)_$(2)_$(3).sdc: constraints/$(1)/$(2).sdc flow/$(1)/settings.tcl $(HANDOFF_SDC_INPUTS) $(HANDOFF_WORK)/$(1).layout
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/sdc $(HANDOFF_WORK)/logs
 	@echo "handoff: writing $$(@F) from constraints/$(1)/$(2).sdc at $(3)"
-	@HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_BUILD=$(HANDOFF_BUILD.$(1)) \
+	@HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
 	  HANDOFF_SPEF=$(HANDOFF_SOURCE.$(1).spef) HANDOFF_SDC=$(HANDOFF_WORK)/sdc/$$(@F) SLICE_VIEWS=$(SLICE_BUILD)/views \
-	  $$(call pnr_run,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$(1)_$(2)_$(3).log)
+	  $$(call handoff_sdc_session,$(1),$(2),$(HANDOFF_WORK)/logs/sdc_$(1)_$(2)_$(3).log)
 	@python3 scripts/handoff_check_sdc.py $(HANDOFF_WORK)/sdc/$$(@F)
 	@cp $(HANDOFF_WORK)/sdc/$$(@F) $$@.part
 	@mv $$@.part $$@
@@ -166,10 +181,9 @@ handoff:
 HANDOFF_READBACK := $(HANDOFF_WORK)/readback
 HANDOFF_CHECK_CORNERS := SS TT FF
 
-# SS and FF are held to 1 ps. At TT the top's port budgets hang on a register whose clock arrival
-# ties with sign-off's pick (0.01 ps apart at the midpoint), and the other of the two can be taken,
-# which moved setup by 2 ps, so TT is read back and listed
-HANDOFF_JUDGED_CORNERS := SS FF
+# Every corner is held to 1 ps. TT was listed and not judged while the layout tool wrote the
+# functional modes' files, whose register for the top's port budgets tied with sign-off's pick at TT
+HANDOFF_JUDGED_CORNERS := SS TT FF
 HANDOFF_READBACK_REPORTS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
   $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_READBACK)/$(level)_$(mode)_$(corner).rpt)))
 

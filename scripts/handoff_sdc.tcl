@@ -1,9 +1,14 @@
 # Hand-off constraints of one level, mode and corner
+#
+# The constraints take their port budgets from the sign-off installation's at_mean_arrival, which
+# has one body for OpenROAD and another for tools that lack OpenSTA's inner commands. The make rule
+# runs this script in OpenROAD, which reads the routed layout as DEF as sign-off does, for the
+# functional modes, and in the layout tool, which reads its database, for the scan mode; the rule
+# says why (record "make signoff, fifth run from a clean clone").
 
 set level $env(HANDOFF_LEVEL)
 set mode $env(HANDOFF_MODE)
 set tag $env(HANDOFF_CORNER)
-set build $env(HANDOFF_BUILD)
 set parasitics $env(HANDOFF_SPEF)
 set out $env(HANDOFF_SDC)
 set started [clock milliseconds]
@@ -18,8 +23,12 @@ progress "$level $mode at $tag, reading the kit and the routed database"
 set timing_corners [list [dict get {SS slow TT typical FF fast} $tag]]
 source flow/$level/settings.tcl
 source flow/common/setup.tcl
-source flow/common/checks.tcl
-read_db $build/8_final.odb
+set layout $env(HANDOFF_LAYOUT)
+if {[file extension $layout] eq ".def"} {
+  read_def $layout
+} else {
+  read_db $layout
+}
 
 # Read sign-off's parasitics ahead of the constraints, as sign-off does, so that the clock
 # arrivals behind each reference register are the ones it timed
@@ -28,7 +37,24 @@ read_spef $parasitics
 
 progress "reading constraints/$level/$mode.sdc"
 set ::clock_tree_built 1
-read_checked_constraints constraints/$level/$mode.sdc
+# The layout flow and sign-off check the constraints in full; here a name that matches nothing
+# or a command left empty stops the file
+utl::teeStringBegin
+read_sdc constraints/$level/$mode.sdc
+set messages [utl::teeStringEnd]
+set unmatched 0
+foreach line [split $messages "\n"] {
+  if {[string match {\[WARNING STA-1122\]*} $line]} {
+    continue
+  }
+  if {[regexp {^\[WARNING STA-\d+\] .*(not found|does nothing|matches nothing|no such)} $line]} {
+    puts "handoff sdc: $line"
+    incr unmatched
+  }
+}
+if {$unmatched > 0} {
+  error "handoff sdc: $unmatched names or commands in constraints/$level/$mode.sdc match nothing"
+}
 set_propagated_clock [all_clocks]
 
 # Write the constraints as the timer holds them, every budget a number
