@@ -8,8 +8,8 @@ clocks, an asynchronous reset, a regulator for VDD_DIR with a power-good signal,
 grid and a tester for its 20 scan chains. This document gives what you need to build those and to
 check the block in its place from the hand-off package alone.
 
-Figures marked "fourth make signoff" come from the fourth ``make signoff`` run on commit ba643d5,
-the run that the README cites. Every timing figure of a path through an SRAM rests on the kit's
+Figures marked "fifth make signoff" come from the fifth ``make signoff``, the release run on
+commit 4163f77, which the README cites. Every timing figure of a path through an SRAM rests on the kit's
 ``fakeram7_128x64`` and ``fakeregfile_128x64`` models, which have typical-only timing, and every IR
 figure rests on an estimated 3 mW per macro. Both kinds are estimates and are marked so below.
 
@@ -116,16 +116,19 @@ Read-back check
 runs one timing session that reads only the package's netlist, parasitics and SDC of that corner,
 the slice's LEF and Liberty for the top, and the kit's own standard-cell and SRAM views and LEFs.
 It then compares each session's worst setup and hold slack with the figure of the same mode and
-corner in the last sign-off report of that level. It fails when a figure at SS or FF differs by
+corner in the last sign-off report of that level. It fails when a figure at SS, TT or FF differs by
 more than 1 ps, when a session ends without a result, or when the package lacks a file.
 ``make check-handoff-fails`` shows it failing on a package with one input delay moved by 50 ps and
 on one without its SPEF.
 
-TT is read back and listed but not held to 1 ps. At TT the top's port budgets hang on a register
-whose clock arrival ties with the register that sign-off picks (their midpoints lie 0.01 ps
-apart), and the two differ by 1.9 ps in late arrival, so the top's setup at TT reads 2 ps under
-sign-off's. The package of the fourth ``make signoff`` read back as follows, in ps (worst of the
-three modes where they agree; SRAM paths are estimates).
+The SDC files of ``slices_on`` and ``slices_off`` are written in OpenROAD, the timer that sign-off
+uses, so that each port budget hangs on the register that sign-off picked. Written by the layout
+tool, whose version of the budget procedure ranks registers of nearly equal clock arrival
+otherwise, the top's files at FF named another register and read setup back 1.6 ps under
+sign-off's. The ``scan_shift`` files are written by the layout tool, because OpenROAD passes no
+clock through a clock gate whose scan enable is held at 1 and so leaves most registers out of the
+mean in that mode. The package of the release run (``make signoff``, fifth run, commit 4163f77)
+read back as follows, in ps; SRAM paths are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -139,51 +142,51 @@ three modes where they agree; SRAM paths are estimates).
      - Hold, read back
      - Hold, sign-off
    * - ``dir_top``
-     - ``slices_on``
+     - ``slices_on``, ``slices_off``
      - SS
-     - 17.403
-     - 17.979
-     - 28.492
-     - 28.490
-   * - ``dir_top``
-     - ``slices_off``
-     - SS
-     - 20.983
-     - 21.074
-     - 28.492
-     - 28.490
+     - 31.257
+     - 31.216
+     - 26.016
+     - 26.015
    * - ``dir_top``
      - ``scan_shift``
      - SS
-     - 833.548
-     - 833.510
-     - 28.492
-     - 28.490
+     - 842.073
+     - 842.045
+     - 26.016
+     - 26.015
+   * - ``dir_top``
+     - ``slices_on``, ``slices_off``
+     - TT
+     - 175.501
+     - 175.693
+     - 15.737
+     - 15.737
+   * - ``dir_top``
+     - ``scan_shift``
+     - TT
+     - 897.115
+     - 897.088
+     - 15.737
+     - 15.737
    * - ``dir_top``
      - ``slices_on``, ``slices_off``
      - FF
-     - 238.962
-     - 239.040
-     - 10.852
-     - 10.855
+     - 251.213
+     - 251.385
+     - 10.180
+     - 10.180
    * - ``dir_top``
      - ``scan_shift``
      - FF
-     - 920.439
-     - 920.403
-     - 10.852
-     - 10.855
-   * - ``dir_top``
-     - ``slices_on``, ``slices_off``
-     - TT (listed)
-     - 160.013
-     - 161.996
-     - 17.489
-     - 17.490
+     - 924.079
+     - 924.070
+     - 10.180
+     - 10.180
    * - ``dir_slice``
      - ``slices_on``, ``slices_off``
      - SS
-     - 19.311
+     - 18.714
      - 18.777
      - 26.346
      - 26.347
@@ -195,12 +198,35 @@ three modes where they agree; SRAM paths are estimates).
      - 26.346
      - 26.347
    * - ``dir_slice``
-     - every mode
+     - ``slices_on``, ``slices_off``
+     - TT
+     - 114.143
+     - 114.061
+     - 14.680
+     - 14.683
+   * - ``dir_slice``
+     - ``scan_shift``
+     - TT
+     - 3,714.213
+     - 3,714.062
+     - 14.680
+     - 14.683
+   * - ``dir_slice``
+     - ``slices_on``, ``slices_off``
      - FF
-     - 159.415 (``scan_shift`` 3,759.415)
-     - 159.208 (3,759.208)
+     - 159.198
+     - 159.208
      - 10.168
      - 10.167
+   * - ``dir_slice``
+     - ``scan_shift``
+     - FF
+     - 3,759.415
+     - 3,759.208
+     - 10.168
+     - 10.167
+
+The largest difference is 0.54 ps, the slice's setup at SS in ``scan_shift``.
 
 
 Clocks
@@ -218,7 +244,7 @@ again.
 In scan shift your tester drives both clocks at 100 MHz, in phase.
 
 Balance your tree to the block's clock insertion delay, the mean clock arrival at its registers
-from the clock port (fourth make signoff, sign-off ``clocks``).
+from the clock port (fifth make signoff, sign-off ``clocks``).
 
 .. list-table::
    :header-rows: 1
@@ -229,19 +255,19 @@ from the clock port (fourth make signoff, sign-off ``clocks``).
      - TT
      - FF
    * - ``clk_core``, ``dir_top``
-     - 835.7 ps
-     - 600.6 ps
-     - 463.8 ps
+     - 809.5 ps
+     - 580.3 ps
+     - 447.7 ps
    * - ``clk_cfg``, ``dir_top``
-     - 770.0 ps
-     - 527.1 ps
-     - 391.8 ps
+     - 749.6 ps
+     - 513.0 ps
+     - 381.6 ps
    * - ``clk_core``, ``dir_slice`` alone
      - 345.7 ps
      - 242.9 ps
      - 184.4 ps
 
-The same run gives a clock skew of 44.4 ps over the top's registers and 27.6 ps over its port
+The same run gives a clock skew of 53.9 ps over the top's registers and 36.1 ps over its port
 registers, at SS.
 
 
@@ -539,7 +565,7 @@ layout), so a smaller pad gives a higher drop than the one reported.
 
 The static drop limit is 3% at 1.25 times peak power, which is 2.4% at peak. Of that, the top's
 grid from bump to slice pin takes 1.6% and each slice's own grid 0.8%. Peak is four slices at one
-lookup per cycle with every line shared by 16 hosts. The fourth make signoff gives the following
+lookup per cycle with every line shared by 16 hosts. The fifth make signoff gives the following
 drops at peak, all estimates. The slice's figures are its own grid, fed at its M6 pins.
 
 .. list-table::
@@ -550,14 +576,14 @@ drops at peak, all estimates. The slice's figures are its own grid, fed at its M
      - Drop
      - Where
    * - VDD, top
-     - 1.53%
+     - 1.43%
      - at head buffer 2
    * - VDD_DIR, top
      - 1.18%
      - at ``u_slice0``
    * - VSS, top
-     - 1.41%
-     - at head buffer 2
+     - 1.38%
+     - at ``u_slice3``
    * - VDD_DIR, slice's own grid
      - 0.48%
      - at the slice's VDD pins
@@ -565,7 +591,7 @@ drops at peak, all estimates. The slice's figures are its own grid, fed at its M
      - 0.46%
      - at the slice's VSS pins
 
-The power run of the same sign-off gives 489.3 mW for the block at peak, the slices' 107.0 mW each
+The power run of the same sign-off gives 488.7 mW for the block at peak, the slices' 107.0 mW each
 included, also an estimate.
 
 
@@ -587,7 +613,7 @@ Every register is an ASAP7 ``SDFH`` scan flip-flop. The block has 20 chains, shi
 ``scan_en`` while ``scan_mode`` is high. While ``scan_mode`` is high every clamp is open, so the
 slice chains reach ``scan_out``, and ``pwr_dir_en`` is high whatever the registers hold. The slice
 chains need VDD_DIR, so start shifting only after your regulator shows power-good. The lengths
-below come from the scan check of the fourth make signoff, which shifted a pattern through every
+below come from the scan check of the fifth make signoff, which shifted a pattern through every
 chain of the routed netlists.
 
 .. list-table::

@@ -331,3 +331,23 @@ count. Area is the cell area without macros. The last column names the run's rec
      - 0
      - 5,543
      - Slice sign-off with the release bars
+   * - flat timing with the top's hand-off constraints, wider straps
+     - both
+     - flat
+     - +16.1
+     - 0
+     - +10.3 (FF)
+     - 
+     - 
+     - 
+     - Flat timing on the wider head buffer straps
+   * - fifth make signoff, clean clone, release bars
+     - both
+     - signoff
+     - +18.8 / +31.2
+     - 0
+     - +10.2 / +10.2 (FF)
+     - not kept
+     - 0
+     - 5,543 / 9,798
+     - make signoff, fifth run from a clean clone
