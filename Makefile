@@ -107,7 +107,8 @@ ci-report:
 	[ $$failed -eq 0 ]
 
 # Sign-off from a clean checkout: both levels to GDS, the sign-off command on each, then the
-# project's own checks. Every step runs, and the target fails if any of them failed.
+# project's own checks. Every step runs, and the target fails if any of them failed. A missing
+# program or Python module stops the run before its first step.
 SIGNOFF_THREADS ?= 6
 # SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv, and --release adds the
 # release bars. They don't go together: a release run compares the figures with that file, so the
@@ -127,7 +128,7 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory check-handoff check-handoff-fails" \
   "$(MAKE) --no-print-directory flat-timing flat-timing-fails"
 
-signoff:
+signoff: check-prerequisites
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \

@@ -1,6 +1,7 @@
-# Power intent, slice channels and bump feed points of the routed top
+# Power intent, slice channels and bump feed points of the routed top, and the prerequisites of make signoff
 
 .PHONY: checks-extra check-upf check-upf-fails check-channels check-channels-fails bump-sources bump-sources-fails ir-map-fails
+.PHONY: check-prerequisites check-prerequisites-fails
 
 CHECKS_EXTRA_DIR := $(BUILD)/checks_extra
 CHECKS_EXTRA_TOP := $(BUILD)/dir_top
@@ -77,7 +78,8 @@ bump-sources-fails:
 	$(call expect_each_failure,bump-sources-fails,python3 scripts/bump_sources.py --def $(BUMP_CASES)/top.def \
 	  --sites $$case --out $(CHECKS_EXTRA_DIR)/bump_case.toml,$(BUMP_BAD_CASES),^bump_sources: .*(strap|cannot be read))
 
-checks-extra: check-upf check-upf-fails check-channels check-channels-fails bump-sources bump-sources-fails ir-map-fails
+checks-extra: check-upf check-upf-fails check-channels check-channels-fails bump-sources bump-sources-fails ir-map-fails \
+  check-prerequisites-fails
 
 # The IR map must refuse a voltage file that it cannot read
 IR_MAP_CASES := $(sort $(wildcard tests/cases/ir_map/*.csv))
@@ -87,3 +89,23 @@ ir-map-fails:
 	$(call expect_each_failure,ir-map-fails,python3 scripts/ir_map.py --net VDD --voltage $$case \
 	  --def $(CHECKS_EXTRA_TOP)/8_final.def --limits signoff/dir_top.limits.toml --title case \
 	  --out $(CHECKS_EXTRA_DIR)/ir_map_case.png,$(IR_MAP_CASES),^ir_map: FAIL)
+
+# Programs and Python modules that the steps of make signoff call: the installed tools from tools/,
+# the sign-off command and what its run logs show it starting, and OpenROAD for the hand-off
+# constraints. Debian's essential utilities (sed, grep, cmp, sha256sum and the like) are left out.
+PREREQUISITE_PROGRAMS := signoff openroad klayout yosys yosys-abc verilator cc
+PREREQUISITE_PYTHON := python3
+PREREQUISITE_MODULES := tkinter tomllib numpy matplotlib
+PREREQUISITE_CHECK = sh scripts/check_prerequisites.sh --python $(PREREQUISITE_PYTHON) \
+  $(addprefix --program ,$(PREREQUISITE_TOOLS) $(PREREQUISITE_PROGRAMS)) $(addprefix --module ,$(PREREQUISITE_MODULES))
+
+check-prerequisites:
+	@$(PREREQUISITE_CHECK)
+
+# The check must name a module that no interpreter has
+PREREQUISITE_MISSING_MODULE := dir_missing_module
+PREREQUISITE_MISSING_VERDICT := ^check_prerequisites: FAIL.* no Python module $(PREREQUISITE_MISSING_MODULE) in /
+
+check-prerequisites-fails:
+	$(call expect_each_failure,check-prerequisites-fails,$(PREREQUISITE_CHECK) \
+	  --module $$case,$(PREREQUISITE_MISSING_MODULE),$(PREREQUISITE_MISSING_VERDICT))

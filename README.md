@@ -142,15 +142,31 @@ sign-off's size check passes at both levels.
 | `make synth` | synthesis of both levels into `build/synth/` |
 | `make layout` | both levels from netlist to GDS, and the slice's LEF and Liberty views |
 | `make checks`, `make check-scan` | the project's own clamp, reset, clamp-structure and scan shift checks |
-| `make model`, `make model-queues` | the Murphi protocol models (outside CI; needs Debian's `rumur`), and the head queue throughput model |
+| `make model`, `make model-queues` | the Murphi protocol models (outside CI; needs `rumur`, see Installing), and the head queue throughput model |
 | `make flat-timing`, `make checks-extra` | flat timing of both levels; the UPF, channel, bump feed and IR map checks |
 | `make pictures-ir`, `make handoff`, `make check-handoff` | the IR maps from the last sign-off runs; the hand-off package in `build/handoff`; its read-back against the sign-off figures |
 | `make signoff` | both levels from a clean checkout to GDS, then the sign-off command on each level and the project's own checks |
 
-The IR maps need Python's `matplotlib` (`pip install matplotlib`). The project needs the machine's
-`signoff` command, which is its sign-off, and the four tools that
-`tools/README.rst` names for synthesis, place and route, simulation and equivalence, with
-OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`. Everything tool-specific is in `tools/`.
+What the project needs from the machine, and how to install what is missing, is under Installing
+below. Everything tool-specific is in `tools/`.
 `build/` may be a link to a folder elsewhere. The specification is `doc/spec.rst`, ports and
 registers are in `doc/interface.rst`, the reviews in `doc/design_review.rst`, and the hand-off in
 `doc/integration.rst`.
+
+## Installing
+
+The project needs the machine's `signoff` command, which is its sign-off, the four tools that
+`tools/README.rst` names for synthesis, place and route, simulation and equivalence, OpenROAD,
+Yosys, KLayout and Verilator, and OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`. A fresh
+machine has all of these, but its `python3`, the first on `PATH`, which runs every script of the
+project, lacks `matplotlib` for the IR maps, and Debian's `rumur` for the protocol models is not
+installed:
+
+```sh
+python3 -m pip install matplotlib
+apt-get update && apt-get install -y rumur
+```
+
+`make signoff` first runs `make check-prerequisites`, which names every program and Python module
+that its steps need and cannot find, and stops. CI's steps need neither package, and `.ci/run`
+installs the few that they do need when they are missing.
