@@ -1,7 +1,7 @@
 # Power intent, slice channels and bump feed points of the routed top, and the prerequisites of make signoff
 
 .PHONY: checks-extra check-upf check-upf-fails check-channels check-channels-fails bump-sources bump-sources-fails ir-map-fails
-.PHONY: check-prerequisites check-prerequisites-fails
+.PHONY: check-prerequisites check-prerequisites-fails clock-power clock-power-fails
 
 CHECKS_EXTRA_DIR := $(BUILD)/checks_extra
 CHECKS_EXTRA_TOP := $(BUILD)/dir_top
@@ -79,7 +79,7 @@ bump-sources-fails:
 	  --sites $$case --out $(CHECKS_EXTRA_DIR)/bump_case.toml,$(BUMP_BAD_CASES),^bump_sources: .*(strap|cannot be read))
 
 checks-extra: check-upf check-upf-fails check-channels check-channels-fails bump-sources bump-sources-fails ir-map-fails \
-  check-prerequisites-fails
+  check-prerequisites-fails clock-power clock-power-fails
 
 # The IR map must refuse a voltage file that it cannot read
 IR_MAP_CASES := $(sort $(wildcard tests/cases/ir_map/*.csv))
@@ -109,3 +109,21 @@ PREREQUISITE_MISSING_VERDICT := ^check_prerequisites: FAIL.* no Python module $(
 check-prerequisites-fails:
 	$(call expect_each_failure,check-prerequisites-fails,$(PREREQUISITE_CHECK) \
 	  --module $$case,$(PREREQUISITE_MISSING_MODULE),$(PREREQUISITE_MISSING_VERDICT))
+
+# Clock network power of each level, from its last sign-off power report
+CLOCK_POWER := python3 scripts/clock_power.py
+CLOCK_POWER_CASES := tests/cases/clock_power
+
+clock-power:
+	@for level in dir_slice dir_top; do \
+	  $(CLOCK_POWER) --instances $(BUILD)/signoff/$$level/power/instances.tsv \
+	    --groups $(BUILD)/signoff/$$level/power/clocks.log --level $$level || exit 1; \
+	done
+
+# The sum must refuse a table or group log that it cannot read
+clock-power-fails:
+	@$(CLOCK_POWER) --instances $(CLOCK_POWER_CASES)/instances.tsv --groups $(CLOCK_POWER_CASES)/clocks.log --level case
+	$(call expect_each_failure,clock-power-fails,$(CLOCK_POWER) --instances $$case \
+	  --groups $(CLOCK_POWER_CASES)/clocks.log,$(addprefix $(CLOCK_POWER_CASES)/,short_row.tsv unparsed.tsv absent.tsv),^clock_power: FAIL)
+	$(call expect_each_failure,clock-power-fails,$(CLOCK_POWER) --instances $(CLOCK_POWER_CASES)/instances.tsv \
+	  --groups $$case,$(addprefix $(CLOCK_POWER_CASES)/,missing.log truncated.log unknown_line.log),^clock_power: FAIL)

@@ -5,6 +5,7 @@ source flow/dir_top/settings.tcl
 source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/common/clock.tcl
+source flow/common/clock_report.tcl
 source flow/common/reports.tcl
 
 read_db $env(BLOCK_BUILD)/7_route.odb
@@ -40,6 +41,7 @@ write_spef $out/8_final.spef.part
 read_spef $out/8_final.spef.part
 
 report_clock_figures $reports/final_clock.txt
+report_clock_breakdown $reports/final_clock_breakdown.txt
 report_clock_latency -include_internal_latency > $reports/final_clock_latency.txt
 report_clock_skew -include_internal_latency > $reports/final_clock_skew.txt
 report_worst_paths $reports/final_worst_paths.txt 25
