@@ -335,3 +335,102 @@ proc clone_parted_clock_gates {pattern macro_names} {
   global_connect
   puts "clock: $copies clock gate copies for $moved registers parted from their gate by a macro"
 }
+
+# Place a clock buffer fed from a net, and return the net that it drives
+proc place_clock_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# Run repeaters along a row from one x to another, one at most every step, evenly spaced, and
+# return the net that reaches the far end
+proc place_clock_repeaters {master name feed from_x to_x y step} {
+  set count [expr {int(ceil(abs($to_x - $from_x) / double($step))) - 1}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {$from_x + ($to_x - $from_x) * $index / ($count + 1)}]
+    set feed [place_clock_buffer $master ${name}_$index $feed $x $y]
+  }
+  return $feed
+}
+
+# Feed the clock pins of a row of hardened blocks from a trunk of their own: repeaters from the
+# port to the middle of the row, then a binary tree that splits the pins by x, each branch point
+# midway between the pins that it feeds, with repeaters on the way. Mirrored branches are equally
+# long and hold as many cells, so every pin is clocked at about the same time, and far earlier
+# than a general tree reaches them.
+proc build_block_trunk {detached port_name cell repeater_um trunk_y_um} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set port [$block findBTerm $port_name]
+  set trunk_y [ord::microns_to_dbu $trunk_y_um]
+  set step [ord::microns_to_dbu $repeater_um]
+
+  # Sort the pins by x
+  set pins [lsort -integer -index 0 [lmap item $detached {
+    set iterm [lindex $item 0]
+    list [lindex [pin_centre $iterm] 0] $iterm
+  }]]
+  set middle [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 0}]] / [llength $pins]}]
+
+  # Buffer the port, and run repeaters from it to the middle of the row
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set net [place_clock_buffer $master clkbuf_trunk_root [$port getNet] [$box xMax] [$box yMin]]
+  set net [place_clock_repeaters $master clkbuf_trunk_0 $net [$box xMax] $middle $trunk_y $step]
+
+  # Split the pins in halves, a branch buffer at the middle of each half, down to single pins
+  set branches [list [list $net $middle $pins]]
+  set level 0
+  while {[llength $branches] > 0} {
+    set next {}
+    foreach branch $branches {
+      lassign $branch feed feed_x group
+      set centre [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 0}]] / [llength $group]}]
+      if {[llength $group] == 1} {
+        set iterm [lindex $group 0 1]
+        $iterm connect $feed
+        puts [format "clock: %s/%s on the trunk, %d branch levels from %s" \
+          [[$iterm getInst] getName] [[$iterm getMTerm] getName] $level $port_name]
+        continue
+      }
+      set name clkbuf_trunk_${level}_[llength $next]
+      set feed [place_clock_repeaters $master ${name}_repeater $feed $feed_x $centre $trunk_y $step]
+      set net [place_clock_buffer $master $name $feed $centre $trunk_y]
+      set half [expr {[llength $group] / 2}]
+      lappend next [list $net $centre [lrange $group 0 [expr {$half - 1}]]] \
+        [list $net $centre [lrange $group $half end]]
+    }
+    set branches $next
+    incr level
+  }
+  set cells [llength [lmap inst [$block getInsts] {
+    expr {[string match clkbuf_trunk* [$inst getName]] ? 1 : [continue]}
+  }]]
+  puts "clock: trunk of $cells cells from $port_name to [llength $pins] block clock pins"
+}
+
+# Keep clock cells placed by hand where they stand, with their nets, through the tree builder
+# and later repairs, which otherwise move and rebuild them
+proc keep_clock_cells {pattern} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    incr count
+  }
+  puts "clock: $count clock cells kept as placed"
+}

@@ -40,6 +40,11 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/8_final.spef.part
 read_spef $out/8_final.spef.part
 
+# Read the constraints again on the extracted clocks, so that each port budget counts from the
+# register nearest the extracted mean arrival, as in sign-off
+read_checked_constraints $env(SDC_FILES)
+set_propagated_clock [all_clocks]
+
 report_clock_figures $reports/final_clock.txt
 report_clock_breakdown $reports/final_clock_breakdown.txt
 report_clock_latency -include_internal_latency > $reports/final_clock_latency.txt

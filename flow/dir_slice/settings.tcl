@@ -95,9 +95,10 @@ set clock_max_skew 30
 # Leaf clusters at most this wide, in um. Wider ones straddled macro columns, whose M4 blockage
 # sent leaf wires round the columns and clocked some registers 100 ps late.
 set clock_cluster_diameter 10
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set macro_clock_buffer BUFx8_ASAP7_75t_R
+# LVT clock cells: RVT ones took 60 to 85 ps a stage at SS, and leak little at this count
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_L
 # Each SRAM's clock buffer is fed three levels above its nearest register leaf, which clocks the SRAM
 # about 40 to 60 ps before its registers: the read path into the decoders, the slice's longest,
 # gains that much, and hold into the SRAM pins is repaired.
@@ -107,8 +108,8 @@ set macro_clock_levels 3
 set setup_margin 10
 set hold_margin 10
 
-# Setup margin of the repair on routed wires; sign-off read port paths of the slice about 10 ps
-# worse than the flow's own extraction
+# Setup margin of the repair on routed wires. Sign-off's extraction read the slice's input port
+# paths up to 6 ps worse than the flow's own (record "Top timing, flow against sign-off").
 set routed_setup_margin 15
 set routed_repair_rounds 6
 

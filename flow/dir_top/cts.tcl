@@ -18,10 +18,17 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_wire_rc -clock -layer $clock_rc_layer
 
 # Build the register tree with the head buffers' clock pins off it, then hang them on its leaves.
-# Left on, they get a macro tree of their own that clocks them apart from their registers. The
-# slices stay on the tree, which balances them by the clock latency that their timing views give.
+# Left on, they get a macro tree of their own that clocks them apart from their registers.
 # Skew that the tree lends to late paths stays within the bound, and the tree is kept as built.
 set macro_clocks [detach_clock_pins $macro_masters $macro_clock_pins]
+
+# Feed the slices from a trunk of their own, placed before the tree and kept through it. The tree
+# then balances the registers against the trunk and the latency that the slices' timing views give.
+set slice_clocks [detach_clock_pins $trunk_masters [list $trunk_pin]]
+build_block_trunk $slice_clocks $trunk_port $trunk_buffer $trunk_repeater_um $trunk_y_um
+detailed_placement
+keep_clock_cells clkbuf_trunk*
+set_net_routing -layers $trunk_layers [get_nets clkbuf_trunk*]
 clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_max_diameter $clock_cluster_diameter
 attach_clock_pins $macro_clocks $macro_clock_buffer $macro_clock_levels

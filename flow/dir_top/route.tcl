@@ -23,8 +23,14 @@ detailed_route \
   -verbose 1
 
 # Repair timing on the extracted wires where the router has a step of its own for it, which
-# the make include names; it reroutes what it changes and keeps a round only where it gains
+# the make include names; it reroutes what it changes and keeps a round only where it gains. The
+# constraints are read again on the extracted clocks first, so that each port budget counts from
+# the register nearest the extracted mean arrival, as in sign-off.
 if {[info exists env(ROUTE_HOOK)] && $env(ROUTE_HOOK) != ""} {
+  set_extraction_rules_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_checked_constraints $env(SDC_FILES)
+  set_propagated_clock [all_clocks]
   source $env(ROUTE_HOOK)
 } else {
   puts "route: no repair on the routed wires"

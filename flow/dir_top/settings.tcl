@@ -120,30 +120,41 @@ set clock_max_skew 30
 
 # Leaf clusters at most this wide, in um, so that none straddles a block or buffer that blocks M4
 set clock_cluster_diameter 10
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set macro_clock_buffer BUFx8_ASAP7_75t_R
+# LVT clock cells: RVT ones took 60 to 85 ps a stage at SS, and leak little at this count
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_clock_levels 1
 
-# clk_cfg's tree is delayed at its root to meet clk_core's, by hold buffers of about 70 ps each
-# at the slow corner, then by buffers of about 20 ps
+# Slice clock trunk: repeaters from the port to the middle of the slice row just north of it, then
+# a buffer between each pair of slices, so that all four pins are clocked together and early
+set trunk_masters {dir_slice}
+set trunk_pin clk_core
+set trunk_port clk_core
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_repeater_um 120
+set trunk_y_um 138
+set trunk_layers M6-M7
+
+# clk_cfg's tree is delayed at its root to meet clk_core's, by hold buffers of about 50 ps each
+# at the slow corner, then by plain buffers. They are LVT like the trees, since an RVT chain that
+# met clk_core at SS left clk_cfg 63 ps early at FF.
 set delayed_clock clk_cfg
 set reference_clock clk_core
-set clock_delay_cell HB4xp67_ASAP7_75t_R
-set clock_delay_stage 70
-set clock_trim_cell BUFx2_ASAP7_75t_R
+set clock_delay_cell HB4xp67_ASAP7_75t_L
+set clock_delay_stage 50
+set clock_trim_cell BUFx2_ASAP7_75t_L
 
-# clk_core's long trunk reads about 60 ps later on the placement's estimated wires than once routed,
-# while clk_cfg's short one stays, so clk_cfg is aimed this far short of clk_core at the tree
-set clock_delay_offset -50
+# Both trees read about 20 ps earlier once routed, so clk_cfg is aimed at clk_core's mean itself
+set clock_delay_offset 0
 
 # Timing repair after the tree, in ps
 set setup_margin 10
 set hold_margin 10
 
-# Setup margin of the repair on routed wires; sign-off read port paths of the slice about 10 ps
-# worse than the flow's own extraction
-set routed_setup_margin 15
+# Setup margin of the repair on routed wires. Sign-off's extraction read paths launched in a slice
+# up to 24 ps worse than the flow's own (record "Top timing, flow against sign-off").
+set routed_setup_margin 25
 set routed_repair_rounds 6
 
 # Routing: capacity kept back on every signal layer for the detailed router
