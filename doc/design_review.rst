@@ -3,7 +3,8 @@ Design review
 
 The specification was reviewed twice before design work, by working concrete cases through it.
 Rows DR-1 to DR-11 come from the first review and SR-1 to SR-6 from the second. Rows MF-1 to MF-3
-come from the protocol models, and RN-1 from the runs of the finished design. Every fault in the
+come from the protocol models, RN-1 from the runs of the finished design, and CR-1 to CR-6 from
+the review of the changed clock plan. Every fault in the
 first table held for the specification as first written and is fixed in the current one, except
 MF-3, which the slice cannot fix. The changed plan
 was reviewed again, and its findings are in the second table. A model run named below is recorded
@@ -314,3 +315,75 @@ through in the same way, with its figures from the top bench and a model of the 
        stays open.
      - top bench, workload run at seeds 1 to 32, and ``model/head_queues.py`` (record "Workload
        throughput")
+
+Review of the clock plan
+------------------------
+
+The clock trees of both levels were rebuilt to cut the insertion delay (specification, Clock
+trees). The changed clocking section was reviewed in the same way, against a trial layout of the
+new trees, by working each mode and corner, scan shift through the clock gates, the alignment of
+``clk_cfg``, hold at FF across the boundary, the clamps' release path and the sign-off clock checks.
+The trunk, the switched domain, the clamp and reset paths, hold at FF, scan shift and the clock
+checks passed. The faults below were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - CR-1
+     - ``clk_cfg``'s root delay was a chain of RVT hold buffers, aimed at ``clk_core``'s mean at SS
+       alone. The chain shrinks by 2.03 from SS to FF and the LVT trees by 1.57, so ``clk_cfg``
+       met ``clk_core`` within 7 ps at SS but came 44 ps early at TT and 63 ps early at FF.
+     - medium
+     - The delay cells are LVT like the trees. The gap at each corner is in the final clock
+       report.
+     - final clock report at SS, TT and FF (record "Clock trees, release 1.1")
+   * - CR-2
+     - The top's side of ``u_slice0/req_ready`` to ``g_channel[0].u_link.slice_req_data`` takes
+       about 697 ps of the 600 ps that the top's side of a slice path is allowed (clamp, logic
+       and three hold buffers). It closes only because the slice delivers ``req_ready`` 223 ps
+       after its registers, well inside its 370 ps.
+     - medium
+     - None in this release, since the RTL is frozen. The split of 600 and 400 ps is a planning
+       budget, and sign-off times every path whole with the slices' views. A slice change that
+       used its whole budget on ``req_ready`` would fail at the top, so the slice's views must be
+       timed with the top before any such change.
+     - sign-off ``slack`` at both levels and flat timing
+   * - CR-3
+     - The specification said that the top's registers are balanced to the slice's insertion delay
+       from its view. The view's shorter arc is set by the slice's SRAMs, not its registers, so
+       balancing to the arcs' middle would clock the top about 18 ps before the slices' registers.
+       The builder in fact balanced to within 10 ps of the slices' mean register arrival.
+     - low
+     - Specification reworded. The offset between the top's mean and the slices' mean, each from
+       the port, is in the run record at SS and FF.
+     - record "Clock trees, release 1.1"
+   * - CR-4
+     - The integration notes gave the release 1.0 insertion delays (``clk_core`` 809.5 ps at SS).
+       An integrator who balances to them with the new trees clocks the port registers about
+       245 ps late, which breaks hold at the block's outputs.
+     - medium
+     - The notes' clock table and skew figures come from the release 1.1 sign-off run.
+     - release 1.1 run, sign-off ``clocks``
+   * - CR-5
+     - The specification said every clock cell is LVT. The clock gates keep the threshold that
+       repair gives them (at the top 624 SLVT, 229 LVT and 91 RVT), so their delay scales
+       differently across corners from the buffers'.
+     - low
+     - Specification corrected. The gated and free registers stay within sign-off's skew bounds
+       at every corner.
+     - sign-off ``clocks`` at both levels
+   * - CR-6
+     - Every mode holds ``scan_en`` by case analysis (0 in the functional modes, 1 in
+       ``scan_shift``), so no mode times the clock gates' test enables or the flops' scan enables.
+       An estimate gives about 350 ps from the port to slice 3 against a 10 ns cycle.
+     - low
+     - None in this release. Freeing ``scan_en`` in ``scan_shift`` would let every clock gate's
+       test enable toggle in that mode and change the constraints that sign-off judges. Listed as
+       open in the README.
+     - not covered

@@ -881,6 +881,61 @@ scan flip-flop has one.
 Setup uncertainty is 30 ps on ``clk_core`` and 60 ps on ``clk_cfg``. Hold uncertainty is 8 ps.
 Setup and hold are signed off at SS (0.63 V, 100 C) and at FF, with 5% OCV.
 
+Clock trees
+~~~~~~~~~~~
+
+Both clocks enter on the west edge, ``clk_core`` at y = 147.5 um, level with the north band, and
+``clk_cfg`` beside it. The slice row runs from x = 28 um to x = 650 um, and each slice's clock pin
+sits on its north edge above its centre, at x = 114, 270, 425 and 581 um. The farthest slice pin
+is therefore 580 um from the port, and the clock's insertion delay at the top is set by how fast
+that distance is covered and by the slice's own tree behind its pin.
+
+Every buffer and delay cell of the trees is LVT. RVT buffers at SS took 60 to 85 ps a stage, and
+the clock buffers are too few for their leakage to count. The clock gates and flops keep the
+threshold that synthesis and repair give them, which for most clock gates is SLVT.
+
+``clk_core`` at the top has two parts below one root buffer (BUFx24) at the port.
+
+- The slice trunk feeds the four slice clock pins and nothing else. BUFx16f repeaters run every
+  120 um along y = 138 um, just north of the slice row, to the middle of the row (x = 348 um).
+  There a buffer drives two branch buffers, each midway between the two slices that it feeds
+  (x = 192 and 503 um), and each branch buffer drives its two slice pins over 78 um. Every path
+  from the root to a slice pin has the same six cells and the same 580 um of wire, so the four pins
+  are clocked together, and no other load hangs on the trunk. Its nets are routed on M6 and M7.
+  The trunk is placed by script before the tree is built and kept as placed afterwards.
+- The register tree is built by the tree builder from the same root for the top's registers and
+  clock gates, with BUFx4 to BUFx24 cells, leaf clusters at most 10 um across and a skew limit of
+  30 ps. The builder balances the registers against the trunk and the slices' insertion delay,
+  which it reads from the slice's timing view, and adds whatever delay that balance needs inside
+  the tree. The view's ``max_clock_tree_path`` arc is set by the slice's latest registers and its
+  ``min_clock_tree_path`` arc by its SRAMs, so the middle of the two lies below the slice's mean
+  register arrival. The balance is therefore judged on the layout, by the top's mean register
+  arrival against the slice pin's arrival plus the slice's own mean.
+
+No delay is added to the slices' side. Each head buffer's ``wclk`` and ``rclk`` pins hang on a BUFx8 of their
+own beside the macro, fed one tree level above the register leaf nearest the pins. The same rule
+serves all four buffers, and every head buffer sits at the same place above its slice, so all four
+are clocked at the mean of the registers around them. The tree builder would otherwise put the
+macros on a macro tree of their own, apart from their registers.
+
+``clk_cfg`` has its own tree of 162 registers, about 200 ps deep. It is delayed at its root by a
+chain of LVT cells until the mean arrival at its registers meets that of ``clk_core``'s registers
+at SS, within half a stage. The chain is LVT like the trees, so that the two clocks stay close at
+TT and FF as well. Both trees read about 20 ps earlier once routed than on the placement's
+estimate, so the two are aimed at each other directly.
+
+Inside a slice, ``clk_core`` is one tree from the pin to 6,336 registers, the clock gates and the
+16 SRAMs, with BUFx4 to BUFx12 cells, leaf clusters at most 10 um across, and a skew limit of 30 ps.
+A clock gate whose registers lie on both sides of an SRAM column is copied to each side before the
+tree is built, because a leaf wire round the column's end missed the clock slew limit. Each SRAM's
+clock pin hangs on a BUFx8 of its own, fed three levels above its nearest register leaf, which
+clocks the SRAM 40 to 60 ps before its registers. The read path from the SRAM into the decoders,
+the slice's longest, gains that time, and hold into the SRAM pins is repaired.
+
+In ``scan_shift`` every clock gate passes the clock, since ``scan_en`` is its test enable, and the
+trees are the same. After the tree is built, every clock net, driver and sink is kept as built
+through repair and routing.
+
 
 Power domains and clamps
 ------------------------
