@@ -351,3 +351,53 @@ count. Area is the cell area without macros. The last column names the run's rec
      - 0
      - 5,543 / 9,798
      - make signoff, fifth run from a clean clone
+   * - release layout's clock breakdown, no layout run
+     - both
+     - final
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Clock insertion delay of the release layout
+   * - flow against sign-off on the release top, own timing sessions
+     - top
+     - signoff
+     - +16.1 / +31.2
+     - 0
+     - +10.3 / +10.2 (FF)
+     - 
+     - 
+     - 
+     - Top timing, flow against sign-off
+   * - trunk every 120 um, sign-off slack
+     - top
+     - signoff
+     - +11.4
+     - 0
+     - +11.3 (FF)
+     - not kept
+     - 0
+     - 9,567
+     - Clock trees, release 1.1
+   * - trunk every 80 um at double width, sign-off slack
+     - top
+     - signoff
+     - -3.2
+     - not read
+     - +10.4 (FF)
+     - not kept
+     - 0
+     - 9,633
+     - Clock trees, release 1.1
+   * - kept trees, sign-off slack, power, placement and routing with the record
+     - both
+     - signoff
+     - +27.3 / +6.5
+     - 0
+     - +9.7 / +11.6 (FF)
+     - not kept
+     - 0
+     - 5,437 / 9,580
+     - Clock trees, release 1.1
