@@ -124,6 +124,6 @@ clock-power:
 clock-power-fails:
 	@$(CLOCK_POWER) --instances $(CLOCK_POWER_CASES)/instances.tsv --groups $(CLOCK_POWER_CASES)/clocks.log --level case
 	$(call expect_each_failure,clock-power-fails,$(CLOCK_POWER) --instances $$case \
-	  --groups $(CLOCK_POWER_CASES)/clocks.log,$(addprefix $(CLOCK_POWER_CASES)/,short_row.tsv unparsed.tsv absent.tsv),^clock_power: FAIL)
+	  --groups $(CLOCK_POWER_CASES)/clocks.log,$(addprefix $(CLOCK_POWER_CASES)/,short_row.tsv unparsed.tsv negative_switching.tsv absent.tsv),^clock_power: FAIL)
 	$(call expect_each_failure,clock-power-fails,$(CLOCK_POWER) --instances $(CLOCK_POWER_CASES)/instances.tsv \
 	  --groups $$case,$(addprefix $(CLOCK_POWER_CASES)/,missing.log truncated.log unknown_line.log),^clock_power: FAIL)

@@ -35,8 +35,11 @@ def read_instances(path):
                 values = [float(field) for field in fields[2:]]
             except ValueError:
                 fail(f"{path}:{number} cannot be read: {line.strip()}")
-            if not all(math.isfinite(value) and value >= 0 for value in values):
-                fail(f"{path}:{number} holds a negative or non-finite power: {line.strip()}")
+            # Internal power may dip below zero where a cell's Liberty tables do, so only
+            # switching and leakage power must be positive
+            internal, switching, leakage, total = values
+            if not all(math.isfinite(value) for value in values) or switching < 0 or leakage < 0:
+                fail(f"{path}:{number} holds a non-finite or negative switching or leakage power: {line.strip()}")
             if fields[0] in instances:
                 fail(f"{path}:{number} lists {fields[0]} a second time")
             instances[fields[0]] = (fields[1], values)
