@@ -8,8 +8,8 @@ clocks, an asynchronous reset, a regulator for VDD_DIR with a power-good signal,
 grid and a tester for its 20 scan chains. This document gives what you need to build those and to
 check the block in its place from the hand-off package alone.
 
-Figures marked "fifth make signoff" come from the fifth ``make signoff``, the release run on
-commit 4163f77, which the README cites. Every timing figure of a path through an SRAM rests on the kit's
+Figures marked "sixth make signoff" come from the sixth ``make signoff``, the run on commit
+d561848 with the release 1.1 clock trees, which the README cites. Every timing figure of a path through an SRAM rests on the kit's
 ``fakeram7_128x64`` and ``fakeregfile_128x64`` models, which have typical-only timing, and every IR
 figure rests on an estimated 3 mW per macro. Both kinds are estimates and are marked so below.
 
@@ -127,8 +127,8 @@ tool, whose version of the budget procedure ranks registers of nearly equal cloc
 otherwise, the top's files at FF named another register and read setup back 1.6 ps under
 sign-off's. The ``scan_shift`` files are written by the layout tool, because OpenROAD passes no
 clock through a clock gate whose scan enable is held at 1 and so leaves most registers out of the
-mean in that mode. The package of the release run (``make signoff``, fifth run, commit 4163f77)
-read back as follows, in ps; SRAM paths are estimates.
+mean in that mode. The package of the sixth ``make signoff`` (commit d561848) read back as follows, in ps; SRAM
+paths are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -142,91 +142,135 @@ read back as follows, in ps; SRAM paths are estimates.
      - Hold, read back
      - Hold, sign-off
    * - ``dir_top``
-     - ``slices_on``, ``slices_off``
+     - ``slices_on``
      - SS
-     - 31.257
-     - 31.216
-     - 26.016
-     - 26.015
+     - 5.903
+     - 6.510
+     - 29.494
+     - 29.485
    * - ``dir_top``
-     - ``scan_shift``
+     - ``slices_off``
      - SS
-     - 842.073
-     - 842.045
-     - 26.016
-     - 26.015
+     - 20.458
+     - 20.389
+     - 29.494
+     - 29.485
    * - ``dir_top``
-     - ``slices_on``, ``slices_off``
-     - TT
-     - 175.501
-     - 175.693
-     - 15.737
-     - 15.737
-   * - ``dir_top``
-     - ``scan_shift``
-     - TT
-     - 897.115
-     - 897.088
-     - 15.737
-     - 15.737
-   * - ``dir_top``
-     - ``slices_on``, ``slices_off``
-     - FF
-     - 251.213
-     - 251.385
-     - 10.180
-     - 10.180
-   * - ``dir_top``
-     - ``scan_shift``
-     - FF
-     - 924.079
-     - 924.070
-     - 10.180
-     - 10.180
-   * - ``dir_slice``
-     - ``slices_on``, ``slices_off``
-     - SS
-     - 18.714
-     - 18.777
-     - 26.346
-     - 26.347
-   * - ``dir_slice``
      - ``scan_shift``
      - SS
-     - 3,619.312
-     - 3,618.776
-     - 26.346
-     - 26.347
-   * - ``dir_slice``
-     - ``slices_on``, ``slices_off``
+     - 834.848
+     - 834.817
+     - 29.494
+     - 29.485
+   * - ``dir_top``
+     - ``slices_on``
      - TT
-     - 114.143
-     - 114.061
-     - 14.680
-     - 14.683
+     - 165.747
+     - 165.970
+     - 17.337
+     - 17.335
+   * - ``dir_top``
+     - ``slices_off``
+     - TT
+     - 165.747
+     - 165.970
+     - 17.337
+     - 17.335
+   * - ``dir_top``
+     - ``scan_shift``
+     - TT
+     - 892.637
+     - 892.597
+     - 17.337
+     - 17.335
+   * - ``dir_top``
+     - ``slices_on``
+     - FF
+     - 242.272
+     - 242.424
+     - 11.549
+     - 11.550
+   * - ``dir_top``
+     - ``slices_off``
+     - FF
+     - 242.272
+     - 242.424
+     - 11.549
+     - 11.550
+   * - ``dir_top``
+     - ``scan_shift``
+     - FF
+     - 921.480
+     - 921.466
+     - 11.549
+     - 11.550
+   * - ``dir_slice``
+     - ``slices_on``
+     - SS
+     - 26.884
+     - 27.302
+     - 23.507
+     - 23.456
+   * - ``dir_slice``
+     - ``slices_off``
+     - SS
+     - 27.379
+     - 27.302
+     - 23.507
+     - 23.456
+   * - ``dir_slice``
+     - ``scan_shift``
+     - SS
+     - 3,627.730
+     - 3,627.441
+     - 24.118
+     - 23.456
+   * - ``dir_slice``
+     - ``slices_on``
+     - TT
+     - 129.515
+     - 129.523
+     - 14.839
+     - 14.780
+   * - ``dir_slice``
+     - ``slices_off``
+     - TT
+     - 129.515
+     - 129.523
+     - 14.839
+     - 14.780
    * - ``dir_slice``
      - ``scan_shift``
      - TT
-     - 3,714.213
-     - 3,714.062
-     - 14.680
-     - 14.683
+     - 3,730.810
+     - 3,729.524
+     - 15.083
+     - 14.780
    * - ``dir_slice``
-     - ``slices_on``, ``slices_off``
+     - ``slices_on``
      - FF
-     - 159.198
-     - 159.208
-     - 10.168
-     - 10.167
+     - 178.576
+     - 178.640
+     - 9.696
+     - 9.693
+   * - ``dir_slice``
+     - ``slices_off``
+     - FF
+     - 178.576
+     - 178.640
+     - 9.696
+     - 9.693
    * - ``dir_slice``
      - ``scan_shift``
      - FF
-     - 3,759.415
-     - 3,759.208
-     - 10.168
-     - 10.167
+     - 3,778.748
+     - 3,778.641
+     - 9.725
+     - 9.693
 
-The largest difference is 0.54 ps, the slice's setup at SS in ``scan_shift``.
+Every figure but one lies within 1 ps of sign-off's. The slice's setup at TT in ``scan_shift`` reads
+back 1.29 ps above sign-off's, on a path with 3.7 ns of slack, and stays open in the README. The
+largest difference elsewhere is 0.66 ps.
 
 
 Clocks
@@ -244,7 +288,10 @@ again.
 In scan shift your tester drives both clocks at 100 MHz, in phase.
 
 Balance your tree to the block's clock insertion delay, the mean clock arrival at its registers
-from the clock port (fifth make signoff, sign-off ``clocks``).
+from the clock port (sixth make signoff, sign-off ``clocks``). Balance both clocks to
+``clk_core``'s figure and deliver them aligned at the ports, since the block times the paths
+between them with the ports aligned. ``clk_cfg``'s own figure is given for reference. Inside the
+block the two meet at SS, and at FF ``clk_cfg``'s registers sit 33 ps before ``clk_core``'s.
 
 .. list-table::
    :header-rows: 1
@@ -255,20 +302,23 @@ from the clock port (fifth make signoff, sign-off ``clocks``).
      - TT
      - FF
    * - ``clk_core``, ``dir_top``
-     - 809.5 ps
-     - 580.3 ps
-     - 447.7 ps
+     - 582.2 ps
+     - 441.7 ps
+     - 361.2 ps
    * - ``clk_cfg``, ``dir_top``
-     - 749.6 ps
-     - 513.0 ps
-     - 381.6 ps
+     - 572.9 ps
+     - 415.6 ps
+     - 327.9 ps
    * - ``clk_core``, ``dir_slice`` alone
-     - 345.7 ps
-     - 242.9 ps
-     - 184.4 ps
+     - 235.5 ps
+     - 173.6 ps
+     - 138.7 ps
 
-The same run gives a clock skew of 53.9 ps over the top's registers and 36.1 ps over its port
-registers, at SS.
+The same run gives a clock skew of 53.3 ps over the top's registers and 33.7 ps over its port
+registers, at SS. Both clock ports stay on the west edge. Inside the top, the four slices are
+clocked from a trunk of their own along the north edge of the slice row, and the top's registers
+are balanced against it (specification, Clock trees). Release 1.0 had 809.5 ps at SS for
+``clk_core``, so a tree balanced to that figure must be balanced again.
 
 
 Port budgets
@@ -565,7 +615,7 @@ layout), so a smaller pad gives a higher drop than the one reported.
 
 The static drop limit is 3% at 1.25 times peak power, which is 2.4% at peak. Of that, the top's
 grid from bump to slice pin takes 1.6% and each slice's own grid 0.8%. Peak is four slices at one
-lookup per cycle with every line shared by 16 hosts. The fifth make signoff gives the following
+lookup per cycle with every line shared by 16 hosts. The sixth make signoff gives the following
 drops at peak, all estimates. The slice's figures are its own grid, fed at its M6 pins.
 
 .. list-table::
@@ -579,19 +629,19 @@ drops at peak, all estimates. The slice's figures are its own grid, fed at its M
      - 1.43%
      - at head buffer 2
    * - VDD_DIR, top
-     - 1.18%
+     - 1.17%
      - at ``u_slice0``
    * - VSS, top
-     - 1.38%
+     - 1.37%
      - at ``u_slice3``
    * - VDD_DIR, slice's own grid
-     - 0.48%
+     - 0.51%
      - at the slice's VDD pins
    * - VSS, slice's own grid
-     - 0.46%
+     - 0.48%
      - at the slice's VSS pins
 
-The power run of the same sign-off gives 488.7 mW for the block at peak, the slices' 107.0 mW each
+The power run of the same sign-off gives 486.3 mW for the block at peak, the slices' 106.4 mW each
 included, also an estimate.
 
 

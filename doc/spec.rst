@@ -896,13 +896,14 @@ threshold that synthesis and repair give them, which for most clock gates is SLV
 
 ``clk_core`` at the top has two parts below one root buffer (BUFx24) at the port.
 
-- The slice trunk feeds the four slice clock pins and nothing else. BUFx16f repeaters run every
-  120 um along y = 138 um, just north of the slice row, to the middle of the row (x = 348 um).
-  There a buffer drives two branch buffers, each midway between the two slices that it feeds
-  (x = 192 and 503 um), and each branch buffer drives its two slice pins over 78 um. Every path
-  from the root to a slice pin has the same six cells and the same 580 um of wire, so the four pins
-  are clocked together, and no other load hangs on the trunk. Its nets are routed on M6 and M7.
-  The trunk is placed by script before the tree is built and kept as placed afterwards.
+- The slice trunk feeds the four slice clock pins and nothing else. A BUFx16f at the port and
+  BUFx16f repeaters at most 120 um apart run along y = 138 um, just north of the slice row, to the
+  middle of the row (x = 348 um). There a buffer drives two branches, each with one repeater, to a
+  buffer midway between the two slices that it feeds (x = 192 and 503 um), and each of these
+  drives its two slice pins over 78 um. Every path from the root to a slice pin has the same six
+  cells and the same 580 um of wire, so the four pins are clocked together, and no other load hangs
+  on the trunk. Its nets are routed on M6 and M7. The trunk is placed by script before the tree is
+  built and kept as placed afterwards.
 - The register tree is built by the tree builder from the same root for the top's registers and
   clock gates, with BUFx4 to BUFx24 cells, leaf clusters at most 10 um across and a skew limit of
   30 ps. The builder balances the registers against the trunk and the slices' insertion delay,
@@ -915,13 +916,13 @@ threshold that synthesis and repair give them, which for most clock gates is SLV
 No delay is added to the slices' side. Each head buffer's ``wclk`` and ``rclk`` pins hang on a BUFx8 of their
 own beside the macro, fed one tree level above the register leaf nearest the pins. The same rule
 serves all four buffers, and every head buffer sits at the same place above its slice, so all four
-are clocked at the mean of the registers around them. The tree builder would otherwise put the
+are clocked alike and near the registers around them. The tree builder would otherwise put the
 macros on a macro tree of their own, apart from their registers.
 
 ``clk_cfg`` has its own tree of 162 registers, about 200 ps deep. It is delayed at its root by a
 chain of LVT cells until the mean arrival at its registers meets that of ``clk_core``'s registers
-at SS, within half a stage. The chain is LVT like the trees, so that the two clocks stay close at
-TT and FF as well. Both trees read about 20 ps earlier once routed than on the placement's
+at SS, within half a stage. The chain is LVT like the trees. Its hold buffers still scale
+differently from the trees' buffers, so at FF ``clk_cfg``'s registers come about 30 ps early. Both trees read about 20 ps earlier once routed than on the placement's
 estimate, so the two are aimed at each other directly.
 
 Inside a slice, ``clk_core`` is one tree from the pin to 6,336 registers, the clock gates and the

@@ -401,3 +401,13 @@ count. Area is the cell area without macros. The last column names the run's rec
      - 0
      - 5,437 / 9,580
      - Clock trees, release 1.1
+   * - sixth make signoff, clean clone, release bars
+     - both
+     - signoff
+     - +27.3 / +6.5
+     - 0
+     - +9.7 / +11.6 (FF)
+     - not kept
+     - 0
+     - 5,437 / 9,580
+     - make signoff, sixth run from a clean clone

@@ -114,6 +114,56 @@ Both targets on insertion delay are met in the flow's report: the top's register
 (target 600) and the slice's at 237.7 ps (target 300). The four head buffers are clocked within
 7.6 ps of each other at SS and 18.9 ps at FF.
 
+Breakdown after
+---------------
+
+From the kept layout's ``final_clock_breakdown.txt``, mean of the midway arrivals in ps, flow's
+extraction. The release's rows are in record "Clock insertion delay of the release layout".
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - SS
+     - FF
+   * - top: port to root buffer output
+     - 35.4
+     - 20.0
+   * - top: port to the four slice pins (trunk)
+     - 302.5 (281.1 to 324.0)
+     - 203.4 (188.9 to 218.0)
+   * - slice: pin to its registers
+     - 237.7
+     - 139.6
+   * - slice: pin to its SRAMs
+     - 189.6
+     - 115.0
+   * - slice: clock gate, input to output
+     - 26.0
+     - 14.1
+   * - slice: leaf cell to register
+     - 29.5
+     - 16.5
+   * - top: registers in the north band (10,862)
+     - 580.4, of it 0.9 padding
+     - 358.3, of it 0.5 padding
+   * - top: registers in the south strip (770)
+     - 563.8, of it 94.3 padding
+     - 347.3, of it 55.5 padding
+   * - top: clock gate, input to output
+     - 24.6
+     - 13.7
+   * - top: leaf cell to register
+     - 31.4
+     - 17.9
+   * - top: ``clk_cfg`` root delay (nine delay cells) and registers
+     - 492.6 and 575.7
+     - 274.3 and 329.0
+
+The padding sits where the tree builder put it: nine chains of two or three cells, most on the
+branches to the south strip, whose registers the tree reaches in fewer levels than the north
+band's.
+
 What limits the top
 -------------------
 

@@ -12,29 +12,43 @@ AXI4-Lite registers and power controller on VDD.
 ![dir_top after routing: the four slices in a row under the north band](doc/layout_top.png)
 
 The picture is drawn by `make picture-top` (`scripts/layout_picture.tcl`) from the routed top of
-the release run (commit 4163f77).
+the release 1.1 layout.
 
-## Release 1.0
+## Release 1.1
 
-**Release 1.0 is commit 4163f77, signed off at both levels with the release bars.** The fifth
-`make signoff`, run with `SIGNOFF_FLAGS=--release` on a clean clone of that commit, ended with
-SIGNOFF PASS for `dir_slice` (28 passed) and for `dir_top` (29 passed, the slice by its views).
-`goals` passed at both levels (die areas, and at the top throughput and hit latency at seed 1),
-`record` passed against `runs/signoff.csv`, and every project check passed (record "make signoff,
-fifth run from a clean clone"). `lock` is not applicable in a clean clone, which has no
-specification folder beside it; `signoff lock` in the working checkout passes. The commits after
-4163f77 change only records, pictures and documents. The RTL is frozen at commit 40103de, the outlines at the
-fourth run's numbers.
+**Release 1.0 (commit 4163f77) stays the release: release 1.1 is signed off at both levels but not
+yet in full.** The sixth `make signoff`, run with `SIGNOFF_FLAGS=--release` on a clean clone of
+commit d561848, ended with SIGNOFF PASS for `dir_slice` (28 passed) and for `dir_top` (29 passed,
+the slice by its views), both with the release bars, `goals` and `record` passing. Two of the
+project's own steps failed (record "make signoff, sixth run from a clean clone"):
 
-A first release run, on commit b52fd24, passed both sign-off runs but failed the project's
-hand-off read-back: the top's FF setup read back 1.6 ps under sign-off's, because the package's
-SDC hung the port budgets on another register. Commit 4163f77 writes the functional modes' files in
-the timer that sign-off uses; the record gives the cause and the figures before and after.
+- `checks-extra`, at the new clock power sum, which refused a negative internal power of
+  -3.5e-13 W that sign-off's power table holds for one slice cell. Commit 57ade93 accepts negative
+  internal power, and `make checks-extra` then passed on the release build.
+- `check-handoff`: 35 of 36 figures read back within 1 ps. The slice's `scan_shift` setup at TT
+  read back 3,730.810 ps against sign-off's 3,729.524 ps, 1.29 ps apart, on a path with 3.7 ns of
+  slack. That mode's files are written by the layout tool, whose budget procedure can pick
+  another reference register (record "make signoff, fifth run from a clean clone").
 
-The release bars found nothing open in sign-off: `workload_seeds`, the one row of
-`signoff/pending`, is the project's own and names no sign-off check.
+A whole run of a commit with both steps passing has not been made. `signoff lock` in the working
+checkout passes.
 
-Still open in release 1.0, each with its best figure and cause:
+Release 1.1 changes only the clock trees and the flow's timing of routed wires: RTL, floorplan,
+outlines, pins and testbench are those of release 1.0. Every clock buffer is LVT, the slices are
+fed from a trunk of their own, and the top's register tree is balanced against it (specification,
+Clock trees; record "Clock trees, release 1.1").
+
+| `clk_core` insertion delay (ps) | release 1.0 | release 1.1 | target |
+|---|---|---|---|
+| `dir_top` registers, mean at SS, flow's clock report | 791.4 | 579.3 | at most 600 |
+| `dir_top` registers, mean at SS / TT / FF, sign-off `clocks` | 809.5 / 580.3 / 447.7 | 582.2 / 441.7 / 361.2 | |
+| `dir_slice` registers from its pin, mean at SS, flow's clock report | 348.4 | 237.7 | at most 300 |
+| `dir_slice` mean at SS / TT / FF, sign-off `clocks` | 345.7 / 242.9 / 184.4 | 235.5 / 173.6 / 138.7 | |
+| four head buffers' clock pins, SS, flow | 803.1 to 816.8 | 593.4 to 601.0 | within 30 ps |
+
+Release 1.0 was commit 4163f77 (record "make signoff, fifth run from a clean clone").
+
+Still open, each with its best figure and cause:
 
 - `workload_seeds`: `lookups_per_kcycle` is 995 at seed 1, the run that sign-off takes, but under
   990 at 20 of 32 seeds (least 971, mean 986.1). A head takes a request only while all four of its
@@ -42,47 +56,68 @@ Still open in release 1.0, each with its best figure and cause:
   wanders until it runs out. A shared pool of 128 entries a head would raise the least of 24 seeds
   from 968 to 986 for about 3,800 more flops, and is not in the frozen RTL (record "Workload
   throughput", review row RN-1).
+- The top's setup slack in sign-off fell from +31.2 to +6.5 ps. Sign-off's extraction reads the
+  580 um slice trunk about 45 ps slower than the flow's own, so the slices launch later than the
+  tree builder balanced for, and the paths from slice outputs into the top's registers carry the
+  difference. A trunk with shorter repeater spacing at double width was slower in both
+  extractions; a clock port nearer the middle of the row would halve the trunk but moves a pin
+  (record "Clock trees, release 1.1").
+- `clk_cfg`'s registers sit 28.5 ps before `clk_core`'s at FF while they meet at SS, because the
+  hold buffers of its delay chain scale differently from the trees' buffers (review row CR-1).
+  Every path between the two clocks meets setup and hold.
+- The hand-off read-back of the slice's `scan_shift` setup at TT differs from sign-off's by 1.29 ps
+  (limit 1 ps), see above.
+- The top's side of `u_slice0/req_ready` takes about 697 ps of its 600 ps budget and closes
+  because the slice delivers early (review row CR-2), and no mode times `scan_en` (review row CR-6).
 - Four surviving mutants, within the bars: three of all at the slice (90.0% caught against 85%)
-  and one of control at the top (95.0% against 70%). None changes a port in any run, but sign-off's
-  proof of that did not end in its time (record "Surviving mutants, sharper benches").
+  and one of control at the top (95.0% against 70%) (record "Surviving mutants, sharper benches").
 - Estimates: every SRAM path rests on the macros' typical-only timing views, and all power and IR
-  figures on an estimated 3 mW a macro. DRC is judged on a sample of windows of each die (42 of 208
-  at the slice, 278 of 1,386 at the top).
-- The flat timing session gives the top's own worst setup at SS as +16.1 ps, where sign-off gives
-  +31.2 ps for the same layout. Both are positive; the cause of the difference was not looked into.
+  figures on an estimated 3 mW a macro. DRC is judged on a sample of windows of each die.
+- The flow is optimistic against sign-off on paths launched in a slice, by up to 24 ps on the
+  release 1.0 layout, because the layout tool's extraction gives long wires less capacitance
+  (record "Top timing, flow against sign-off"). The top's routed repair keeps a margin of 25 ps
+  for it.
+
+Sign-off's `rtl` check of the slice passes with a note that 354 of its 20,351 compare points rest
+on random cycles: 112 macro inputs (`wd_in[57]` to `wd_in[63]`, the SEC-DED check bits, at each of
+the 16 SRAMs) and 242 registers of the read pipeline and of `u_lookup.staged_update`. The project's
+equivalence steps prove all of them: the synthesized slice and, with `make
+equivalence-place-slice`, the placed slice equal the RTL at every output and all 1,184 macro input
+pins, and sign-off's `equiv` carries the first proof to the routed netlist. The checker pairs no
+registers, so the 242 registers are covered through the outputs and macro pins that they feed
+(record "Equivalence of the slice's open compare points").
 
 ## Targets and results
 
-Figures come from the fifth `make signoff`, the release run (commit 4163f77: RTL 40103de, head
-buffer straps a914a63). The slice's figures equal those of the fourth run value for value. The
-top's moved with the wider head buffer straps; the fourth run's are in its record. The records are
-in `runs/`.
+Figures come from the sixth `make signoff`, the release 1.1 run (commit d561848: RTL 40103de), and
+the flow's clock reports of the same layout. The records are in `runs/`.
 
 | target | limit | dir_slice | dir_top | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | make signoff, fifth run |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars (two project steps failed, see Release 1.1) | make signoff, sixth run |
 | die area | goals of 19,000 and 131,000 um2 | 18,926.9 um2 | 130,734.3 um2 | sign-off `goals` |
-| clock | 1.0 ns (`clk_cfg` 2.0 ns) | setup +18.8 ps (SS), hold +10.2 ps (FF), every mode | setup +31.2 ps (SS), hold +10.2 ps (FF), every mode at SS, TT and FF; TNS 0 | sign-off `slack` |
-| flat timing, both levels | no negative slack | | setup +16.1 ps (SS), hold +10.3 ps (FF) in every functional mode; +134.1 ps into and +43.1 ps out of the slices | make signoff, fifth run |
-| clock-pin slew at TT | 60 ps | 30.1 ps | 24.2 ps | sign-off `clocks` |
-| clock latency, skew, port skew (SS) | port skew 50 ps | 345.7 ps, 100.9 ps, 25.3 ps | 809.5 ps, 53.9 ps, 36.1 ps | sign-off `clocks` |
+| clock | 1.0 ns (`clk_cfg` 2.0 ns) | setup +27.3 ps (SS), hold +9.7 ps (FF), every mode | setup +6.5 ps (SS), hold +11.6 ps (FF), every mode at SS, TT and FF; TNS 0 | sign-off `slack` |
+| flat timing, both levels | no negative slack | | setup +20.5 ps (SS), hold +10.6 ps (FF) in every functional mode; +157.7 ps into and +29.3 ps out of the slices | make signoff, sixth run |
+| clock insertion delay, mean at SS | 300 ps slice, 600 ps top | 237.7 ps | 579.3 ps | flow's clock report, Clock trees, release 1.1 |
+| clock-pin slew at TT | 60 ps | 30.5 ps | 30.3 ps | sign-off `clocks` |
+| clock latency, skew, port skew (SS) | port skew 50 ps | 235.5 ps, 60.6 ps, 32.0 ps | 582.2 ps, 53.3 ps, 33.7 ps | sign-off `clocks` |
 | cells at synthesis | estimates of about 26,000 and 16,000 (sign-off's size check allows 78,000 and 48,000) | 29,202 | 39,353 | synthesis of the frozen RTL |
-| SLVT share | at most 28% per level | 7.5% at synthesis, 18.0% routed | 2.4% at synthesis, 13.0% routed | `scripts/slvt_share.py`, flow reports |
-| slice utilization | 56% at floorplan | 56.0% at floorplan, 62.2% routed | 67.3% routed | floorplan check, sign-off `placement` |
+| SLVT share | at most 28% per level | 7.5% at synthesis, 21.2% routed | 2.4% at synthesis, 13.6% routed | `scripts/slvt_share.py`, flow reports |
+| slice utilization | 56% at floorplan | 56.0% at floorplan, 61.6% routed | 67.2% routed | floorplan check, sign-off `placement` |
 | channels between slices | at most 10 um | | 0.432 um each | `make check-channels` |
-| static IR drop at peak | 0.8% slice, 1.6% top | 0.48% | VDD 1.43%, VDD_DIR 1.18%, VSS 1.38%, fed at the bump sites | sign-off `ir` |
-| power at peak | | 107.0 mW | 488.7 mW, the slices included | sign-off `power` |
+| static IR drop at peak | 0.8% slice, 1.6% top | 0.51% | VDD 1.43%, VDD_DIR 1.17%, VSS 1.37%, fed at the bump sites | sign-off `ir` |
+| power at peak | no higher than release 1.0 (107.0, 488.7 mW) | 106.4 mW, of it 4.36 mW clock network (release 1.0 4.88 mW) | 486.3 mW, the slices included; clock network of the top's own cells 8.09 mW (release 1.0 7.59 mW) | sign-off `power`, `make clock-power` |
 | throughput `lookups_per_kcycle` | at least 990 | 1,000 at the slice's ports | 995 at seed 1 (under 990 at 20 of 32 seeds, least 971) | Workload throughput |
 | hit latency `hit_latency_cycles` | at most 10 | | 9 | top bench workload run |
 | coverage | 90% lines and branches | 99.3% and 98.3% | 99.2% and 98.5% | sign-off `coverage` |
 | mutants caught | 85% of all, 70% of control | 90.0%, 100% | 100%, 95.0% | sign-off `mutants`; Surviving mutants, sharper benches |
 | router violations, DRC, LVS | none beyond a stock block's | 0, 0, pass | 0, 0, pass | sign-off `routing`, `drc`, `lvs` |
-| hand-off read-back | within 1 ps of sign-off | every mode at SS, TT and FF, largest difference 0.54 ps | every mode at SS, TT and FF, largest difference 0.19 ps | `make check-handoff`, fifth run |
+| hand-off read-back | within 1 ps of sign-off | 17 of 18 within 1 ps; `scan_shift` setup at TT 1.29 ps off | every mode at SS, TT and FF, largest difference 0.61 ps | `make check-handoff`, sixth run |
 
 ![Static IR drop of VDD at the top](doc/ir_VDD.png)
 ![Static IR drop of VDD_DIR, the top's drop at each slice added to the slice's own map](doc/ir_VDD_DIR.png)
 
-The IR maps are drawn by `make pictures-ir` (`scripts/ir_map.py`) from the fifth `make signoff`.
+The IR maps are drawn by `make pictures-ir` (`scripts/ir_map.py`) from the sixth `make signoff`.
 Every SRAM path rests on the macros' typical-only timing views, and
 all power and IR figures on the estimated 3 mW a macro, so they are estimates. DRC is judged on a
 sample of windows of each die. The throughput figure comes from a workload in which a quarter of
@@ -106,15 +141,21 @@ Closed:
   clocks on the register tree, the slice's and the top's LEF and SS, TT and FF Liberty views, the
   UPF, and `make handoff`, which gathers the hand-off package.
 - SIGNOFF PASS at both levels with the release bars and the die-area goals, every mode at SS, TT
-  and FF; flat timing across the hierarchy.
-- `make signoff` from a clean clone, every step in one run (five runs; the release run in 120
-  minutes).
+  and FF, on release 1.0 and on the release 1.1 layout; flat timing across the hierarchy.
+- `make signoff` from a clean clone, every step in one run (six runs; the release 1.1 run in
+  112 minutes). It checks every program and Python module that its steps need before its
+  first step (`make check-prerequisites`), and `check-prerequisites-fails` shows it stopping on a
+  missing module.
+- Clock trees with the insertion delay cut to 579.3 ps at the top and 237.7 ps in the slice (SS),
+  the clock plan reviewed (rows CR-1 to CR-6), the release layout's latency broken down before the
+  change, and the flow's timing correlated with sign-off's (records "Clock insertion delay of the
+  release layout", "Top timing, flow against sign-off", "Clock trees, release 1.1").
 - The project's own checks, each seen to fail on its bad input: four-state clamp simulation,
   four-state reset check, clamp structure, scan shift through all chains of both levels, floorplan
   and scan targets, SLVT share, flat timing, the UPF against the routed clamps, slice channels,
-  the bump feed points, the IR map's input and the hand-off read-back.
-- CI runs coverage at both levels and the mutants of both levels; it passed 10 of 10 on the trees
-  of commits 4163f77 and f4e833d, in about 1,270 s each with two steps of two threads.
+  the bump feed points, the IR map's input, the clock power sum and the hand-off read-back.
+- CI runs coverage at both levels and the mutants of both levels; it passed 10 of 10 on commit
+  d561848 in 1,166 s with two steps of two threads.
 - Both outlines frozen in the flow settings (slice core 152.928 um wide, top core 648.648 by
   198.720 um), held by an outline check that fails on a wrong width.
 - The VDD drop at head buffer 2, the thinnest margin of the fourth run (1.53%), is 1.43% with
@@ -127,7 +168,7 @@ Closed:
 - A shared-pool option in the head queue model (`make model-queues`), with its figures and cost
   (record "Workload throughput", Shared pool).
 
-Open: the items listed under Release 1.0 above.
+Open: the items listed under Release 1.1 above.
 
 On size: the top's own logic is 39,353 cells at synthesis against the requirements' estimate of
 16,000. The cause is the plan's register queues and ASAP7's inverted-output scan flops; the
@@ -143,7 +184,8 @@ sign-off's size check passes at both levels.
 | `make layout` | both levels from netlist to GDS, and the slice's LEF and Liberty views |
 | `make checks`, `make check-scan` | the project's own clamp, reset, clamp-structure and scan shift checks |
 | `make model`, `make model-queues` | the Murphi protocol models (outside CI; needs `rumur`, see Installing), and the head queue throughput model |
-| `make flat-timing`, `make checks-extra` | flat timing of both levels; the UPF, channel, bump feed and IR map checks |
+| `make flat-timing`, `make checks-extra` | flat timing of both levels; the UPF, channel, bump feed, IR map, prerequisite and clock power checks |
+| `make clock-power` | the clock network's power at each level from the last sign-off power reports |
 | `make pictures-ir`, `make handoff`, `make check-handoff` | the IR maps from the last sign-off runs; the hand-off package in `build/handoff`; its read-back against the sign-off figures |
 | `make signoff` | both levels from a clean checkout to GDS, then the sign-off command on each level and the project's own checks |
 
