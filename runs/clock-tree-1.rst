@@ -176,7 +176,8 @@ top's registers lose that time. They set the top's setup slack (+6.5 ps, ``u_sli
 trunk slower in both extractions. A clock port nearer the middle of the row would halve the trunk,
 but the pins stay on the west edge in this release.
 
-At FF ``clk_cfg``'s registers sit 28.5 ps before ``clk_core``'s (63 ps with the RVT delay chain of
+At FF ``clk_cfg``'s registers sit 28.5 ps before ``clk_core``'s in the flow's report (33.3 ps in
+sign-off's ``clocks`` of the sixth ``make signoff``) (63 ps with the RVT delay chain of
 the first trial), since the hold buffers of its delay chain scale differently from the trees'
 buffers. Setup and hold between the two clocks pass at every corner.
 

@@ -62,7 +62,8 @@ Still open, each with its best figure and cause:
   difference. A trunk with shorter repeater spacing at double width was slower in both
   extractions; a clock port nearer the middle of the row would halve the trunk but moves a pin
   (record "Clock trees, release 1.1").
-- `clk_cfg`'s registers sit 28.5 ps before `clk_core`'s at FF while they meet at SS, because the
+- `clk_cfg`'s registers sit 33.3 ps before `clk_core`'s at FF (sign-off `clocks`; 28.5 ps in the
+  flow's report) and 9.3 ps at SS, because the
   hold buffers of its delay chain scale differently from the trees' buffers (review row CR-1).
   Every path between the two clocks meets setup and hold.
 - The hand-off read-back of the slice's `scan_shift` setup at TT differs from sign-off's by 1.29 ps
