@@ -156,7 +156,7 @@ Closed:
   and scan targets, SLVT share, flat timing, the UPF against the routed clamps, slice channels,
   the bump feed points, the IR map's input, the clock power sum and the hand-off read-back.
 - CI runs coverage at both levels and the mutants of both levels; it passed 10 of 10 on commit
-  d561848 in 1,166 s with two steps of two threads.
+  d561848 in 1,166 s with two steps of two threads, and on 78756b5 in 579 s.
 - Both outlines frozen in the flow settings (slice core 152.928 um wide, top core 648.648 by
   198.720 um), held by an outline check that fails on a wrong width.
 - The VDD drop at head buffer 2, the thinnest margin of the fourth run (1.53%), is 1.43% with
