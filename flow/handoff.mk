@@ -76,9 +76,14 @@ $(HANDOFF_PICTURES):
 	@echo "handoff: $(@F) from $<"
 
 # Fingerprint each level's routed database and sign-off's parasitics of it, so that the
-# constraints are written again only when either changes
-HANDOFF_LAYOUT.dir_top := $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def $(HANDOFF_SOURCE.dir_top.spef) $(SLICE_FINAL_VIEWS)
-HANDOFF_LAYOUT.dir_slice := $(SLICE_BUILD)/8_final.odb $(SLICE_BUILD)/8_final.def $(HANDOFF_SOURCE.dir_slice.spef)
+# constraints are written again only when any of them changes,
+# and the constraints as its timing sessions held them, whose reference registers the files take
+handoff_signoff_sdc = $(BUILD)/signoff/$(1)/timing/$(2)/$(3)/effective.sdc
+handoff_signoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach tag,$(HANDOFF_CORNERS),$(call handoff_signoff_sdc,$(1),$(mode),$(tag))))
+HANDOFF_LAYOUT.dir_top := $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def $(HANDOFF_SOURCE.dir_top.spef) $(SLICE_FINAL_VIEWS) \
+  $(call handoff_signoff_sdcs,dir_top)
+HANDOFF_LAYOUT.dir_slice := $(SLICE_BUILD)/8_final.odb $(SLICE_BUILD)/8_final.def $(HANDOFF_SOURCE.dir_slice.spef) \
+  $(call handoff_signoff_sdcs,dir_slice)
 
 $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level).layout): FORCE
 	@mkdir -p $(@D)
@@ -99,9 +104,15 @@ $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level).layout): FORCE
 # so in scan_shift it saw 1,263 of the slice's 6,336 registers and took their mean (354.6 ps at SS,
 # against sign-off's 345.7), while sign-off and the layout tool time every register (record "make
 # signoff, fifth run from a clean clone").
+# Either session then picks the register nearest the mean again, and where many lie within a
+# picosecond of it the pick can differ from sign-off's: the layout tool's picks in scan_shift moved
+# the slice's setup at TT by 1.29 ps (record "make signoff, sixth run from a clean clone"). So each
+# file then takes, for every clock, the reference register that sign-off's timing session of that
+# mode and corner named in the constraints as it held them, and stops where the two files differ
+# in anything but that register.
 HANDOFF_BUILD.dir_top := $(TOP_BUILD)
 HANDOFF_BUILD.dir_slice := $(SLICE_BUILD)
-HANDOFF_SDC_INPUTS := scripts/handoff_sdc.tcl scripts/handoff_check_sdc.py flow/common/setup.tcl
+HANDOFF_SDC_INPUTS := scripts/handoff_sdc.tcl scripts/handoff_reference.py scripts/handoff_check_sdc.py flow/common/setup.tcl
 HANDOFF_LAYOUT_TOOL_MODES := scan_shift
 HANDOFF_TIMER := openroad -no_splash -threads 1 -exit
 
@@ -118,6 +129,7 @@ $(HANDOFF)/$(1)_$(2)_$(3).sdc: constraints/$(1)/$(2).sdc flow/$(1)/settings.tcl 
 	@HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
 	  HANDOFF_SPEF=$(HANDOFF_SOURCE.$(1).spef) HANDOFF_SDC=$(HANDOFF_WORK)/sdc/$$(@F) SLICE_VIEWS=$(SLICE_BUILD)/views \
 	  $$(call handoff_sdc_session,$(1),$(2),$(HANDOFF_WORK)/logs/sdc_$(1)_$(2)_$(3).log)
+	@python3 scripts/handoff_reference.py --signoff $(call handoff_signoff_sdc,$(1),$(2),$(3)) --sdc $(HANDOFF_WORK)/sdc/$$(@F)
 	@python3 scripts/handoff_check_sdc.py $(HANDOFF_WORK)/sdc/$$(@F)
 	@cp $(HANDOFF_WORK)/sdc/$$(@F) $$@.part
 	@mv $$@.part $$@

@@ -1,7 +1,7 @@
 # Power intent, slice channels and bump feed points of the routed top, and the prerequisites of make signoff
 
 .PHONY: checks-extra check-upf check-upf-fails check-channels check-channels-fails bump-sources bump-sources-fails ir-map-fails
-.PHONY: check-prerequisites check-prerequisites-fails clock-power clock-power-fails
+.PHONY: check-prerequisites check-prerequisites-fails clock-power clock-power-fails handoff-reference-fails
 
 CHECKS_EXTRA_DIR := $(BUILD)/checks_extra
 CHECKS_EXTRA_TOP := $(BUILD)/dir_top
@@ -79,7 +79,7 @@ bump-sources-fails:
 	  --sites $$case --out $(CHECKS_EXTRA_DIR)/bump_case.toml,$(BUMP_BAD_CASES),^bump_sources: .*(strap|cannot be read))
 
 checks-extra: check-upf check-upf-fails check-channels check-channels-fails bump-sources bump-sources-fails ir-map-fails \
-  check-prerequisites-fails clock-power clock-power-fails
+  check-prerequisites-fails clock-power clock-power-fails handoff-reference-fails
 
 # The IR map must refuse a voltage file that it cannot read
 IR_MAP_CASES := $(sort $(wildcard tests/cases/ir_map/*.csv))
@@ -127,3 +127,22 @@ clock-power-fails:
 	  --groups $(CLOCK_POWER_CASES)/clocks.log,$(addprefix $(CLOCK_POWER_CASES)/,short_row.tsv unparsed.tsv negative_switching.tsv absent.tsv),^clock_power: FAIL)
 	$(call expect_each_failure,clock-power-fails,$(CLOCK_POWER) --instances $(CLOCK_POWER_CASES)/instances.tsv \
 	  --groups $$case,$(addprefix $(CLOCK_POWER_CASES)/,missing.log truncated.log unknown_line.log),^clock_power: FAIL)
+
+# The hand-off constraints' reference step must put sign-off's register into a file that names
+# another, and refuse each sign-off file that it cannot match, leaving the hand-off file as it was
+HANDOFF_REFERENCE := python3 scripts/handoff_reference.py
+HANDOFF_REFERENCE_CASES := tests/cases/handoff_reference
+HANDOFF_REFERENCE_WORK := $(CHECKS_EXTRA_DIR)/handoff_reference.sdc
+
+handoff-reference-fails:
+	@mkdir -p $(CHECKS_EXTRA_DIR)
+	@cp $(HANDOFF_REFERENCE_CASES)/handoff.sdc $(HANDOFF_REFERENCE_WORK)
+	@$(HANDOFF_REFERENCE) --signoff $(HANDOFF_REFERENCE_CASES)/signoff.sdc --sdc $(HANDOFF_REFERENCE_WORK)
+	@test "$$(grep -c -F -- '-reference_pin [get_pins {u_b.q_reg/CLK}]' $(HANDOFF_REFERENCE_WORK))" = 3 && \
+	  ! grep -q 'u_a.q_reg' $(HANDOFF_REFERENCE_WORK) || \
+	  { echo "handoff-reference-fails: the good case kept another register, so the step is broken"; exit 1; }
+	@echo "handoff-reference-fails: the good case took sign-off's register"
+	$(call expect_each_failure,handoff-reference-fails,( cp $(HANDOFF_REFERENCE_CASES)/handoff.sdc $(HANDOFF_REFERENCE_WORK); \
+	  $(HANDOFF_REFERENCE) --signoff $$case --sdc $(HANDOFF_REFERENCE_WORK); status=$$?; \
+	  cmp -s $(HANDOFF_REFERENCE_CASES)/handoff.sdc $(HANDOFF_REFERENCE_WORK) || { echo "rewritten though refused"; exit 0; }; \
+	  exit $$status ),$(addprefix $(HANDOFF_REFERENCE_CASES)/,two_registers.sdc other_clock.sdc fewer_delays.sdc unparsed.sdc absent.sdc),^handoff reference: FAIL)
