@@ -45,6 +45,28 @@ set constraints $env(FLAT_SDC)
 progress "reading $constraints"
 set ::clock_tree_built 1
 read_checked_constraints $constraints
+
+# Lift the case analysis of the ports named in FLAT_FREE, so that their paths are timed as data
+# against the budgets that the constraints give them. A name that is no port, or a port that the
+# constraints hold at no value, stops the session.
+set free_ports {}
+if {[info exists env(FLAT_FREE)]} {
+  set free_ports $env(FLAT_FREE)
+}
+set channel [open $constraints]
+set constraint_text [read $channel]
+close $channel
+foreach name $free_ports {
+  set port [get_ports -quiet $name]
+  if {[llength $port] != 1} {
+    error "flat timing: no port $name to free"
+  }
+  if {![regexp -line "^set_case_analysis \\S+ \\\[get_ports \\{$name\\}\\\]" $constraint_text]} {
+    error "flat timing: $constraints holds $name at no value"
+  }
+  unset_case_analysis $port
+  progress "case analysis lifted on $name"
+}
 set_propagated_clock [all_clocks]
 
 # Read the top's parasitics, then each slice's under its instance
@@ -137,6 +159,25 @@ foreach direction {input output} name {into out_of} {
   lappend crossing_lines {*}$lines
   if {[llength $ends] > 0} {
     report_checks -through $pins -path_delay $delay -group_path_count 2 -endpoint_path_count 1 -sort_by_slack \
+      -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> $paths
+  }
+}
+
+# Find the worst paths from each freed port
+foreach name $free_ports {
+  set ends [find_timing_paths -from [get_ports $name] -path_delay $delay -group_path_count 5 -endpoint_path_count 1 \
+    -sort_by_slack]
+  set slacks [lmap path_end $ends {expr {[$path_end slack] * 1e12}}]
+  set from_worst [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "none"}]
+  set lines [list "flat-from: $key port $name paths [llength $ends] wns_ps $from_worst"]
+  foreach path_end $ends {
+    lappend lines [format "flat-path: %s from %s slack_ps %.1f to %s" $key $name \
+      [expr {[$path_end slack] * 1e12}] [get_full_name [$path_end endpoint]]]
+  }
+  puts [join $lines "\n"]
+  lappend crossing_lines {*}$lines
+  if {[llength $ends] > 0} {
+    report_checks -from [get_ports $name] -path_delay $delay -group_path_count 2 -endpoint_path_count 1 -sort_by_slack \
       -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> $paths
   }
 }
