@@ -1,6 +1,6 @@
 # Flat timing across the top and its slices
 
-.PHONY: flat-timing flat-timing-fails
+.PHONY: flat-timing flat-timing-fails flat-timing-scan-enable flat-timing-scan-enable-fails
 
 FLAT_DIR := $(BUILD)/flat_timing
 FLAT_MODES := slices_on slices_off scan_shift
@@ -16,9 +16,10 @@ FLAT_SDC = $(HANDOFF)/dir_top_$(1)_$(2).sdc
 FLAT_SDC_FILES = $(foreach mode,$(FLAT_MODES),$(call FLAT_SDC,$(mode),SS) $(call FLAT_SDC,$(mode),FF))
 
 # One session a mode and corner, with its own thread count in place of the layout's
+# (optional third argument: the folder of its reports and logs)
 flat_exec = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(call FLAT_SDC,$(1),$(2)) FLAT_TOP_BUILD=$(FLAT_TOP_BUILD) FLAT_SLICE_BUILD=$(FLAT_SLICE_BUILD) \
-  FLAT_OUT=$(FLAT_DIR) $(PNR_TIMER) $(PNR) -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
-  > $(FLAT_DIR)/logs/$(1)_$(2).log 2>&1
+  FLAT_OUT=$(or $(3),$(FLAT_DIR)) $(PNR_TIMER) $(PNR) -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
+  > $(or $(3),$(FLAT_DIR))/logs/$(1)_$(2).log 2>&1
 
 # Run the modes of one corner in turn, leaving a status file for each session
 define flat_lane
@@ -78,3 +79,43 @@ flat-timing-fails:
 	@grep -q '^flat timing: FAIL, no $(FLAT_DIR)/cases/no_package/dir_top_slices_on_SS.sdc' $(FLAT_DIR)/cases/no_package.log || \
 	  { cat $(FLAT_DIR)/cases/no_package.log; echo "flat timing: no_package failed without its own fault"; exit 1; }
 	@echo "flat timing: no_package (no hand-off constraints) failed, as it must"
+
+# scan_en timed as data in the scan shift mode: the top's hand-off constraints of that mode at SS
+# and FF with scan_en's case analysis lifted, so that the tester's 2,000 ps budget outside reaches
+# every scan enable and clock gate test enable of both levels (design review row CR-6). Every
+# other path of that view is judged too. Not a step of make signoff: sign-off's modes hold scan_en.
+FLAT_SCAN_ENABLE_DIR := $(FLAT_DIR)/scan_enable
+FLAT_SCAN_ENABLE_CORNERS := SS FF
+FREE_PORT_TIMING := python3 scripts/free_port_timing.py --mode scan_shift --ports scan_en
+
+flat-timing-scan-enable:
+	@for file in $(foreach corner,$(FLAT_SCAN_ENABLE_CORNERS),$(call FLAT_SDC,scan_shift,$(corner))) $(FLAT_INPUTS); do \
+	  test -f $$file || { echo "flat timing: FAIL, no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(FLAT_SCAN_ENABLE_DIR)/logs
+	@rm -f $(FLAT_SCAN_ENABLE_DIR)/*.rpt
+	@for corner in $(FLAT_SCAN_ENABLE_CORNERS); do \
+	  { echo "flat timing: scan_shift at $$corner with scan_en free started"; \
+	    FLAT_FREE=scan_en $(call flat_exec,scan_shift,$$corner,$(FLAT_SCAN_ENABLE_DIR)); \
+	    echo "flat timing: scan_shift at $$corner ended with status $$?, $$(tail -n 1 $(FLAT_SCAN_ENABLE_DIR)/logs/scan_shift_$$corner.log)"; } & \
+	done; wait
+	@$(FREE_PORT_TIMING) --reports $(FLAT_SCAN_ENABLE_DIR) --corners $(FLAT_SCAN_ENABLE_CORNERS) \
+	  --table $(FLAT_SCAN_ENABLE_DIR)/summary.txt
+
+# The verdict must pass a good report set and fail each bad one with its fault
+FREE_PORT_CASES := tests/cases/free_port_timing
+FREE_PORT_BAD_CASES := negative_slack no_paths missing_report unparsed_line unannotated_loaded
+
+flat-timing-scan-enable-fails:
+	@mkdir -p $(FLAT_DIR)/cases
+	@$(FREE_PORT_TIMING) --reports $(FREE_PORT_CASES)/good --corners SS FF > $(FLAT_DIR)/cases/free_good.log 2>&1 || \
+	  { cat $(FLAT_DIR)/cases/free_good.log; echo "free port timing: the good case failed, so the check is broken"; exit 1; }
+	@echo "free port timing: good case passed"
+	@for case in $(FREE_PORT_BAD_CASES); do \
+	  if $(FREE_PORT_TIMING) --reports $(FREE_PORT_CASES)/$$case --corners SS FF > $(FLAT_DIR)/cases/free_$$case.log 2>&1; then \
+	    cat $(FLAT_DIR)/cases/free_$$case.log; echo "free port timing: $$case passed, so the check is broken"; exit 1; fi; \
+	  grep -q '^free port timing: FAIL' $(FLAT_DIR)/cases/free_$$case.log && \
+	    grep -qF -f $(FREE_PORT_CASES)/$$case/expected_fault $(FLAT_DIR)/cases/free_$$case.log || \
+	    { cat $(FLAT_DIR)/cases/free_$$case.log; echo "free port timing: $$case failed without its own fault"; exit 1; }; \
+	  echo "free port timing: $$case failed, as it must: $$(grep -m 1 'fault:' $(FLAT_DIR)/cases/free_$$case.log)"; \
+	done
