@@ -126,7 +126,8 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory pictures-ir" \
   "$(MAKE) --no-print-directory handoff" \
   "$(MAKE) --no-print-directory check-handoff check-handoff-fails" \
-  "$(MAKE) --no-print-directory flat-timing flat-timing-fails"
+  "$(MAKE) --no-print-directory flat-timing flat-timing-fails" \
+  "$(MAKE) --no-print-directory flat-timing-scan-enable flat-timing-scan-enable-fails"
 
 signoff: check-prerequisites
 	@failed=0; \

@@ -286,3 +286,70 @@ proc repair_design_with_test_ports {ports constraint_files args} {
   repair_design {*}$args
   read_checked_constraints $constraint_files
 }
+
+# The pins that a port reaches through its buffer tree (the kit's BUF and HB cells), as
+# instance/pin names
+proc port_tree_loads {port} {
+  set block [ord::get_db_block]
+  set todo [list [[$block findBTerm $port] getNet]]
+  set loads {}
+  while {[llength $todo] > 0} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal]} {
+            lappend todo [$other getNet]
+          }
+        }
+      } else {
+        lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $loads
+}
+
+# Hold of the scan enable's own paths. The functional constraints hold it at 0 and the shift mode
+# at 1, so no repair and no sign-off mode times it, while the tester switches it against clk_core
+# with the scan ports' budgets. With its case analysis lifted, each pin that it reaches with hold
+# slack under the margin gets delay cells in front of it, one at a time, until it meets the margin.
+# In the functional modes the cells sit on a constant net. The constraints are read again after.
+proc repair_enable_hold {port constraint_files margin cell {limit 6}} {
+  unset_case_analysis [get_ports $port]
+  estimate_parasitics -placement
+  set inserted {}
+  set loads [port_tree_loads $port]
+  foreach name $loads {
+    set pin [get_pins $name]
+    set slack [get_property $pin slack_min]
+    set cells 0
+    while {$slack < $margin} {
+      if {$cells >= $limit} {
+        error "scan: $limit cells did not bring $name to the hold margin ($slack ps)"
+      }
+      # A kept cell (the clock gates are) is released for the insertion alone
+      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      lappend inserted [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name ${port}_hold \
+        -net_name ${port}_hold]
+      $inst setDoNotTouch $kept
+      incr cells
+      estimate_parasitics -placement
+      set before $slack
+      set slack [get_property $pin slack_min]
+      puts [format "scan: %s hold slack %.1f ps, %.1f ps after cell %d" $name $before $slack $cells]
+    }
+  }
+  if {[llength $inserted] > 0} {
+    set_dont_touch $inserted
+  }
+  puts "scan: $port reaches [llength $loads] pins; [llength $inserted] delay cells for hold"
+  read_checked_constraints $constraint_files
+}

@@ -99,6 +99,9 @@ set bump_pad 16.0
 # Scan: the top's own chains 0 to 3, one clock each; a synchronizer's first stage never ends a chain
 set scan_enable_port scan_en
 
+# Delay cell in front of a test enable that scan_en reaches too early for hold (review row CR-6)
+set enable_hold_cell HB4xp67_ASAP7_75t_L
+
 # Ports that the functional constraints hold by case analysis; repairs lift it to buffer their trees
 set test_ports {scan_en scan_mode}
 set scan_in_port scan_in
