@@ -383,7 +383,11 @@ checks passed. The faults below were found.
        ``scan_shift``), so no mode times the clock gates' test enables or the flops' scan enables.
        An estimate gives about 350 ps from the port to slice 3 against a 10 ns cycle.
      - low
-     - None in this release. Freeing ``scan_en`` in ``scan_shift`` would let every clock gate's
-       test enable toggle in that mode and change the constraints that sign-off judges. Listed as
-       open in the README.
-     - not covered
+     - Sign-off's modes still hold ``scan_en``; freeing it in ``scan_shift`` would change the
+       constraints that sign-off judges. It is timed apart instead, in flat timing across both
+       levels with the ``scan_shift`` constraints and its case analysis lifted. The first such run
+       found one miss, the test enable of ``clk_cfg``'s ``clockgate$_8`` near the port, 10.2 ps
+       short of hold at FF. The top's clock-tree stage now repairs ``scan_en``'s hold (two delay
+       cells there), and the run passes (specification, Test).
+     - ``make flat-timing-scan-enable``, a step of ``make signoff`` (record "Scan enable timing,
+       first run")

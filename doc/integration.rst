@@ -706,3 +706,9 @@ Each flop therefore passes its bit on inverted, and a chain inverts from ``scan_
 alternates from flop to flop, so your pattern tool must take each flop's polarity from the
 netlists. Clock gates take ``scan_en`` as their test enable, so every register sees its clock
 during shift.
+
+No mode of the constraints times ``scan_en`` itself, since each holds it constant. Drive it against
+``clk_core`` within the scan ports' budgets of the ``scan_shift`` constraints (at most 2,000 ps
+and at least 0 ps outside, from ``clk_core``'s mean register arrival). Its paths into every scan
+enable and clock gate test enable of both levels meet those budgets in flat timing at SS and FF
+(record "Scan enable timing, first run").

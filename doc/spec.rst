@@ -980,6 +980,12 @@ location after the first global placement. Clock gates take ``scan_en`` as their
 chain keeps to one clock or passes a lockup latch. The interface specification gives what
 ``scan_mode`` forces, and the integration notes list the chains.
 
+Every mode holds ``scan_en`` constant, so its own paths into the scan enables and the clock gates'
+test enables are timed apart: in flat timing across both levels with the ``scan_shift``
+constraints and its case analysis lifted, against the scan ports' budgets, at SS and FF. The top's
+clock-tree stage repairs their hold the same way, with delay cells in front of each pin that
+``scan_en`` reaches under the hold margin.
+
 
 Floorplan
 ---------

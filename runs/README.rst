@@ -411,3 +411,13 @@ count. Area is the cell area without macros. The last column names the run's rec
      - 0
      - 5,437 / 9,580
      - make signoff, sixth run from a clean clone
+   * - scan enable hold repair, flat timing with ``scan_en`` free and sign-off slack
+     - top
+     - signoff
+     - +13.0
+     - 0
+     - +11.6 (FF)
+     - not kept
+     - 0
+     - not read
+     - Scan enable timing, first run
