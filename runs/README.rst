@@ -411,6 +411,16 @@ count. Area is the cell area without macros. The last column names the run's rec
      - 0
      - 5,437 / 9,580
      - make signoff, sixth run from a clean clone
+   * - seventh make signoff, clean clone, release bars, every step passing
+     - both
+     - signoff
+     - +27.3 / +6.5
+     - 0
+     - +9.7 / +11.6 (FF)
+     - not kept
+     - 0
+     - 5,437 / 9,580
+     - make signoff, seventh run from a clean clone
    * - scan enable hold repair, flat timing with ``scan_en`` free and sign-off slack
      - top
      - signoff
