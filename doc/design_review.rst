@@ -388,6 +388,7 @@ checks passed. The faults below were found.
        levels with the ``scan_shift`` constraints and its case analysis lifted. The first such run
        found one miss, the test enable of ``clk_cfg``'s ``clockgate$_8`` near the port, 10.2 ps
        short of hold at FF. The top's clock-tree stage now repairs ``scan_en``'s hold (two delay
-       cells there), and the run passes (specification, Test).
+       cells there), and the run passes, +30.1 ps at FF in the release 1.1 run (specification,
+       Test).
      - ``make flat-timing-scan-enable``, a step of ``make signoff`` (record "Scan enable timing,
        first run")

@@ -8,8 +8,8 @@ clocks, an asynchronous reset, a regulator for VDD_DIR with a power-good signal,
 grid and a tester for its 20 scan chains. This document gives what you need to build those and to
 check the block in its place from the hand-off package alone.
 
-Figures marked "sixth make signoff" come from the sixth ``make signoff``, the run on commit
-d561848 with the release 1.1 clock trees, which the README cites. Every timing figure of a path through an SRAM rests on the kit's
+Figures marked "eighth make signoff" come from the eighth ``make signoff``, the release 1.1 run on
+commit b7727ab, which the README cites. Every timing figure of a path through an SRAM rests on the kit's
 ``fakeram7_128x64`` and ``fakeregfile_128x64`` models, which have typical-only timing, and every IR
 figure rests on an estimated 3 mW per macro. Both kinds are estimates and are marked so below.
 
@@ -121,14 +121,15 @@ more than 1 ps, when a session ends without a result, or when the package lacks 
 ``make check-handoff-fails`` shows it failing on a package with one input delay moved by 50 ps and
 on one without its SPEF.
 
-The SDC files of ``slices_on`` and ``slices_off`` are written in OpenROAD, the timer that sign-off
-uses, so that each port budget hangs on the register that sign-off picked. Written by the layout
-tool, whose version of the budget procedure ranks registers of nearly equal clock arrival
-otherwise, the top's files at FF named another register and read setup back 1.6 ps under
-sign-off's. The ``scan_shift`` files are written by the layout tool, because OpenROAD passes no
-clock through a clock gate whose scan enable is held at 1 and so leaves most registers out of the
-mean in that mode. The package of the sixth ``make signoff`` (commit d561848) read back as follows, in ps; SRAM
-paths are estimates.
+Each SDC file names, for every clock, the register that sign-off's own timing session of that
+mode and corner picked as the one nearest the mean clock arrival, taken from the constraints as
+that session held them. The session that writes the file picks a register again, and among
+registers of nearly equal arrival its pick can differ: in ``scan_shift`` the slice's files named
+other registers and read setup back 1.29 ps off at TT until the step took sign-off's. The
+``slices_on`` and ``slices_off`` files are written in OpenROAD, the timer that sign-off uses; the
+``scan_shift`` files in the layout tool, because OpenROAD passes no clock through a clock gate
+whose scan enable is held at 1. The package of the eighth ``make signoff`` (commit b7727ab) read
+back as follows, in ps; SRAM paths are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -144,66 +145,66 @@ paths are estimates.
    * - ``dir_top``
      - ``slices_on``
      - SS
-     - 5.903
-     - 6.510
-     - 29.494
-     - 29.485
+     - 12.148
+     - 13.048
+     - 29.708
+     - 29.707
    * - ``dir_top``
      - ``slices_off``
      - SS
-     - 20.458
-     - 20.389
-     - 29.494
-     - 29.485
+     - 19.882
+     - 20.722
+     - 29.708
+     - 29.707
    * - ``dir_top``
      - ``scan_shift``
      - SS
-     - 834.848
-     - 834.817
-     - 29.494
-     - 29.485
+     - 832.588
+     - 832.552
+     - 29.708
+     - 29.707
    * - ``dir_top``
      - ``slices_on``
      - TT
-     - 165.747
-     - 165.970
-     - 17.337
-     - 17.335
+     - 171.084
+     - 171.620
+     - 18.423
+     - 18.423
    * - ``dir_top``
      - ``slices_off``
      - TT
-     - 165.747
-     - 165.970
-     - 17.337
-     - 17.335
+     - 171.084
+     - 171.620
+     - 18.423
+     - 18.423
    * - ``dir_top``
      - ``scan_shift``
      - TT
-     - 892.637
-     - 892.597
-     - 17.337
-     - 17.335
+     - 891.311
+     - 891.254
+     - 18.423
+     - 18.423
    * - ``dir_top``
      - ``slices_on``
      - FF
-     - 242.272
-     - 242.424
-     - 11.549
-     - 11.550
+     - 248.887
+     - 248.888
+     - 11.568
+     - 11.569
    * - ``dir_top``
      - ``slices_off``
      - FF
-     - 242.272
-     - 242.424
-     - 11.549
-     - 11.550
+     - 248.887
+     - 248.888
+     - 11.568
+     - 11.569
    * - ``dir_top``
      - ``scan_shift``
      - FF
-     - 921.480
-     - 921.466
-     - 11.549
-     - 11.550
+     - 920.576
+     - 920.560
+     - 11.568
+     - 11.569
    * - ``dir_slice``
      - ``slices_on``
      - SS
@@ -221,9 +222,9 @@ paths are estimates.
    * - ``dir_slice``
      - ``scan_shift``
      - SS
-     - 3,627.730
+     - 3,626.884
      - 3,627.441
-     - 24.118
+     - 23.507
      - 23.456
    * - ``dir_slice``
      - ``slices_on``
@@ -242,9 +243,9 @@ paths are estimates.
    * - ``dir_slice``
      - ``scan_shift``
      - TT
-     - 3,730.810
+     - 3,729.515
      - 3,729.524
-     - 15.083
+     - 14.839
      - 14.780
    * - ``dir_slice``
      - ``slices_on``
@@ -263,14 +264,13 @@ paths are estimates.
    * - ``dir_slice``
      - ``scan_shift``
      - FF
-     - 3,778.748
+     - 3,778.576
      - 3,778.641
-     - 9.725
+     - 9.696
      - 9.693
 
-Every figure but one lies within 1 ps of sign-off's. The slice's setup at TT in ``scan_shift`` reads
-back 1.29 ps above sign-off's, on a path with 3.7 ns of slack, and stays open in the README. The
-largest difference elsewhere is 0.66 ps.
+Every figure lies within 1 ps of sign-off's; the largest difference is 0.90 ps, the top's setup in
+``slices_on`` at SS.
 
 
 Clocks
@@ -288,10 +288,10 @@ again.
 In scan shift your tester drives both clocks at 100 MHz, in phase.
 
 Balance your tree to the block's clock insertion delay, the mean clock arrival at its registers
-from the clock port (sixth make signoff, sign-off ``clocks``). Balance both clocks to
+from the clock port (eighth make signoff, sign-off ``clocks``). Balance both clocks to
 ``clk_core``'s figure and deliver them aligned at the ports, since the block times the paths
 between them with the ports aligned. ``clk_cfg``'s own figure is given for reference. Inside the
-block the two meet at SS, and at FF ``clk_cfg``'s registers sit 33 ps before ``clk_core``'s.
+block the two meet within 4 ps at SS, and at FF ``clk_cfg``'s registers sit 29 ps before ``clk_core``'s.
 
 .. list-table::
    :header-rows: 1
@@ -302,19 +302,19 @@ block the two meet at SS, and at FF ``clk_cfg``'s registers sit 33 ps before ``c
      - TT
      - FF
    * - ``clk_core``, ``dir_top``
-     - 582.2 ps
-     - 441.7 ps
-     - 361.2 ps
+     - 577.6 ps
+     - 437.9 ps
+     - 357.6 ps
    * - ``clk_cfg``, ``dir_top``
-     - 572.9 ps
-     - 415.6 ps
-     - 327.9 ps
+     - 573.7 ps
+     - 416.2 ps
+     - 328.5 ps
    * - ``clk_core``, ``dir_slice`` alone
      - 235.5 ps
      - 173.6 ps
      - 138.7 ps
 
-The same run gives a clock skew of 53.3 ps over the top's registers and 33.7 ps over its port
+The same run gives a clock skew of 49.9 ps over the top's registers and 29.4 ps over its port
 registers, at SS. Both clock ports stay on the west edge. Inside the top, the four slices are
 clocked from a trunk of their own along the north edge of the slice row, and the top's registers
 are balanced against it (specification, Clock trees). Release 1.0 had 809.5 ps at SS for
@@ -615,7 +615,7 @@ layout), so a smaller pad gives a higher drop than the one reported.
 
 The static drop limit is 3% at 1.25 times peak power, which is 2.4% at peak. Of that, the top's
 grid from bump to slice pin takes 1.6% and each slice's own grid 0.8%. Peak is four slices at one
-lookup per cycle with every line shared by 16 hosts. The sixth make signoff gives the following
+lookup per cycle with every line shared by 16 hosts. The eighth make signoff gives the following
 drops at peak, all estimates. The slice's figures are its own grid, fed at its M6 pins.
 
 .. list-table::
@@ -641,7 +641,7 @@ drops at peak, all estimates. The slice's figures are its own grid, fed at its M
      - 0.48%
      - at the slice's VSS pins
 
-The power run of the same sign-off gives 486.3 mW for the block at peak, the slices' 106.4 mW each
+The power run of the same sign-off gives 486.0 mW for the block at peak, the slices' 106.4 mW each
 included, also an estimate.
 
 
@@ -710,5 +710,6 @@ during shift.
 No mode of the constraints times ``scan_en`` itself, since each holds it constant. Drive it against
 ``clk_core`` within the scan ports' budgets of the ``scan_shift`` constraints (at most 2,000 ps
 and at least 0 ps outside, from ``clk_core``'s mean register arrival). Its paths into every scan
-enable and clock gate test enable of both levels meet those budgets in flat timing at SS and FF
-(record "Scan enable timing, first run").
+enable and clock gate test enable of both levels meet those budgets in flat timing at SS and FF,
+with +30.1 ps of hold at FF and 5.9 ns of setup at SS (eighth make signoff; record "Scan enable
+timing, first run").

@@ -431,3 +431,13 @@ count. Area is the cell area without macros. The last column names the run's rec
      - 0
      - not read
      - Scan enable timing, first run
+   * - eighth make signoff, clean clone, release bars, every step passing: release 1.1
+     - both
+     - signoff
+     - +27.3 / +13.0
+     - 0
+     - +9.7 / +11.6 (FF)
+     - not kept
+     - 0
+     - 5,437 / 9,574
+     - make signoff, eighth run from a clean clone

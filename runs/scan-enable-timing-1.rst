@@ -81,3 +81,20 @@ hold +11.6 ps at FF in every mode (+11.6 ps before). The top's worst setup path 
 ``u_slice1/birsp_ready`` into ``g_head[0].u_ingress``; the gain comes from the changed placement
 that the later repairs start from, not from the two cells, which sit on a net that is constant in
 ``slices_on``.
+
+In the release run
+------------------
+
+The eighth ``make signoff`` (commit b7727ab, clean clone) ran ``make flat-timing-scan-enable`` and
+its failing cases as a step, on hand-off constraints that name sign-off's reference registers::
+
+   corner check paths                      count  wns_ps
+   SS     setup whole design               127722   833.4
+   SS     setup from scan_en                   10  5897.2
+   FF     hold  whole design               127722    10.6
+   FF     hold  from scan_en                   10    30.1
+   free port timing: PASS, scan_en timed at SS FF with no negative slack
+
+Sign-off's reference register for ``clk_core`` at FF has its clock at 332.8 ps, 9.8 ps after the
+register that the working build's files named, so every hold figure from ``scan_en`` reads 9.8 ps
+higher. Sign-off itself still holds ``scan_en`` constant in every mode.

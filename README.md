@@ -16,22 +16,23 @@ the release 1.1 layout.
 
 ## Release 1.1
 
-**Release 1.0 (commit 4163f77) stays the release: release 1.1 is signed off at both levels but not
-yet in full.** The sixth `make signoff`, run with `SIGNOFF_FLAGS=--release` on a clean clone of
-commit d561848, ended with SIGNOFF PASS for `dir_slice` (28 passed) and for `dir_top` (29 passed,
-the slice by its views), both with the release bars, `goals` and `record` passing. Two of the
-project's own steps failed (record "make signoff, sixth run from a clean clone"):
+**Release 1.1 is commit b7727ab.** The eighth `make signoff`, run with `SIGNOFF_FLAGS=--release`
+on a clean clone of that commit, ended with SIGNOFF PASS for `dir_slice` (28 passed) and for
+`dir_top` (29 passed, the slice by its views), both with the release bars, `goals` and `record`
+passing, and every one of the project's own steps passing: the floorplan, scan, UPF, channel,
+bump, IR-map, clock power and prerequisite checks, the hand-off package read back within 1 ps
+(36 of 36 figures), flat timing across both levels, and the scan enable's own flat timing (record
+"make signoff, eighth run from a clean clone"). `signoff lock` passes.
 
-- `checks-extra`, at the new clock power sum, which refused a negative internal power of
-  -3.5e-13 W that sign-off's power table holds for one slice cell. Commit 57ade93 accepts negative
-  internal power, and `make checks-extra` then passed on the release build.
-- `check-handoff`: 35 of 36 figures read back within 1 ps. The slice's `scan_shift` setup at TT
-  read back 3,730.810 ps against sign-off's 3,729.524 ps, 1.29 ps apart, on a path with 3.7 ns of
-  slack. That mode's files are written by the layout tool, whose budget procedure can pick
-  another reference register (record "make signoff, fifth run from a clean clone").
+Release 1.0 was commit 4163f77 (record "make signoff, fifth run from a clean clone").
 
-A whole run of a commit with both steps passing has not been made. `signoff lock` in the working
-checkout passes.
+Since the first release 1.1 candidate (commit d561848, sixth run, whose hand-off read-back and
+clock power sum failed), three things changed: the clock power sum accepts negative internal
+power; the hand-off constraints take each clock's reference register from sign-off's own timing
+session, which closed the 1.29 ps read-back miss (seventh run, commit 2cc02ef, every step
+passing); and the top's clock-tree stage repairs the hold of `scan_en`, which a new flat timing
+run with its case analysis lifted found 10.2 ps short at one `clk_cfg` clock gate (review row
+CR-6, record "Scan enable timing, first run").
 
 Release 1.1 changes only the clock trees and the flow's timing of routed wires: RTL, floorplan,
 outlines, pins and testbench are those of release 1.0. Every clock buffer is LVT, the slices are
@@ -40,13 +41,14 @@ Clock trees; record "Clock trees, release 1.1").
 
 | `clk_core` insertion delay (ps) | release 1.0 | release 1.1 | target |
 |---|---|---|---|
-| `dir_top` registers, mean at SS, flow's clock report | 791.4 | 579.3 | at most 600 |
-| `dir_top` registers, mean at SS / TT / FF, sign-off `clocks` | 809.5 / 580.3 / 447.7 | 582.2 / 441.7 / 361.2 | |
+| `dir_top` registers, mean at SS, flow's clock report | 791.4 | 576.7 | at most 600 |
+| `dir_top` registers, mean at SS / TT / FF, sign-off `clocks` | 809.5 / 580.3 / 447.7 | 577.6 / 437.9 / 357.6 | |
 | `dir_slice` registers from its pin, mean at SS, flow's clock report | 348.4 | 237.7 | at most 300 |
 | `dir_slice` mean at SS / TT / FF, sign-off `clocks` | 345.7 / 242.9 / 184.4 | 235.5 / 173.6 / 138.7 | |
-| four head buffers' clock pins, SS, flow | 803.1 to 816.8 | 593.4 to 601.0 | within 30 ps |
+| four head buffers' clock pins, SS, flow | 803.1 to 816.8 | 592.0 to 597.8 | within 30 ps |
 
-Release 1.0 was commit 4163f77 (record "make signoff, fifth run from a clean clone").
+Sign-off figures are from the eighth run, flow figures from the final clock report of the same
+layout (records "make signoff, eighth run from a clean clone" and "Clock trees, release 1.1").
 
 Still open, each with its best figure and cause:
 
@@ -56,20 +58,20 @@ Still open, each with its best figure and cause:
   wanders until it runs out. A shared pool of 128 entries a head would raise the least of 24 seeds
   from 968 to 986 for about 3,800 more flops, and is not in the frozen RTL (record "Workload
   throughput", review row RN-1).
-- The top's setup slack in sign-off fell from +31.2 to +6.5 ps. Sign-off's extraction reads the
+- The top's setup slack in sign-off fell from +31.2 to +13.0 ps. Sign-off's extraction reads the
   580 um slice trunk about 45 ps slower than the flow's own, so the slices launch later than the
   tree builder balanced for, and the paths from slice outputs into the top's registers carry the
   difference. A trunk with shorter repeater spacing at double width was slower in both
   extractions; a clock port nearer the middle of the row would halve the trunk but moves a pin
   (record "Clock trees, release 1.1").
-- `clk_cfg`'s registers sit 33.3 ps before `clk_core`'s at FF (sign-off `clocks`; 28.5 ps in the
-  flow's report) and 9.3 ps at SS, because the
-  hold buffers of its delay chain scale differently from the trees' buffers (review row CR-1).
-  Every path between the two clocks meets setup and hold.
-- The hand-off read-back of the slice's `scan_shift` setup at TT differs from sign-off's by 1.29 ps
-  (limit 1 ps), see above.
+- `clk_cfg`'s registers sit 29.1 ps before `clk_core`'s at FF and 21.7 ps at TT (sign-off
+  `clocks`), within 3.9 ps at SS, because the hold buffers of its delay chain scale differently
+  from the trees' buffers (review row CR-1). Every path between the two clocks meets setup and
+  hold.
 - The top's side of `u_slice0/req_ready` takes about 697 ps of its 600 ps budget and closes
-  because the slice delivers early (review row CR-2), and no mode times `scan_en` (review row CR-6).
+  because the slice delivers early (review row CR-2).
+- Sign-off's modes hold `scan_en` constant, so sign-off does not time it; the project's own flat
+  timing run does (`make flat-timing-scan-enable`, +30.1 ps hold at FF), a step of `make signoff`.
 - Four surviving mutants, within the bars: three of all at the slice (90.0% caught against 85%)
   and one of control at the top (95.0% against 70%) (record "Surviving mutants, sharper benches").
 - Estimates: every SRAM path rests on the macros' typical-only timing views, and all power and IR
@@ -90,35 +92,36 @@ registers, so the 242 registers are covered through the outputs and macro pins t
 
 ## Targets and results
 
-Figures come from the sixth `make signoff`, the release 1.1 run (commit d561848: RTL 40103de), and
+Figures come from the eighth `make signoff`, the release 1.1 run (commit b7727ab: RTL 40103de), and
 the flow's clock reports of the same layout. The records are in `runs/`.
 
 | target | limit | dir_slice | dir_top | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars (two project steps failed, see Release 1.1) | make signoff, sixth run |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars; every project step passed | make signoff, eighth run |
 | die area | goals of 19,000 and 131,000 um2 | 18,926.9 um2 | 130,734.3 um2 | sign-off `goals` |
-| clock | 1.0 ns (`clk_cfg` 2.0 ns) | setup +27.3 ps (SS), hold +9.7 ps (FF), every mode | setup +6.5 ps (SS), hold +11.6 ps (FF), every mode at SS, TT and FF; TNS 0 | sign-off `slack` |
-| flat timing, both levels | no negative slack | | setup +20.5 ps (SS), hold +10.6 ps (FF) in every functional mode; +157.7 ps into and +29.3 ps out of the slices | make signoff, sixth run |
-| clock insertion delay, mean at SS | 300 ps slice, 600 ps top | 237.7 ps | 579.3 ps | flow's clock report, Clock trees, release 1.1 |
+| clock | 1.0 ns (`clk_cfg` 2.0 ns) | setup +27.3 ps (SS), hold +9.7 ps (FF), every mode | setup +13.0 ps (SS), hold +11.6 ps (FF), every mode at SS, TT and FF; TNS 0 | sign-off `slack` |
+| flat timing, both levels | no negative slack | | setup +15.8 ps (SS), hold +10.6 ps (FF) in every functional mode; +144.8 ps into and +28.4 ps out of the slices | make signoff, eighth run |
+| `scan_en` as data, flat timing in `scan_shift` | no negative slack | | hold +30.1 ps (FF), setup +5,897.2 ps (SS) from `scan_en`; +10.6 and +833.4 ps over the whole design | `make flat-timing-scan-enable`, eighth run |
+| clock insertion delay, mean at SS | 300 ps slice, 600 ps top | 237.7 ps | 576.7 ps | flow's clock report of the eighth run's layout |
 | clock-pin slew at TT | 60 ps | 30.5 ps | 30.3 ps | sign-off `clocks` |
-| clock latency, skew, port skew (SS) | port skew 50 ps | 235.5 ps, 60.6 ps, 32.0 ps | 582.2 ps, 53.3 ps, 33.7 ps | sign-off `clocks` |
+| clock latency, skew, port skew (SS) | port skew 50 ps | 235.5 ps, 60.6 ps, 32.0 ps | 577.6 ps, 49.9 ps, 29.4 ps | sign-off `clocks` |
 | cells at synthesis | estimates of about 26,000 and 16,000 (sign-off's size check allows 78,000 and 48,000) | 29,202 | 39,353 | synthesis of the frozen RTL |
 | SLVT share | at most 28% per level | 7.5% at synthesis, 21.2% routed | 2.4% at synthesis, 13.6% routed | `scripts/slvt_share.py`, flow reports |
 | slice utilization | 56% at floorplan | 56.0% at floorplan, 61.6% routed | 67.2% routed | floorplan check, sign-off `placement` |
 | channels between slices | at most 10 um | | 0.432 um each | `make check-channels` |
 | static IR drop at peak | 0.8% slice, 1.6% top | 0.51% | VDD 1.43%, VDD_DIR 1.17%, VSS 1.37%, fed at the bump sites | sign-off `ir` |
-| power at peak | no higher than release 1.0 (107.0, 488.7 mW) | 106.4 mW, of it 4.36 mW clock network (release 1.0 4.88 mW) | 486.3 mW, the slices included; clock network of the top's own cells 8.09 mW (release 1.0 7.59 mW) | sign-off `power`, `make clock-power` |
+| power at peak | no higher than release 1.0 (107.0, 488.7 mW) | 106.4 mW, of it 4.36 mW clock network (release 1.0 4.88 mW) | 486.0 mW, the slices included; clock network of the top's own cells 8.09 mW (release 1.0 7.59 mW) | sign-off `power`, `make clock-power` |
 | throughput `lookups_per_kcycle` | at least 990 | 1,000 at the slice's ports | 995 at seed 1 (under 990 at 20 of 32 seeds, least 971) | Workload throughput |
 | hit latency `hit_latency_cycles` | at most 10 | | 9 | top bench workload run |
 | coverage | 90% lines and branches | 99.3% and 98.3% | 99.2% and 98.5% | sign-off `coverage` |
 | mutants caught | 85% of all, 70% of control | 90.0%, 100% | 100%, 95.0% | sign-off `mutants`; Surviving mutants, sharper benches |
 | router violations, DRC, LVS | none beyond a stock block's | 0, 0, pass | 0, 0, pass | sign-off `routing`, `drc`, `lvs` |
-| hand-off read-back | within 1 ps of sign-off | 17 of 18 within 1 ps; `scan_shift` setup at TT 1.29 ps off | every mode at SS, TT and FF, largest difference 0.61 ps | `make check-handoff`, sixth run |
+| hand-off read-back | within 1 ps of sign-off | every mode at SS, TT and FF, largest difference 0.56 ps | every mode at SS, TT and FF, largest difference 0.90 ps | `make check-handoff`, eighth run |
 
 ![Static IR drop of VDD at the top](doc/ir_VDD.png)
 ![Static IR drop of VDD_DIR, the top's drop at each slice added to the slice's own map](doc/ir_VDD_DIR.png)
 
-The IR maps are drawn by `make pictures-ir` (`scripts/ir_map.py`) from the sixth `make signoff`.
+The IR maps are drawn by `make pictures-ir` (`scripts/ir_map.py`) from the eighth `make signoff`.
 Every SRAM path rests on the macros' typical-only timing views, and
 all power and IR figures on the estimated 3 mW a macro, so they are estimates. DRC is judged on a
 sample of windows of each die. The throughput figure comes from a workload in which a quarter of
@@ -143,20 +146,21 @@ Closed:
   UPF, and `make handoff`, which gathers the hand-off package.
 - SIGNOFF PASS at both levels with the release bars and the die-area goals, every mode at SS, TT
   and FF, on release 1.0 and on the release 1.1 layout; flat timing across the hierarchy.
-- `make signoff` from a clean clone, every step in one run (six runs; the release 1.1 run in
-  112 minutes). It checks every program and Python module that its steps need before its
+- `make signoff` from a clean clone, every step in one run (eight runs; the release 1.1 run in
+  95 minutes with twelve sign-off threads). It checks every program and Python module that its steps need before its
   first step (`make check-prerequisites`), and `check-prerequisites-fails` shows it stopping on a
   missing module.
-- Clock trees with the insertion delay cut to 579.3 ps at the top and 237.7 ps in the slice (SS),
+- Clock trees with the insertion delay cut to 576.7 ps at the top and 237.7 ps in the slice (SS),
   the clock plan reviewed (rows CR-1 to CR-6), the release layout's latency broken down before the
   change, and the flow's timing correlated with sign-off's (records "Clock insertion delay of the
   release layout", "Top timing, flow against sign-off", "Clock trees, release 1.1").
 - The project's own checks, each seen to fail on its bad input: four-state clamp simulation,
   four-state reset check, clamp structure, scan shift through all chains of both levels, floorplan
-  and scan targets, SLVT share, flat timing, the UPF against the routed clamps, slice channels,
-  the bump feed points, the IR map's input, the clock power sum and the hand-off read-back.
+  and scan targets, SLVT share, flat timing, the scan enable's flat timing, the UPF against the
+  routed clamps, slice channels, the bump feed points, the IR map's input, the clock power sum,
+  the hand-off constraints' reference registers and the hand-off read-back.
 - CI runs coverage at both levels and the mutants of both levels; it passed 10 of 10 on commit
-  d561848 in 1,166 s with two steps of two threads, and on 78756b5 in 579 s.
+  b7727ab, the release 1.1 commit, in 1,041 s with two steps of two threads.
 - Both outlines frozen in the flow settings (slice core 152.928 um wide, top core 648.648 by
   198.720 um), held by an outline check that fails on a wrong width.
 - The VDD drop at head buffer 2, the thinnest margin of the fourth run (1.53%), is 1.43% with
@@ -185,7 +189,7 @@ sign-off's size check passes at both levels.
 | `make layout` | both levels from netlist to GDS, and the slice's LEF and Liberty views |
 | `make checks`, `make check-scan` | the project's own clamp, reset, clamp-structure and scan shift checks |
 | `make model`, `make model-queues` | the Murphi protocol models (outside CI; needs `rumur`, see Installing), and the head queue throughput model |
-| `make flat-timing`, `make checks-extra` | flat timing of both levels; the UPF, channel, bump feed, IR map, prerequisite and clock power checks |
+| `make flat-timing`, `make flat-timing-scan-enable`, `make checks-extra` | flat timing of both levels; the same with `scan_en` timed as data in scan shift; the UPF, channel, bump feed, IR map, prerequisite, clock power and hand-off reference checks |
 | `make clock-power` | the clock network's power at each level from the last sign-off power reports |
 | `make pictures-ir`, `make handoff`, `make check-handoff` | the IR maps from the last sign-off runs; the hand-off package in `build/handoff`; its read-back against the sign-off figures |
 | `make signoff` | both levels from a clean checkout to GDS, then the sign-off command on each level and the project's own checks |
