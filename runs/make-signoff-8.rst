@@ -22,8 +22,11 @@ Every step passed::
 
 Both sign-off runs passed with the release bars; ``goals`` and ``record`` passed against the
 record of the candidate layout (the top's setup moved by 6.5 ps, inside the record's 20 ps). The
-record was renewed on this layout after the run (``--only slack,power,placement,routing
---record`` at the top; the slice's layout and figures are unchanged).
+record was renewed on this layout after the run, in the run's own build: ``signoff run
+signoff/dir_top.toml --only slack,power,placement,routing --record -j 12`` passed its 4 checks
+and changed the top's rows of ``runs/signoff.csv`` to setup 0.013048 ns, hold 0.011569 ns, power
+486.009 mW, cell area 9,573.99 um2 and wire length 741,521 um. The slice's layout and figures are
+unchanged, so its rows stand.
 
 Before and after
 ----------------
