@@ -160,8 +160,8 @@ Closed:
   routed clamps, slice channels, the bump feed points, the IR map's input, the clock power sum,
   the hand-off constraints' reference registers and the hand-off read-back.
 - CI runs coverage at both levels and the mutants of both levels; it passed 10 of 10 on commit
-  b7727ab, the release 1.1 commit, in 1,041 s with two steps of two threads, and on f04b2dd,
-  whose later commits change only records and this file, in 637 s.
+  b7727ab, the release 1.1 commit, in 1,041 s with two steps of two threads, and in 637 s on
+  f04b2dd, which adds only records and this file's figures to it.
 - Both outlines frozen in the flow settings (slice core 152.928 um wide, top core 648.648 by
   198.720 um), held by an outline check that fails on a wrong width.
 - The VDD drop at head buffer 2, the thinnest margin of the fourth run (1.53%), is 1.43% with
