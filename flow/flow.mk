@@ -43,7 +43,7 @@ $(SLICE_BUILD)/3_pdn.odb: $(SLICE_BUILD)/2_scan.odb $(SLICE_BUILD)/pdn.inputs
 	@$(SLICE_ENV) $(call pnr_run,flow/dir_slice/pdn.tcl,$(SLICE_BUILD)/logs/3_pdn.log)
 
 # Placement, chain stitching, repair, the placed views and the abstract
-$(SLICE_BUILD)/place.inputs: flow/common/reports.tcl flow/dir_slice/place.tcl FORCE
+$(SLICE_BUILD)/place.inputs: flow/common/reports.tcl flow/common/spares.tcl flow/dir_slice/place.tcl flow/dir_slice/spares.tcl FORCE
 	$(hash_inputs)
 
 $(SLICE_BUILD)/4_place.odb: $(SLICE_BUILD)/3_pdn.odb $(SLICE_BUILD)/place.inputs
@@ -212,7 +212,7 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_scan.odb $(TOP_BUILD)/pdn.inputs
 	@echo "top power grid"
 	@$(TOP_ENV) $(call pnr_run,flow/dir_top/pdn.tcl,$(TOP_BUILD)/logs/3_pdn.log)
 
-$(TOP_BUILD)/place.inputs: flow/common/reports.tcl flow/dir_top/place.tcl FORCE
+$(TOP_BUILD)/place.inputs: flow/common/reports.tcl flow/common/spares.tcl flow/dir_top/place.tcl flow/dir_top/spares.tcl FORCE
 	$(hash_inputs)
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/place.inputs

@@ -226,8 +226,20 @@ proc next_in_chain {net out_term} {
 if {$stage == "placed"} {
   set plain 0
   set scan_flops {}
+  set spare_flops {}
+  set loose_spares 0
   foreach inst $cells {
-    if {[$inst findITerm SI] != "NULL"} {
+    if {[regexp {^spare_g(\d{3})_flop_\d+$} [$inst getName] match group]} {
+
+      # Spare flops stay off the chains, with scan enable and scan input on their group's tie-low net
+      lappend spare_flops [$inst getName]
+      foreach pin {SE SI} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net == "NULL" || [$net getName] != "spare_g${group}_lo"} {
+          incr loose_spares
+        }
+      }
+    } elseif {[$inst findITerm SI] != "NULL"} {
       lappend scan_flops [$inst getName]
     } elseif {[$inst findITerm CLK] != "NULL" && [$inst findITerm D] != "NULL"} {
       incr plain
@@ -267,6 +279,9 @@ if {$stage == "placed"} {
   set once [llength [lsearch -all -exact [dict values $visited] 1]]
   result "chain cover" [expr {$once == [llength $scan_flops] && [dict size $visited] == [llength $scan_flops]}] \
     "$once of [llength $scan_flops] scan flops on exactly one chain"
+  set chained_spares [llength [lmap name $spare_flops {expr {[dict exists $visited $name] ? $name : [continue]}}]]
+  result "spare flops" [expr {$loose_spares == 0 && $chained_spares == 0}] \
+    "[llength $spare_flops] spare flops, $chained_spares on a chain, $loose_spares scan pins off their tie net"
   if {[llength $lengths] == $target_chains} {
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
     result "chain balance" [expr {$spread <= 1}] "chain lengths $lengths"

@@ -14,6 +14,7 @@ PHYSICAL_PATTERN = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L)\b")
 STORAGE_PATTERN = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)\w*_ASAP7_75t_R$")
 OUTPUT_DELAY_NS = 0.1
+SPARE_FLOP = re.compile(r"^spare_g(\d{3})_flop_\d+$")
 
 
 class Module:
@@ -138,6 +139,7 @@ class Tracer:
         self.chain_by_module = chain_by_module
         self.loads = {}
         self.scan_flops = []
+        self.spare_flops = []
         for cell, instance, connections in module.instances:
             if cell in chain_by_module:
                 child = chain_by_module[cell]
@@ -160,7 +162,10 @@ class Tracer:
                 elif pin == "D" and LOCKUP_PATTERN.match(cell):
                     self.add_load(net, ("pass", instance, connections, 0))
             if "SI" in connections and "SE" in connections:
-                self.scan_flops.append(instance)
+                if SPARE_FLOP.match(instance):
+                    self.spare_flops.append((instance, connections))
+                else:
+                    self.scan_flops.append(instance)
         for left, right in module.assigns:
             self.add_load(right, ("assign", left))
         self.outputs = {}
@@ -268,6 +273,15 @@ def trace_module(module, chain_by_module, scan_in, scan_out):
     if missing and not problems:
         problems.append(f"{module.name}: {len(missing)} scan flops on no chain, first {missing[0]}")
     print(f"scan chains: {module.name} has {len(tracer.scan_flops)} scan flops, {len(missing)} on no chain")
+
+    # Spare flops stay out of shift: scan enable and scan input on their group's tie-low net, on no chain
+    for instance, connections in tracer.spare_flops:
+        low = f"spare_g{SPARE_FLOP.match(instance).group(1)}_lo"
+        held = all(split_connection(connections[pin], 1)[0] == low for pin in ("SE", "SI"))
+        if instance in on_chain or not held:
+            problems.append(f"{module.name}: spare flop {instance} is on a chain or not held by {low}")
+    if tracer.spare_flops:
+        print(f"scan chains: {module.name} has {len(tracer.spare_flops)} spare flops, held out of shift")
     return chains, problems
 
 

@@ -10,6 +10,7 @@ FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 MODULE = re.compile(r"^\s*module\s+(\\\S+|\w+)")
 INSTANCE = re.compile(r"^\s*(\\\S+|[A-Za-z_]\w*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\(")
+SPARE = re.compile(r"^spare_g\d{3}_")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "logic", "assign", "endmodule", "supply0", "supply1"}
 
 
@@ -28,7 +29,11 @@ def read_modules(path):
                 continue
             match = INSTANCE.match(line)
             if match and match.group(1) not in KEYWORDS:
-                current[match.group(1)] += 1
+                # Spare cells and their tie cells are counted apart, since they serve no function yet
+                if SPARE.match(match.group(2)):
+                    current["spare cells"] += 1
+                else:
+                    current[match.group(1)] += 1
     return modules
 
 

@@ -39,12 +39,15 @@ proc read_checked_constraints {files} {
     set faults 0
     set items 0
     set unread 0
+    set spare_pins 0
     foreach line [split $report "\n"] {
       if {[regexp {^Warning: There (is|are) \d+ (.*)\.$} $line match verb kind]} {
         set section $kind
       } elseif {[regexp {^\s+(\S+)$} $line match item]} {
         incr items
-        if {[string match "unconstrained endpoint*" $section] && [bounded_by_max_delay $item]} {
+        if {[held_spare_pin $item]} {
+          incr spare_pins
+        } elseif {[string match "unconstrained endpoint*" $section] && [bounded_by_max_delay $item]} {
           puts "constraints: $item is bounded by set_max_delay from an input port"
         } elseif {[string match "unconstrained endpoint*" $section] && [unread_input $item]} {
           incr unread
@@ -57,11 +60,28 @@ proc read_checked_constraints {files} {
     if {$unread > 0} {
       puts "constraints: $unread input ports drive nothing"
     }
+    if {$spare_pins > 0} {
+      puts "constraints: $spare_pins pins of spare flops are unclocked, held low by their group's tie cell"
+    }
     if {$faults > 0 || $items == 0} {
       error "constraints: check_setup found [expr {max($faults, 1)}] unconstrained endpoints or unclocked registers"
     }
   }
   puts "constraints: every name matched and every endpoint is constrained"
+}
+
+# Tell whether a name is a pin of a spare flop that its group's tie-low net holds. Spare flops
+# have no clock until an ECO puts one into service, so timing sees them unclocked.
+proc held_spare_pin {name} {
+  if {![regexp {^(spare_g(\d{3})_flop_\d+)/(\w+)$} $name match inst_name group pin_name]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst == "NULL" || [$inst findITerm $pin_name] == "NULL"} {
+    return 0
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  return [expr {$net != "NULL" && [$net getName] == "spare_g${group}_lo"}]
 }
 
 # Tell whether a name is an input port that drives no pin

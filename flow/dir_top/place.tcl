@@ -4,7 +4,9 @@ source flow/dir_top/settings.tcl
 source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/common/reports.tcl
+source flow/dir_top/spares.tcl
 
 read_db $env(BLOCK_BUILD)/3_pdn.odb
 read_checked_constraints $env(SDC_FILES)
@@ -47,6 +49,12 @@ set_dont_touch $clamp_cells
 # Stitch the top's own chains by where the flops landed
 stitch_scan_chains $chains_by_clock $scan_in_port $scan_out_port BUFx2_ASAP7_75t_R $scan_never_last
 read_checked_constraints $env(SDC_FILES)
+
+# Add the spare groups once the chains are stitched, so that no chain takes a spare flop, and
+# before repair, which then places around them
+insert_spare_groups $spare_mix $spare_pitch $spare_minimum_cells $spare_regions $spare_keepouts \
+  $spare_tie_low $spare_tie_high $spare_row_width
+write_spare_list $env(BLOCK_BUILD)/reports/spares_inserted.txt
 
 # Repair slew, load and long wires, the test ports' buffer trees included, then setup
 estimate_parasitics -placement
