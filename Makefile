@@ -53,7 +53,7 @@ ci-step-mutants-top: private CI_COMMAND = signoff run signoff/dir_top.toml --onl
 ci-step-synth-slice: private CI_COMMAND = $(CI_MAKE) synth-slice
 ci-step-flow-slice: private CI_COMMAND = $(CI_MAKE) ci-flow-slice
 ci-step-flow-checks-fail: private CI_COMMAND = $(CI_MAKE) $(CI_SLICE_BUILT) check-floorplan-slice-fails \
-  check-flow-slice-fails
+  check-flow-slice-fails spares-fails timing-correlation-fails
 ci-step-equivalence-place: private CI_COMMAND = $(CI_MAKE) $(CI_SLICE_BUILT) equivalence-place-slice-fails
 ci-step-early-slice: private CI_COMMAND = $(CI_MAKE) $(CI_SLICE_BUILT) early-slice
 ci-step-synth-top: private CI_COMMAND = $(CI_MAKE) synth-top
@@ -127,7 +127,9 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory handoff" \
   "$(MAKE) --no-print-directory check-handoff check-handoff-fails" \
   "$(MAKE) --no-print-directory flat-timing flat-timing-fails" \
-  "$(MAKE) --no-print-directory flat-timing-scan-enable flat-timing-scan-enable-fails"
+  "$(MAKE) --no-print-directory flat-timing-scan-enable flat-timing-scan-enable-fails" \
+  "$(MAKE) --no-print-directory spares-slice spares-top spares-fails spares-checks-fails" \
+  "$(MAKE) --no-print-directory timing-correlation timing-correlation-fails"
 
 signoff: check-prerequisites
 	@failed=0; \

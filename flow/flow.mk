@@ -72,7 +72,7 @@ $(SLICE_BUILD)/6_grt.odb: $(SLICE_BUILD)/5_cts.odb $(SLICE_BUILD)/grt.inputs
 	@cat $(SLICE_BUILD)/reports/grt_figures.txt
 
 # Detailed route
-$(SLICE_BUILD)/route.inputs: flow/dir_slice/route.tcl $(PNR_ROUTE_HOOK) FORCE
+$(SLICE_BUILD)/route.inputs: flow/dir_slice/route.tcl flow/common/routed_repair.tcl flow/common/extract.tcl $(PNR_ROUTE_HOOK) FORCE
 	$(hash_inputs)
 
 $(SLICE_BUILD)/7_route.odb: $(SLICE_BUILD)/6_grt.odb $(SLICE_BUILD)/route.inputs
@@ -81,7 +81,7 @@ $(SLICE_BUILD)/7_route.odb: $(SLICE_BUILD)/6_grt.odb $(SLICE_BUILD)/route.inputs
 	@grep -E 'Number of violations' $(SLICE_BUILD)/logs/7_route.log | tail -n 1
 
 # Fill, final database, DEF, netlist and parasitics, timing at both corners
-$(SLICE_BUILD)/final.inputs: flow/dir_slice/final.tcl flow/common/clock_report.tcl FORCE
+$(SLICE_BUILD)/final.inputs: flow/dir_slice/final.tcl flow/common/routed_repair.tcl flow/common/extract.tcl flow/common/clock_report.tcl FORCE
 	$(hash_inputs)
 
 $(SLICE_BUILD)/8_final.odb $(SLICE_BUILD)/8_final.def $(SLICE_BUILD)/8_final.v $(SLICE_BUILD)/8_final.spef &: \
@@ -240,7 +240,7 @@ $(TOP_BUILD)/6_grt.odb: $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/grt.inputs
 	@$(TOP_ENV) $(call pnr_run,flow/dir_top/grt.tcl,$(TOP_BUILD)/logs/6_grt.log)
 	@cat $(TOP_BUILD)/reports/grt_figures.txt
 
-$(TOP_BUILD)/route.inputs: flow/dir_top/route.tcl $(PNR_ROUTE_HOOK) FORCE
+$(TOP_BUILD)/route.inputs: flow/dir_top/route.tcl flow/common/routed_repair.tcl flow/common/extract.tcl $(PNR_ROUTE_HOOK) FORCE
 	$(hash_inputs)
 
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_grt.odb $(TOP_BUILD)/route.inputs
@@ -248,7 +248,7 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_grt.odb $(TOP_BUILD)/route.inputs
 	@$(TOP_ENV) $(call pnr_run,flow/dir_top/route.tcl,$(TOP_BUILD)/logs/7_route.log)
 	@grep -E 'Number of violations' $(TOP_BUILD)/logs/7_route.log | tail -n 1
 
-$(TOP_BUILD)/final.inputs: flow/dir_top/final.tcl flow/common/clock_report.tcl FORCE
+$(TOP_BUILD)/final.inputs: flow/dir_top/final.tcl flow/common/routed_repair.tcl flow/common/extract.tcl flow/common/clock_report.tcl FORCE
 	$(hash_inputs)
 
 $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v $(TOP_BUILD)/8_final.spef &: \

@@ -4,6 +4,7 @@ set timing_corners {slow fast}
 source flow/dir_slice/settings.tcl
 source flow/common/setup.tcl
 source flow/common/checks.tcl
+source flow/common/routed_repair.tcl
 
 read_db $env(BLOCK_BUILD)/6_grt.odb
 set ::clock_tree_built 1
@@ -36,4 +37,15 @@ if {[info exists env(ROUTE_HOOK)] && $env(ROUTE_HOOK) != ""} {
   puts "route: no repair on the routed wires"
 }
 
-write_db $env(BLOCK_BUILD)/7_route.odb
+# Repair again on OpenROAD's extraction, which matches sign-off's where the router's does not on long
+# clock nets, until both margins hold
+set work $env(BLOCK_BUILD)/route_extracted
+set route_args [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+  -droute_end_iter $route_iterations]
+set kept [repair_on_extraction [level_lefs] $work $env(SDC_FILES) $extracted_setup_margin $hold_margin \
+  $extracted_repair_rounds $route_args]
+if {$kept != ""} {
+  file rename -force $kept $env(BLOCK_BUILD)/7_route.odb
+} else {
+  write_db $env(BLOCK_BUILD)/7_route.odb
+}

@@ -108,10 +108,13 @@ set macro_clock_levels 3
 set setup_margin 10
 set hold_margin 10
 
-# Setup margin of the repair on routed wires. Sign-off's extraction read the slice's input port
-# paths up to 6 ps worse than the flow's own (record "Top timing, flow against sign-off").
-set routed_setup_margin 15
+# Repair on routed wires: first on the router's own extraction, then on OpenROAD's with the kit's
+# rules, which gives sign-off's parasitics and holds the margin that sign-off is aimed at (record
+# "Flow timing on sign-off's parasitics")
+set routed_setup_margin 10
 set routed_repair_rounds 6
+set extracted_setup_margin 30
+set extracted_repair_rounds 3
 
 # Routing: capacity kept back on every signal layer for the detailed router
 set routing_adjustment 0.25

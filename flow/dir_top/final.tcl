@@ -7,6 +7,7 @@ source flow/common/checks.tcl
 source flow/common/clock.tcl
 source flow/common/clock_report.tcl
 source flow/common/reports.tcl
+source flow/common/routed_repair.tcl
 
 read_db $env(BLOCK_BUILD)/7_route.odb
 set ::clock_tree_built 1
@@ -34,10 +35,8 @@ write_db $out/8_final.odb.part
 write_def $out/8_final.def.part
 write_verilog -remove_cells [get_lib_cells $filler_masters] $out/8_final.v.part
 
-# Extract the wires and time both corners
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/8_final.spef.part
+# Extract the wires in OpenROAD, whose extraction gives sign-off's parasitics, and time both corners
+extract_in_openroad [level_lefs] $out/8_final.def.part $out/8_final.spef.part $env(BLOCK_BUILD)/logs/8_extract.log
 read_spef $out/8_final.spef.part
 
 # Read the constraints again on the extracted clocks, so that each port budget counts from the
@@ -53,6 +52,8 @@ report_worst_paths $reports/final_worst_paths.txt 25
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $reports/final_setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $reports/final_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.txt
+report_endpoint_slacks $reports/final_endpoints.tsv slow fast
+report_block_pin_paths $reports/final_block_paths.tsv slow $block_path_budget
 report_figures $reports/final_figures.txt
 set figures [open $reports/final_figures.txt a]
 puts $figures "routing_markers $markers"

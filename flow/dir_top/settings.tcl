@@ -139,26 +139,37 @@ set trunk_repeater_um 120
 set trunk_y_um 138
 set trunk_layers M6-M7
 
-# clk_cfg's tree is delayed at its root to meet clk_core's, by hold buffers of about 50 ps each
-# at the slow corner, then by plain buffers. They are LVT like the trees, since an RVT chain that
-# met clk_core at SS left clk_cfg 63 ps early at FF.
+# clk_cfg's tree is delayed at its root to meet clk_core's, by a chain of the trees' own LVT
+# buffers, so that the delay scales over the corners as the trees do. An RVT chain that met
+# clk_core at SS left clk_cfg 63 ps early at FF, and LVT hold buffers 22 ps early at TT and 29 ps
+# at FF (review row CR-1).
 set delayed_clock clk_cfg
 set reference_clock clk_core
-set clock_delay_cell HB4xp67_ASAP7_75t_L
-set clock_delay_stage 50
+set clock_delay_cell BUFx4_ASAP7_75t_L
+set clock_delay_stage 18
 set clock_trim_cell BUFx2_ASAP7_75t_L
 
-# Both trees read about 20 ps earlier once routed, so clk_cfg is aimed at clk_core's mean itself
-set clock_delay_offset 0
+# Once routed and extracted, clk_core's registers read 32 ps earlier at SS than the tree builder's
+# estimate and clk_cfg's 21 ps, so clk_cfg is aimed 11 ps before clk_core's mean
+set clock_delay_offset -11
 
 # Timing repair after the tree, in ps
 set setup_margin 10
 set hold_margin 10
 
-# Setup margin of the repair on routed wires. Sign-off's extraction read paths launched in a slice
-# up to 24 ps worse than the flow's own (record "Top timing, flow against sign-off").
-set routed_setup_margin 25
+# Repair on routed wires: first on the router's own extraction, then on OpenROAD's with the kit's
+# rules, which gives sign-off's parasitics. The first reads paths launched in a slice up to 24 ps
+# better than sign-off (record "Top timing, flow against sign-off"), so it only brings the layout
+# near, and the second holds the margin that sign-off is aimed at (record "Flow timing on
+# sign-off's parasitics").
+set routed_setup_margin 10
 set routed_repair_rounds 6
+set extracted_setup_margin 30
+set extracted_repair_rounds 3
+
+# The top's side of a path through a slice's pins is planned at 600 ps of the cycle, the slice's
+# at 400 ps; the final report lists each path by its top side against this budget
+set block_path_budget 600
 
 # Routing: capacity kept back on every signal layer for the detailed router
 set routing_adjustment 0.25
