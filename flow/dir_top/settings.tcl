@@ -149,9 +149,10 @@ set clock_delay_cell BUFx4_ASAP7_75t_L
 set clock_delay_stage 18
 set clock_trim_cell BUFx2_ASAP7_75t_L
 
-# Once routed and extracted, clk_core's registers read 32 ps earlier at SS than the tree builder's
-# estimate and clk_cfg's 21 ps, so clk_cfg is aimed 11 ps before clk_core's mean
-set clock_delay_offset -11
+# The chain's cells lose more of their delay from SS to FF than the trees, whose long wires do not
+# scale, so clk_cfg aimed at clk_core's mean at SS came 10 ps early at FF on the builder's estimate
+# and 20 ps early once routed. It is aimed 4 ps late at SS, which splits the difference.
+set clock_delay_offset 4
 
 # Timing repair after the tree, in ps
 set setup_margin 10
