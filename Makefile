@@ -129,7 +129,10 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory flat-timing flat-timing-fails" \
   "$(MAKE) --no-print-directory flat-timing-scan-enable flat-timing-scan-enable-fails" \
   "$(MAKE) --no-print-directory spares-slice spares-top spares-fails spares-checks-fails" \
-  "$(MAKE) --no-print-directory timing-correlation timing-correlation-fails"
+  "$(MAKE) --no-print-directory timing-correlation timing-correlation-fails" \
+  "$(MAKE) --no-print-directory eco-slice eco-top eco-refuses eco-proof-fails eco-bench-slice eco-bench-top" \
+  "signoff run signoff/eco_slice.toml --only logic,timing,layout,decks -j $(SIGNOFF_THREADS)" \
+  "signoff run signoff/eco_top.toml --only logic,timing,layout,decks -j $(SIGNOFF_THREADS)"
 
 signoff: check-prerequisites
 	@failed=0; \

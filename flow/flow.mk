@@ -313,3 +313,6 @@ gds-top: $(TOP_BUILD)/dir_top.gds
 
 # Both levels to GDS, with the slice's views for the top
 layout: gds-slice views-slice gds-top views-top
+
+# The ECO stage and its trials
+-include flow/eco.mk
