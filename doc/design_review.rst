@@ -3,8 +3,9 @@ Design review
 
 The specification was reviewed twice before design work, by working concrete cases through it.
 Rows DR-1 to DR-11 come from the first review and SR-1 to SR-6 from the second. Rows MF-1 to MF-3
-come from the protocol models, RN-1 from the runs of the finished design, and CR-1 to CR-6 from
-the review of the changed clock plan. Every fault in the
+come from the protocol models, RN-1 from the runs of the finished design, CR-1 to CR-6 from
+the review of the changed clock plan, and ER-1 to ER-14 from the review of the spare cells and
+the ECO stage. Every fault in the
 first table held for the specification as first written and is fixed in the current one, except
 MF-3, which the slice cannot fix. The changed plan
 was reviewed again, and its findings are in the second table. A model run named below is recorded
@@ -392,3 +393,118 @@ checks passed. The faults below were found.
        Test).
      - ``make flat-timing-scan-enable``, a step of ``make signoff`` (record "Scan enable timing,
        first run")
+
+
+Spare cells and the ECO stage
+-----------------------------
+
+The spare plan and the ECO stage of release 1.2 were reviewed by working concrete cases through
+them: a spare flop put into service in each clock domain and in scan shift, a top spare driving a
+slice input and a slice spare driving a slice output through its clamp, an ECO net across the slice
+row, hold at FF on a rerouted net, and the switched domain off. The review read the first trial
+layouts and ECO runs. Rows ER-1 to ER-3, ER-9, ER-11 and ER-14 were fixed before the release run;
+the others stand as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - ER-1
+     - The stage wrote slack before and after but failed on neither, and timed ``slices_on`` alone.
+       Three runs of the top trial ended with negative setup (down to -390.9 ps) and a passing
+       proof.
+     - high
+     - The stage times every mode from the ECO database on its extracted parasitics and fails on
+       negative setup or hold at SS or FF, on routing markers and on slew or capacitance
+       violations. Long patch wires (over 40 um) are driven by spare buffers, and equal nets are
+       chosen by distance and setup slack. The top trial now keeps its +29.0 ps.
+     - ``make eco-top``; the trial's sign-off run
+   * - ER-2
+     - Database names escape the brackets of register names, the netlist's do not, so the stage
+       found only 11 of the top's 477 ungated clock leaves and clocked a new flop from a leaf up to
+       404 um away, stretching a frozen clock net.
+     - high
+     - Names are normalised in one place, and the stage fails if any register has no place. A new
+       flop takes the nearest spare flop within 30 um of wire of an ungated leaf of its clock, or
+       the stage refuses and names the register. The record gives its clock arrival.
+     - ``make eco-top`` (``spare_g033_flop_0`` on ``clknet_leaf_14_clk_cfg``, 10.3 um added)
+   * - ER-3
+     - The same names left the reach check without the changed register's pin and steered the
+       choice among equal nets towards the die's origin.
+     - medium
+     - Fixed with ER-2. Every tap of an existing net in the top trial is now 29 um or less.
+     - ``make eco-top``, ``make eco-refuses``
+   * - ER-4
+     - The slice abstract blocks M1 to M6, and M7 runs north to south, so a top net crosses a slice
+       only north to south on M7. The row's centre lies 64 to 68 um from the nearest spare group,
+       beyond the 60 um reach, and an unbuffered x1 spare reaches the slew limit at about 23 fF.
+     - medium
+     - None in this release. Long patch wires now get a spare buffer, and a gate out of reach is
+       refused. No trial crosses the row.
+     - not tested
+   * - ER-5
+     - The mapper uses one buffer kind, and no step adds a delay spare on a hold path, so the 101
+       hold delay spares of the top and 40 of each slice cannot be used by the stage.
+     - medium
+     - The BUFx4 spares now drive long patch wires. Hold repair with delay spares is not written.
+     - not tested
+   * - ER-6
+     - The clamp, UPF, scan and spare checks run on the release netlist only, not on an ECO
+       netlist. The clamp rule for a top spare is held only by the equivalence proof.
+     - medium
+     - None in this release; the trial's sign-off runs its structure and crossings checks.
+     - not tested
+   * - ER-7
+     - A slice ECO writes no views, so the top's trial and GDS keep the release slice.
+     - medium
+     - The integration notes say to build the slice's views and time the top with them before
+       such a release.
+     - not tested
+   * - ER-8
+     - Where a changed output port resolves to an existing net, the stage moves that net's driver
+       to the port and can leave its other loads undriven.
+     - medium
+     - None in this release; no trial changes a port.
+     - not tested
+   * - ER-9
+     - The edits cleared dont_touch on used spares, tie nets and clock nets and never set it again.
+     - low
+     - The flag is restored on every net whose mark the edits cleared, and set on every unused
+       spare.
+     - ``make eco-top`` record
+   * - ER-10
+     - The trial configurations freeze base layers, pins and outline only, not ports, the clock
+       tree or the grid's layers, and the ECO changed every signal metal from M1 to M7.
+     - low
+     - None in this release. The record lists the layers changed.
+     - the trials' sign-off runs
+   * - ER-11
+     - The record had no verdict and no hashes, so an old record could stand beside newer files.
+     - low
+     - The record prints PASS or FAIL for each check with the sha256 of its inputs, and fails the
+       target on any FAIL.
+     - ``make eco-top``, ``make eco-slice``
+   * - ER-12
+     - Only the reach refusal is tested. A change that ties a point to a constant is refused, and a
+       wrong match from random patterns ends in a failed proof without a retry.
+     - low
+     - None in this release.
+     - ``make eco-refuses``, ``make eco-proof-fails``
+   * - ER-13
+     - A spare flop put into service has no scan access, so its output is an uncontrollable source
+       for the logic it feeds in test.
+     - low
+     - The integration notes state that it joins no chain. Its effect on test coverage is not
+       measured.
+     - not tested
+   * - ER-14
+     - The specification and integration notes did not describe the ECO stage.
+     - low
+     - The integration notes describe the stage, its reach, proof, record and sign-off
+       configurations.
+     - integration notes, Metal-only ECO

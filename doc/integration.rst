@@ -713,3 +713,160 @@ and at least 0 ps outside, from ``clk_core``'s mean register arrival). Its paths
 enable and clock gate test enable of both levels meet those budgets in flat timing at SS and FF,
 with +30.1 ps of hold at FF and 5.9 ns of setup at SS (eighth make signoff; record "Scan enable
 timing, first run").
+
+
+Spare cells
+-----------
+
+Both levels hold groups of spare cells for fixes in the metal layers alone. The specification's
+section Spare cells gives the plan. Each group has a tie-low and a tie-high cell and a fixed mix of
+RVT cells, and every spare has all its inputs on its group's tie nets and its outputs open. The
+counts below are from the spare report (``make spares-slice`` and ``make spares-top``) of the
+routed layouts, which also holds every register within 30 um of a spare flop and every logic cell
+within 30 um of a spare gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 14
+
+   * - Kind
+     - Cell
+     - Per slice
+     - In the top
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 80
+     - 202
+   * - ``and2``
+     - ``AND2x2_ASAP7_75t_R``
+     - 80
+     - 202
+   * - ``xor2``
+     - ``XOR2x2_ASAP7_75t_R``
+     - 80
+     - none
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - none
+     - 101
+   * - ``ao21``
+     - ``AO21x1_ASAP7_75t_R``
+     - 80
+     - 202
+   * - ``and3``
+     - ``AND3x1_ASAP7_75t_R``
+     - 40
+     - none
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_R``
+     - none
+     - 101
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 120
+     - 202
+   * - ``mux`` (AO22, 2:1 mux with an inverter)
+     - ``AO22x1_ASAP7_75t_R``
+     - 40
+     - 101
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 80
+     - 101
+   * - ``bufx4``
+     - ``BUFx4_ASAP7_75t_R``
+     - 40
+     - 101
+   * - ``delay``
+     - ``HB1xp67_ASAP7_75t_R``
+     - 40
+     - 101
+   * - Total
+     - 40 groups in a slice, 101 in the top
+     - 680 (2.02%)
+     - 1,414 (2.29%)
+
+The share is of the level's logic cells, without fill, taps, tie cells, the clock tree and the
+spares. A spare is named ``spare_g<NNN>_<kind>_<i>``, for example ``spare_g007_flop_0``, and its
+group's tie cells ``spare_g<NNN>_tielo`` and ``spare_g<NNN>_tiehi`` drive the nets
+``spare_g<NNN>_lo`` and ``spare_g<NNN>_hi``. The maps below are drawn from the routed DEFs by
+``make spare-maps``, which writes both pictures.
+
+.. figure:: spares_slice.png
+
+   Spare groups of the slice, 40 groups among the logic around the four macro columns.
+
+.. figure:: spares_top.png
+
+   Spare groups of the top, 101 groups in the north band, the south strip and the west block. None
+   stands over the slice row or in the channels between slices.
+
+Follow these rules when you use a spare.
+
+- The tie nets and the spare gates are dont_touch. Clear the flag on the tie net before you move a
+  pin off it, or the database refuses the change (ODB-0372).
+- To put a flop into service, move its ``CLK`` pin to the nearest leaf clock net of its domain
+  that no clock gate drives, and its ``D`` pin to the new logic. Leave ``SE`` and ``SI`` on the
+  tie-low net. The flop then joins no scan chain and has no scan coverage. It has no asynchronous
+  reset, so build any reset into its ``D`` logic.
+- A spare flop is unclocked until it is used, which the flow's constraint check accepts only while
+  its clock pin is on its group's tie-low net.
+- Leave an unused input of a used gate on the tie net that keeps the gate's function (high for an
+  AND input, low for an OR input). Gate inputs start on the tie-high net.
+- A top spare is on VDD and a slice spare on VDD_DIR. A top spare may take a slice output only
+  after its clamp AND. A slice spare may drive a slice output, since the top's clamp follows it.
+- Use the spares of the nearest group. The spare report judges the layout before any fix, and
+  after one it lists each spare that the fix used as not free.
+
+
+Metal-only ECO
+--------------
+
+A fix after the base layers are frozen is made by the ECO stage, which maps the changed logic onto
+spare cells and reroutes only the nets that it touches. No cell is added, removed or moved, fill
+included. You give it the change as a unified diff of the RTL. Make copies ``rtl/`` into the
+level's ECO folder (``build/eco_slice`` or ``build/eco_top``), applies the diff there, synthesizes
+the copy with the release's synthesis rule, and runs the stage on the release's routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - What it does
+   * - Survey
+     - Times the release layout, and writes its netlist and every instance's place and master.
+   * - Changed logic
+     - Simulates the routed and the trial netlist from the same named sources (ports, register
+       states, block and macro outputs, ``scan_en`` low). A register whose next state differs, an
+       output or a macro input that differs, and any point that reads a new register is changed.
+   * - Patch
+     - For a changed register, first tries the routed next state combined with a small difference
+       term, proved equal to the trial's by ABC. Otherwise it walks back from the point to nets that
+       the routed netlist already has. The smaller patch is mapped onto the spare kinds.
+   * - Spares
+     - Gives each patch gate the nearest free spare of its kind near the pins it connects, within a
+       reach of 60 um, and refuses, naming the gate, when none lies within it. A new register takes
+       a spare flop, whose clock pin goes to the nearest leaf net of its clock that no clock gate
+       drives.
+   * - Route
+     - Makes the connections, removes the wires of every touched net, and routes them again by
+       incremental global and detailed routing. Placement, supplies, macros and routing markers are
+       checked.
+   * - Proof and record
+     - Proves the ECO netlist equal to the trial's netlist, register by register, with
+       ``scan_en`` low, writes the GDS, and writes ``record.txt``: spares used by kind, nets
+       rerouted, layers changed, slack before and after, and run time.
+
+Each level has a sign-off configuration for its ECO (``signoff/eco_slice.toml`` and
+``signoff/eco_top.toml``). It includes the level's locked limits, names the trial's design file,
+takes the trial's netlist as ``files.synth`` so that ``equiv`` proves the ECO netlist equal to the
+changed RTL, and holds the base layers, pins and outline to the release's routed DEF in its
+``[frozen]`` table. Run its logic, timing, layout and decks groups. The function group is left out,
+since the locked testbench tests the released function. A directed testbench in the trial's folder
+shows the change at work.
+
+Two trials are kept in ``tests/cases``. ``make eco-slice`` and ``make eco-top`` apply them to the
+release layout, and ``make eco-refuses`` shows the stage refusing a patch whose spares lie out of
+reach. The trials are not released. A slice ECO changes the slice's layout only: build its views
+and time the top with them before you release it, since the top's trials use the release slice.

@@ -920,10 +920,13 @@ are clocked alike and near the registers around them. The tree builder would oth
 macros on a macro tree of their own, apart from their registers.
 
 ``clk_cfg`` has its own tree of 162 registers, about 200 ps deep. It is delayed at its root by a
-chain of LVT cells until the mean arrival at its registers meets that of ``clk_core``'s registers
-at SS, within half a stage. The chain is LVT like the trees. Its hold buffers still scale
-differently from the trees' buffers, so at FF ``clk_cfg``'s registers come about 30 ps early. Both trees read about 20 ps earlier once routed than on the placement's
-estimate, so the two are aimed at each other directly.
+chain of LVT BUFx4 cells, the trees' own kind, until the mean arrival at its registers meets that
+of ``clk_core``'s registers at SS, within half a stage, so that the chain scales over the corners as
+the trees do. Hold buffers in the chain had left ``clk_cfg`` 22 ps early at TT and 29 ps at FF.
+The chain's cells still lose more of their delay from SS to FF than the trees, whose long wires
+do not scale with the corner, so ``clk_cfg`` aimed at ``clk_core``'s mean at SS came about 10 ps
+early at FF on the builder's estimate and 20 ps early once routed. It is therefore aimed 4 ps late
+at SS. The two must stay within 15 ps of each other at SS, TT and FF.
 
 Inside a slice, ``clk_core`` is one tree from the pin to 6,336 registers, the clock gates and the
 16 SRAMs, with BUFx4 to BUFx12 cells, leaf clusters at most 10 um across, and a skew limit of 30 ps.
@@ -978,7 +981,8 @@ Test
 Every register is a scan flip-flop. The top and each slice have chains of their own, stitched by
 location after the first global placement. Clock gates take ``scan_en`` as their test enable. A
 chain keeps to one clock or passes a lockup latch. The interface specification gives what
-``scan_mode`` forces, and the integration notes list the chains.
+``scan_mode`` forces, and the integration notes list the chains. The spare flops of section Spare
+cells are scan flip-flops on no chain, with their scan pins tied low.
 
 Every mode holds ``scan_en`` constant, so its own paths into the scan enables and the clock gates'
 test enables are timed apart: in flat timing across both levels with the ``scan_shift``
@@ -999,6 +1003,9 @@ three regions.
 - The south strip holds the ``mem_req`` clamps, the pooled merge and the memory port registers,
   each under its slice.
 - The west block holds the AXI4-Lite registers, the power controller and the synchronizers.
+
+The top's spare cell groups stand in these three regions only, and a slice's groups in its own rows
+beside the macros (section Spare cells).
 
 Head ``n`` has its pins on the north edge above slice ``n``, and channel ``c`` its pins on the south
 edge below slice ``c``. The AXI4-Lite port, ``irq``, power control, clocks, reset and scan pins sit
@@ -1051,6 +1058,126 @@ row no longer fits, and an outline check holds each die to these numbers.
    The routed slice: the four macro columns with the decoder channels between columns 0 and 1 and
    between columns 2 and 3, the centre between them, the ``mem_req`` pins on the south edge and
    every other pin on the north edge.
+
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a later fix to function or timing can be made in
+the metal layers alone. A group holds a tie-low and a tie-high cell and a fixed mix of spares. The
+mix follows each level's own cell use, counted by function in the routed netlists of release 1.1:
+a scan flop of the kind that the level's registers use, the two commonest two-input and three-input
+functions, inverters, a 2:1 mux, buffers of two sizes and a hold delay cell. The kit has no MUX2
+cell, so an AO22 stands in, with one of the group's inverters on its select. Every spare is RVT,
+since a metal-only fix cannot change a cell's threshold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 10 48
+
+   * - Kind
+     - Cell
+     - Per group
+     - Use counted at release 1.1
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - the scan flop of both levels
+   * - ``and2``
+     - ``AND2x2_ASAP7_75t_R``
+     - 2
+     - commonest two-input function at both levels (1,382 in a slice, 1,674 in the top)
+   * - ``xor2``
+     - ``XOR2x2_ASAP7_75t_R``
+     - 2, slice only
+     - second in the slice (1,327)
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 1, top only
+     - second in the top (503)
+   * - ``ao21``
+     - ``AO21x1_ASAP7_75t_R``
+     - 2
+     - commonest three-input function at both levels (540 and 1,237)
+   * - ``and3``
+     - ``AND3x1_ASAP7_75t_R``
+     - 1, slice only
+     - second in the slice (526)
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 1, top only
+     - second in the top (1,062)
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 3 slice, 2 top
+     - inverters, also the mux's select
+   * - ``mux``
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 2:1 mux with an inverter
+   * - ``buf``, ``bufx4``
+     - ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+     - 2 and 1 slice, 1 and 1 top
+     - buffers of two sizes
+   * - ``delay``
+     - ``HB1xp67_ASAP7_75t_R``
+     - 1
+     - hold delay cell
+
+A slice group thus holds 17 spares and a top group 14. The spares come to about 2% of each level's
+logic cells, counting neither fill, taps, tie cells, clock-tree cells (the cells that drive a clock
+net, clock gates included) nor the spares. Every register must lie within 30 um of a spare flop and
+every logic cell within 30 um of a spare gate, measured between cell centres. The spare report
+(``make spares-slice`` and ``make spares-top``) holds each routed layout to a share of 1.8% to 2.6%,
+to both reaches and to every spare being present and unused.
+
+Groups are placed where the logic is. Each region is cut into squares of about the group pitch. A
+square that holds at least 40 logic cells gets a group at the centre of those cells, and an emptier
+square gets one at its own centre unless a keep-out covers it, so that cells added by later stages
+(port buffers, hold buffers) still find a spare. A group is then moved out of any keep-out, and the
+legalizer places its cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 12 12 26
+
+   * - Level
+     - Regions
+     - Pitch
+     - Groups
+     - Spares in the routed layout
+   * - ``dir_slice``
+     - the core's rows, outside the macros' 1.08 um keep-outs
+     - 20 um
+     - 40
+     - 680, 2.02% of 33,601 logic cells
+   * - ``dir_top``
+     - the north band, the south strip and the west block, outside the slice row with its
+       keep-out (which covers the slice channels) and the head buffers' keep-outs
+     - 28 um
+     - 101
+     - 1,414, 2.29% of 61,802 logic cells
+
+The groups are inserted at placement, after the scan chains are stitched, so no chain takes a spare
+flop, and before repair. Every input of a spare is on its group's tie net and every output is open.
+A flop's inputs (``CLK``, ``D``, ``SE``, ``SI``) are on the tie-low net, so its clock is stopped and
+it is out of shift. ASAP7 scan flops have no asynchronous reset, so there is no reset pin to hold.
+A gate's inputs are on the tie-high net. The gates, tie cells and tie nets are kept (dont_touch),
+so no repair resizes, removes or buffers them. The spare flops are not kept, because a kept flop
+stops the clock tree builder. Timing sees them as unclocked registers, which the flow's constraint
+check accepts only for a spare flop whose clock pin is on its group's tie-low net.
+
+A top spare is on VDD. A slice spare is on the slice's own VDD, which is VDD_DIR at the top, so it
+loses power with its slice.
+
+A spare flop is put into service by moving its ``CLK`` pin from the tie net to the nearest leaf
+clock net of its domain that no clock gate drives, and its ``D`` pin to the new logic. ``SE`` and
+``SI`` stay on the tie-low net, so the flop joins no chain and has no scan coverage. A reset must
+be built in its ``D`` logic. An unused input of a spare gate stays on the tie net that leaves the
+gate's function intact (high for an AND input, low for an OR input). A fix on a path from a slice
+to the top keeps the clamp rule of section Power domains and clamps. A top spare may take a slice
+output only after its clamp AND, while a slice spare may drive a slice output, since the top's clamp
+follows it.
 
 
 Power grid and IR drop
@@ -1109,6 +1236,46 @@ The slice's constraints therefore set an input delay of 600 ps on every slice in
 delay of 600 ps on every slice output, against ``clk_core``, with minimum delays of 0 ps. In
 ``scan_shift`` the same split is 60% of the 10 ns period. Hold across the boundary is checked by
 flat timing of both levels.
+
+The top's final report lists, for the worst path through every slice pin, the top's side of it at
+SS (``reports/final_block_paths.tsv``): from the slice's output pin to the capturing register's data
+pin, or from the launching register to the slice's input pin. The ready outputs do not keep to the
+600 ps. Each slice's ready reaches the ingress of all four heads, and head 0 sits 470 um from slice
+3, so these paths carry the clamp, the ingress logic and up to 470 um of wire. They close because
+the slice delivers them early in its own 400 ps. The paths over the budget are listed in the run
+record of each release.
+
+
+Timing closure
+--------------
+
+Both levels are timed in the flow on the parasitics that sign-off uses. After detailed routing, a
+first repair works on the router's own extraction, which reads long clock nets up to 18% lighter
+than sign-off's and so clocked the slices about 16 ps later in sign-off than in the flow. The route
+stage then writes the routed DEF, extracts it in OpenROAD with the kit's rules and the platform's
+via resistances, which gives sign-off's parasitics net for net, and repairs setup and hold on them.
+Each round reroutes only the nets whose pins changed, extracts again and is kept only if it gains.
+The final stage times the filled layout on the same extraction, and the slices' timing views are
+written from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin at the end of routing
+     - Slice
+     - Top
+   * - setup, SS
+     - 30 ps
+     - 30 ps
+   * - hold, FF
+     - 10 ps
+     - 10 ps
+
+The setup margin is the 25 ps that sign-off must show, plus 5 ps for the flow's remaining
+difference from sign-off, which comes from the register that each port budget counts from. The
+final report writes every endpoint's setup slack at SS and hold slack at FF, and ``make
+timing-correlation`` compares the 20 worst of each with sign-off's after a sign-off run. Each must
+lie within 5 ps, and both must name the same worst path.
 
 
 Targets
