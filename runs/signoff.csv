@@ -28,7 +28,7 @@ dir_top,exceptions,13
 dir_top,hold_slack_ns,0.011889
 dir_top,max_delays_ns,1
 dir_top,period_ns,1
-dir_top,power_mw,61.0789
+dir_top,power_mw,487.557
 dir_top,setup_slack_ns,0.030586
 dir_top,synth_cells,39353
 dir_top,timed_endpoints,78058
