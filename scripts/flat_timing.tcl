@@ -88,12 +88,22 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
   error "flat timing: no annotation counts in ${out}_unannotated.rpt"
 }
 
-# Drivers of dangling nets (unused adder carries and macro outputs) have no wire to annotate. Any
-# other driver without parasitics means that a file was not read or did not match the netlist.
+# Drivers of dangling nets (unused adder carries, macro outputs and input ports that drive
+# nothing) have no wire to annotate. Any other driver without parasitics means that a file was not
+# read or did not match the netlist.
 set loaded 0
 foreach line [lrange [split $annotation "\n"] 1 end] {
   set name [string trim $line]
   if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set port [get_ports -quiet $name]
+  if {[llength $port] == 1} {
+    set net [get_nets -quiet -of_objects $port]
+    if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]] > 0} {
+      incr loaded
+      puts "flat timing: port $name drives a load and has no parasitics"
+    }
     continue
   }
   set pin [get_pins -quiet $name]

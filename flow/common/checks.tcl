@@ -71,17 +71,18 @@ proc read_checked_constraints {files} {
 }
 
 # Tell whether a name is a pin of a spare flop that its group's tie-low net holds. Spare flops
-# have no clock until an ECO puts one into service, so timing sees them unclocked.
+# have no clock until an ECO puts one into service, so timing sees them unclocked. In flat timing
+# the slices' spare flops carry their instance's path, and their tie net is the slice's own.
 proc held_spare_pin {name} {
-  if {![regexp {^(spare_g(\d{3})_flop_\d+)/(\w+)$} $name match inst_name group pin_name]} {
+  if {![regexp {^((?:\S+/)?)spare_g(\d{3})_flop_\d+/\w+$} $name match path group]} {
     return 0
   }
-  set inst [[ord::get_db_block] findInst $inst_name]
-  if {$inst == "NULL" || [$inst findITerm $pin_name] == "NULL"} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
     return 0
   }
-  set net [[$inst findITerm $pin_name] getNet]
-  return [expr {$net != "NULL" && [$net getName] == "spare_g${group}_lo"}]
+  set net [get_nets -quiet -of_objects $pin]
+  return [expr {[llength $net] == 1 && [get_full_name $net] eq "${path}spare_g${group}_lo"}]
 }
 
 # Tell whether a name is an input port that drives no pin
