@@ -350,10 +350,15 @@ checks passed. The faults below were found.
        and three hold buffers). It closes only because the slice delivers ``req_ready`` 223 ps
        after its registers, well inside its 370 ps.
      - medium
-     - None in this release, since the RTL is frozen. The split of 600 and 400 ps is a planning
+     - None in release 1.1, since the RTL is frozen. The split of 600 and 400 ps is a planning
        budget, and sign-off times every path whole with the slices' views. A slice change that
        used its whole budget on ``req_ready`` would fail at the top, so the slice's views must be
-       timed with the top before any such change.
+       timed with the top before any such change. In release 1.2 the top's final report lists the
+       top's side of the worst path through every slice pin (the data's delay from the pin to the
+       capturing register). Eight paths stay over 600 ps, all ready outputs and one response bit,
+       by 2 to 31 ps (``u_slice3/rwd_ready`` to head 2, 631.1 ps; ``u_slice0/req_ready``, 607.8 ps,
+       was 658.1 ps on the release 1.1 layout by the same measure). Each slice's ready reaches all
+       four heads, up to 470 um away, so wire and the ingress logic set the figure.
      - sign-off ``slack`` at both levels and flat timing
    * - CR-3
      - The specification said that the top's registers are balanced to the slice's insertion delay

@@ -16,9 +16,9 @@ it in two places:
 
 - The route stage repairs first on the router's extraction with a 10 ps margin, then on this
   extraction to 30 ps of setup and 10 ps of hold. Each round reroutes only the nets whose pins or
-  cell footprints changed, extracts again and is kept only if it gains. One round was enough at
-  both levels: the top went from +3.3 to +29.7 ps and the slice from +29.5 to +29.9 ps (hold from
-  +7.2 to +12.5 ps).
+  cell footprints changed, extracts again and is kept only if it gains. In the release 1.2 build
+  the slice went from +29.5 to +31.5 ps of setup and from +7.2 to +12.5 ps of hold in one round,
+  and the top from +17.9 to +28.7 and then +30.3 ps in two (hold +10.0 to +11.9 ps).
 - The final stage extracts the filled layout the same way, times it, writes the slices' timing
   views from it, and writes every endpoint's setup slack at SS and hold slack at FF
   (``reports/final_endpoints.tsv``).
@@ -32,58 +32,71 @@ Results
 
 Before: release 1.1 (the eighth make signoff's build, its ``8_final.spef`` from the router's
 extraction, timed in a session that reads the constraints after the parasitics, as the final stage
-does). After: the candidate layout with spare cells of 25 December, sign-off runs of ``--only``
-groups on its build (slice: every group; top: all but the function groups and ``ir``).
+does). Candidate: the first layout with spare cells and this flow (25 December, sign-off ``--only``
+runs of its build). Release 1.2: the ninth make signoff's build, which ran ``make
+timing-correlation`` as one of its steps.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level, check
-     - Before: flow minus sign-off (ps)
-     - After (ps)
+   * - Level, check (flow minus sign-off, ps)
+     - Release 1.1
+     - Candidate
+     - Release 1.2
    * - slice setup, sign-off's 20 worst
      - -18.1 to -0.9
      - +0.5 to +2.0
+     - +0.5 to +3.1
    * - slice setup, the flow's 20 worst
      - -23.7 to -0.9
      - +0.5 to +2.0
+     - +0.5 to +3.1
    * - slice hold, both lists
      - -0.3 to +1.5
      - 0.0
+     - 0.0
    * - slice worst setup path
      - different
+     - the same
      - the same (``rsp_ready`` to ``u_rsp_fifo.slots[22]``)
    * - top setup, sign-off's 20 worst
      - -3.8 to +15.5
      - -0.3 to +0.3
+     - -1.1 to +0.6
    * - top setup, the flow's 20 worst
      - -10.6 to -2.3
      - -6.8 to +0.3
+     - -1.1 to +0.6
    * - top hold, both lists
      - +0.1 to +0.6
      - 0.0
+     - 0.0
    * - top worst setup path
      - different
-     - the same (``mem0_req_ready`` to ``g_channel[0].u_merge.u_pooled_queue.g_ring.head_entry[8]``)
+     - the same
+     - the same (``head2_birsp_data[15]`` to ``g_head[2].u_ingress.u_birsp_queue.g_shift.entry[0][3]``)
 
-The worst slacks now agree: top setup +29.7 ps in the flow against +29.6 ps in sign-off, hold
-+11.3 ps in both; slice +31.9 against +30.1 ps setup and +12.5 ps hold in both.
+On the release 1.2 layout every compared endpoint lies within 5 ps and both levels name the same
+worst paths, so the check passes. Worst slacks: top setup +30.3 ps in the flow against +30.6 ps in
+sign-off, hold +11.9 ps in both; slice setup +31.5 against +28.6 ps, hold +12.5 ps in both. The
+slice's 2.9 ps on its worst path comes from the register that the input port budgets count from.
 
-One endpoint misses the 5 ps target. On ``g_channel[3].u_link.slice_rwd_data[2]``, launched at
-``u_slice3/rwd_ready``, the flow reads +31.1 ps and sign-off +37.9 ps, so the flow is pessimistic by
-6.8 ps. Both name the same startpoint. Its cause was not found in this run; the check therefore
-fails on this layout, and the item stays listed.
+On the candidate layout one endpoint missed the target: ``g_channel[3].u_link.slice_rwd_data[2]``,
+launched at ``u_slice3/rwd_ready``, read +31.1 ps in the flow and +37.9 ps in sign-off, the flow
+6.8 ps pessimistic. Its cause was not traced, and on the release layout that endpoint is no longer
+among the worst.
 
 Side effects
 ------------
 
-The slices' timing views are now written from sign-off's parasitics. Their fast clock-to-output
-arcs are a little shorter than the views of release 1.1, and the top's repair after global routing
-added about 1,200 hold buffers where release 1.1 added 167, mostly on paths from the slices and from
-``clk_cfg``'s registers. Cells and cell area rose accordingly (figures in the release record).
+The slices' timing views are now written from sign-off's parasitics. The top's repair after global
+routing added about 1,200 hold buffers where release 1.1's added 167; the spares and ``clk_cfg``'s
+chain changed in the same build, and the cause was not traced. Cells and cell area are in the
+release record.
 
 Not checked
 -----------
 
 The TT corner was not compared. ``slices_off`` and ``scan_shift`` were compared only through
-sign-off's worst slack per mode. The cause of the 6.8 ps on ``slice_rwd_data[2]`` was not traced.
+sign-off's worst slack per mode. The cause of the candidate's 6.8 ps on ``slice_rwd_data[2]`` was
+not traced.
