@@ -341,9 +341,10 @@ checks passed. The faults below were found.
        alone. The chain shrinks by 2.03 from SS to FF and the LVT trees by 1.57, so ``clk_cfg``
        met ``clk_core`` within 7 ps at SS but came 44 ps early at TT and 63 ps early at FF.
      - medium
-     - The delay cells are LVT like the trees. The gap at each corner is in the final clock
-       report.
-     - final clock report at SS, TT and FF (record "Clock trees, release 1.1")
+     - The delay cells are LVT like the trees. LVT hold buffers still left ``clk_cfg`` 21.7 ps
+       early at TT and 29.1 ps at FF in release 1.1. Release 1.2 builds the chain of BUFx4 cells,
+       the trees' own kind, aimed 4 ps late at SS: +14.2, +4.0 and -5.4 ps at SS, TT and FF.
+     - sign-off ``clocks`` (record "make signoff, ninth run from a clean clone")
    * - CR-2
      - The top's side of ``u_slice0/req_ready`` to ``g_channel[0].u_link.slice_req_data`` takes
        about 697 ps of the 600 ps that the top's side of a slice path is allowed (clamp, logic
