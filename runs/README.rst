@@ -441,3 +441,53 @@ count. Area is the cell area without macros. The last column names the run's rec
      - 0
      - 5,437 / 9,574
      - make signoff, eighth run from a clean clone
+   * - spares inserted, release 1.1 flow otherwise
+     - both
+     - final
+     - +29.7 / +29.0
+     - 0
+     - +10.2 / +12.4 (FF)
+     - not kept
+     - 0
+     - 5,518 / 9,623
+     - Spare cells, first layout
+   * - routed repair and final timing on OpenROAD's extraction, spares in
+     - both
+     - signoff
+     - +30.1 / +29.6
+     - 0
+     - +12.5 / +11.3 (FF)
+     - not kept
+     - 0
+     - 5,574 / 10,037
+     - Flow timing on sign-off's parasitics
+   * - the same, ``clk_cfg`` aimed 4 ps late, record renewed
+     - both
+     - signoff
+     - +28.6 / +30.6
+     - 0
+     - +12.5 / +11.9 (FF)
+     - not kept
+     - 0
+     - 5,570 / 9,610
+     - Flow timing on sign-off's parasitics
+   * - ninth make signoff, clean clone, release bars: release 1.2 (flat timing steps rerun after a fix)
+     - both
+     - signoff
+     - +28.6 / +30.6
+     - 0
+     - +12.5 / +11.9 (FF)
+     - not kept
+     - 0
+     - 5,570 / 9,610
+     - make signoff, ninth run from a clean clone
+   * - ECO trials on the release 1.2 layout
+     - both
+     - signoff
+     - +28.6 / +30.9
+     - 0
+     - +12.5 / +11.9 (FF)
+     - not kept
+     - 0
+     - not read
+     - ECO trials, release 1.2
