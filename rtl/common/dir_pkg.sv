@@ -24,6 +24,7 @@ package dir_pkg;
   localparam int LINE_W = 45;
   localparam int SLICE_LINE_W = 43;
   localparam int BI_TAG_W = 12;
+  localparam int LIFE_W = 5;
   localparam int REQ_TAG_W = 12;
 
   // Head request and RwD opcodes

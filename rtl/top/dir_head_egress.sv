@@ -5,6 +5,7 @@ module dir_head_egress
 (
   input logic clk,
   input logic reset,
+  input logic [LIFE_W-1:0] slice_life,
 
   input logic [SLICES-1:0] rsp_queue_valid,
   input logic [SLICES-1:0] rsp_queue_urgent,
@@ -42,9 +43,9 @@ module dir_head_egress
 
   logic [SLICES-1:0] bisnp_request;
   logic [SLICES-1:0] bisnp_grant;
-  logic [53:0] bisnp_pick;
+  logic [LIFE_W+53:0] bisnp_pick;
   logic [1:0] bisnp_count;
-  logic [53:0] bisnp_port;
+  logic [LIFE_W+53:0] bisnp_port;
   logic bisnp_room;
 
   assign rsp_room = rsp_count < 2'(PORT_DEPTH);
@@ -130,17 +131,17 @@ module dir_head_egress
 
   assign bisnp_queue_pop = bisnp_grant;
 
-  // Keep line, slice, entry and host behind the head
+  // Keep line, slices' life, slice, entry and host behind the head
   always_comb begin
     bisnp_pick = '0;
     for (int slice = 0; slice < SLICES; slice++) begin
       if (bisnp_grant[slice])
-        bisnp_pick = {bisnp_queue_data[slice][53:9], 2'(slice), bisnp_queue_data[slice][8:4], bisnp_queue_data[slice][1:0]};
+        bisnp_pick = {bisnp_queue_data[slice][53:9], slice_life, 2'(slice), bisnp_queue_data[slice][8:4], bisnp_queue_data[slice][1:0]};
     end
   end
 
   dir_fifo #(
-    .WIDTH(54),
+    .WIDTH(LIFE_W + 54),
     .DEPTH(PORT_DEPTH),
     .CLEAR_DATA(1'b1)
   ) u_bisnp_port (
@@ -153,8 +154,8 @@ module dir_head_egress
     .count(bisnp_count)
   );
 
-  // Build the flit with BI tag {5'b0, slice, entry}
+  // Build the flit with BI tag {life, slice, entry}
   assign bisnp_valid = bisnp_count != '0;
-  assign bisnp_data = {1'b0, bisnp_port[53:9], 5'd0, bisnp_port[8:2], bisnp_port[1:0], BISNP_INV};
+  assign bisnp_data = {1'b0, bisnp_port[LIFE_W+53:9], bisnp_port[8:2], bisnp_port[1:0], BISNP_INV};
 
 endmodule

@@ -31,7 +31,7 @@ module dir_head_ingress
 
   output logic birsp_head_valid,
   output logic [1:0] birsp_head_slice,
-  output logic [6:0] birsp_head_data,
+  output logic [LIFE_W+6:0] birsp_head_data,
   input logic birsp_head_pop
 );
 
@@ -103,7 +103,7 @@ module dir_head_ingress
   logic birsp_push;
   logic [1:0] birsp_count;
   logic [1:0] birsp_count_next;
-  logic [8:0] birsp_entry;
+  logic [LIFE_W+8:0] birsp_entry;
 
   // Copy the shared region onto the core clock
   // The decode then starts from a register beside it, not from the register block across the die.
@@ -296,18 +296,18 @@ module dir_head_ingress
       rwd_ready <= &rwd_room;
   end
 
-  // Drop a BIRsp with a wrong opcode or tag as it arrives
-  assign birsp_good = birsp_data[3:0] == BIRSP_I && birsp_data[17:13] == 5'd0;
+  // Drop a BIRsp with a wrong opcode as it arrives; the slice link judges its life
+  assign birsp_good = birsp_data[3:0] == BIRSP_I;
   assign birsp_push = birsp_valid && birsp_ready && birsp_good;
 
   dir_fifo #(
-    .WIDTH(9),
+    .WIDTH(LIFE_W + 9),
     .DEPTH(BIRSP_DEPTH)
   ) u_birsp_queue (
     .clk(clk),
     .reset(reset),
     .push(birsp_push),
-    .push_data({birsp_data[12:6], birsp_data[5:4]}),
+    .push_data({birsp_data[12:11], birsp_data[17:13], birsp_data[10:6], birsp_data[5:4]}),
     .pop(birsp_head_pop),
     .head(birsp_entry),
     .count(birsp_count)
@@ -323,7 +323,7 @@ module dir_head_ingress
   end
 
   assign birsp_head_valid = birsp_count != '0;
-  assign birsp_head_slice = birsp_entry[8:7];
-  assign birsp_head_data = birsp_entry[6:0];
+  assign birsp_head_slice = birsp_entry[LIFE_W+8:LIFE_W+7];
+  assign birsp_head_data = birsp_entry[LIFE_W+6:0];
 
 endmodule

@@ -36,6 +36,7 @@ module dir_pooled_launch
   logic [2*HEADS-1:0] needs_answer;
   logic [2*HEADS-1:0] request;
   logic [2*HEADS-1:0] grant;
+  logic [2*HEADS-1:0][2*HEADS-1:0] ahead;
   logic [QUEUE_ENTRY_W-1:0] candidate_data [2*HEADS];
   logic [3:0] answer_opcode [2*HEADS];
 
@@ -97,14 +98,34 @@ module dir_pooled_launch
     assign rwd_head_pop[head] = grant[2*head+1];
   end
 
-  dir_round_robin #(
-    .COUNT(2 * HEADS)
-  ) u_arbiter (
-    .clk(clk),
-    .reset(reset),
-    .request(request),
-    .grant(grant)
-  );
+  // Grant the least recently granted request. A head's Req and RwD share its answer place and
+  // rise together when it frees, so a plain round robin, moved on by other heads meanwhile, would
+  // always pick the lower one; reads and MemWr likewise rise together with a returning credit.
+  always_comb begin
+    for (int index = 0; index < 2 * HEADS; index++) begin
+      grant[index] = request[index];
+      for (int other = 0; other < 2 * HEADS; other++) begin
+        if (other < index && request[other] && ahead[other][index])
+          grant[index] = 1'b0;
+        if (other > index && request[other] && !ahead[index][other])
+          grant[index] = 1'b0;
+      end
+    end
+  end
+
+  // Put the granted request behind every other
+  always_ff @(posedge clk) begin
+    for (int first = 0; first < 2 * HEADS; first++) begin
+      for (int second = first + 1; second < 2 * HEADS; second++) begin
+        if (reset)
+          ahead[first][second] <= 1'b1;
+        else if (grant[first])
+          ahead[first][second] <= 1'b0;
+        else if (grant[second])
+          ahead[first][second] <= 1'b1;
+      end
+    end
+  end
 
   // Form the memory command of the granted request
   always_comb begin

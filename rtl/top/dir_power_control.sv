@@ -13,7 +13,8 @@ module dir_power_control
   output logic slice_reset_n,
   output logic status_open,
   output logic traffic_open,
-  output logic power_fail
+  output logic power_fail,
+  output logic [LIFE_W-1:0] slice_life
 );
 
   localparam int HOLD_CYCLES = 16;
@@ -98,6 +99,14 @@ module dir_power_control
       status_open <= state_next == STATE_CLEAR || state_next == STATE_ON;
       traffic_open <= state_next == STATE_ON;
     end
+  end
+
+  // Count each release of the slice reset, so that a BI tag tells the slices' lives apart
+  always_ff @(posedge clk) begin
+    if (reset)
+      slice_life <= '0;
+    else if (!slice_reset_n && (state_next == STATE_CLEAR || state_next == STATE_ON))
+      slice_life <= slice_life + LIFE_W'(1);
   end
 
   // Hold a power failure for two cycles, so that exactly one clk_cfg edge sees it and sets iso

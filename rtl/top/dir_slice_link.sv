@@ -9,6 +9,8 @@ module dir_slice_link
   input logic clk,
   input logic reset,
   input logic traffic_open,
+  input logic slice_reset_n,
+  input logic [LIFE_W-1:0] slice_life,
 
   input logic [HEADS-1:0] req_head_valid,
   input logic [HEADS-1:0][QUEUE_ENTRY_W-1:0] req_head_data,
@@ -17,7 +19,7 @@ module dir_slice_link
   input logic [HEADS-1:0][QUEUE_ENTRY_W-1:0] rwd_head_data,
   output logic [HEADS-1:0] rwd_head_pop,
   input logic [HEADS-1:0] birsp_head_valid,
-  input logic [HEADS-1:0][6:0] birsp_head_data,
+  input logic [HEADS-1:0][LIFE_W+6:0] birsp_head_data,
   output logic [HEADS-1:0] birsp_head_pop,
 
   output logic [HEADS-1:0] rsp_queue_valid,
@@ -87,6 +89,9 @@ module dir_slice_link
   logic [1:0] bisnp_count;
   logic [1:0] bisnp_count_next;
   logic birsp_accept;
+  logic birsp_current;
+  logic [LIFE_W-1:0] birsp_life;
+  logic [LIFE_W-1:0] birsp_pick_life;
   logic [HEADS-1:0] birsp_request;
   logic [HEADS-1:0] birsp_grant;
   logic [8:0] birsp_pick;
@@ -235,7 +240,8 @@ module dir_slice_link
       slice_rsp_ready <= &rsp_room_next;
   end
 
-  // Hold BISnp above the slice until its head takes it
+  // Hold BISnp above the slice until its head takes it. Drop the queue while the slice is in
+  // reset, so that every BISnp that a head takes later belongs to the slice's present life.
   assign bisnp_push = slice_bisnp_valid && slice_bisnp_ready;
 
   dir_fifo #(
@@ -243,7 +249,7 @@ module dir_slice_link
     .DEPTH(BISNP_DEPTH)
   ) u_bisnp_queue (
     .clk(clk),
-    .reset(reset),
+    .reset(reset || !slice_reset_n),
     .push(bisnp_push),
     .push_data(slice_bisnp_data),
     .pop(bisnp_queue_pop),
@@ -255,15 +261,17 @@ module dir_slice_link
   assign bisnp_count_next = bisnp_count + 2'(bisnp_push) - 2'(bisnp_queue_pop);
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset || !slice_reset_n)
       slice_bisnp_ready <= 1'b0;
     else
       slice_bisnp_ready <= bisnp_count_next < 2'(BISNP_DEPTH);
   end
 
-  // Grant BIRsp from the heads; discard it while the clamps are closed
-  assign slice_birsp_valid = birsp_held && traffic_open;
-  assign birsp_accept = !birsp_held || slice_birsp_ready || !traffic_open;
+  // Grant BIRsp from the heads; discard it while the clamps are closed, and discard an answer to
+  // a BISnp of the slice's earlier life
+  assign birsp_current = birsp_life == slice_life;
+  assign slice_birsp_valid = birsp_held && traffic_open && birsp_current;
+  assign birsp_accept = !birsp_held || slice_birsp_ready || !traffic_open || !birsp_current;
 
   for (genvar head = 0; head < HEADS; head++) begin : g_birsp_request
     assign birsp_request[head] = birsp_head_valid[head] && birsp_accept;
@@ -282,9 +290,12 @@ module dir_slice_link
 
   always_comb begin
     birsp_pick = '0;
+    birsp_pick_life = '0;
     for (int head = 0; head < HEADS; head++) begin
-      if (birsp_grant[head])
+      if (birsp_grant[head]) begin
         birsp_pick = {birsp_head_data[head][6:2], 2'(head), birsp_head_data[head][1:0]};
+        birsp_pick_life = birsp_head_data[head][LIFE_W+6:7];
+      end
     end
   end
 
@@ -296,8 +307,10 @@ module dir_slice_link
   end
 
   always_ff @(posedge clk) begin
-    if (|birsp_grant)
+    if (|birsp_grant) begin
       slice_birsp_data <= birsp_pick;
+      birsp_life <= birsp_pick_life;
+    end
   end
 
 endmodule

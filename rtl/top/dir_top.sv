@@ -140,6 +140,7 @@ module dir_top
   logic slice_reset_n;
   logic status_open;
   logic traffic_open;
+  logic [LIFE_W-1:0] slice_life;
   logic power_fail;
   logic status_clamp_open;
   logic traffic_clamp_open;
@@ -217,7 +218,7 @@ module dir_top
   logic [HEADS-1:0][SLICES-1:0] rwd_head_pop;
   logic [HEADS-1:0] birsp_head_valid;
   logic [HEADS-1:0][1:0] birsp_head_slice;
-  logic [HEADS-1:0][6:0] birsp_head_data;
+  logic [HEADS-1:0][LIFE_W+6:0] birsp_head_data;
   logic [HEADS-1:0] birsp_head_pop;
 
   // The same by [slice][head], as the crossbars see them
@@ -226,7 +227,7 @@ module dir_top
   logic [SLICES-1:0][HEADS-1:0] rwd_column_valid;
   logic [SLICES-1:0][HEADS-1:0][61:0] rwd_column_data;
   logic [SLICES-1:0][HEADS-1:0] birsp_column_valid;
-  logic [SLICES-1:0][HEADS-1:0][6:0] birsp_column_data;
+  logic [SLICES-1:0][HEADS-1:0][LIFE_W+6:0] birsp_column_data;
   logic [SLICES-1:0][HEADS-1:0] crossbar_req_pop;
   logic [SLICES-1:0][HEADS-1:0] crossbar_rwd_pop;
   logic [SLICES-1:0][HEADS-1:0] pooled_req_pop;
@@ -409,7 +410,8 @@ module dir_top
     .slice_reset_n(slice_reset_n),
     .status_open(status_open),
     .traffic_open(traffic_open),
-    .power_fail(power_fail)
+    .power_fail(power_fail),
+    .slice_life(slice_life)
   );
 
   assign power_status = {irq_status[4], idle, clear_done, traffic_open, status_open, !slice_reset_n, power_good};
@@ -626,6 +628,7 @@ module dir_top
     dir_head_egress u_egress (
       .clk(clk_core),
       .reset(reset),
+      .slice_life(slice_life),
       .rsp_queue_valid(egress_rsp_valid[head]),
       .rsp_queue_data(egress_rsp_data[head]),
       .rsp_queue_pop(egress_rsp_pop[head]),
@@ -678,6 +681,8 @@ module dir_top
       .clk(clk_core),
       .reset(reset),
       .traffic_open(traffic_open),
+      .slice_reset_n(slice_reset_n),
+      .slice_life(slice_life),
       .req_head_valid(req_column_valid[slice]),
       .req_head_data(req_column_data[slice]),
       .req_head_pop(crossbar_req_pop[slice]),

@@ -180,6 +180,10 @@ package dir_top_env_pkg;
     int unsigned completed_shared;
     int unsigned completed_pooled;
     int unsigned snoops_seen;
+    int bi_life;
+    int bi_life_before;
+    int unsigned earlier_life_snoops;
+    int unsigned earlier_life_left[HEADS];
     int unsigned conflicts_sent;
     int unsigned writebacks_sent;
     int unsigned snoop_writebacks;
@@ -189,6 +193,7 @@ package dir_top_env_pkg;
     function new(input int unsigned seed);
       random_state = seed == 0 ? 32'h1234_5678 : seed;
       model = new();
+      forget_lives();
       rsp_ready_pct = 100;
       bisnp_ready_pct = 100;
       mem_ready_pct = 100;
@@ -929,6 +934,14 @@ package dir_top_env_pkg;
       return host_line_req_id.exists({line, host});
     endfunction
 
+    // Forget the slices' life count, which rst_n clears
+    function void forget_lives();
+      bi_life = -1;
+      bi_life_before = -1;
+      foreach (earlier_life_left[head])
+        earlier_life_left[head] = 0;
+    endfunction
+
     // BISnp at a head port
     function void on_bisnp(input int head, input logic [63:0] data);
       head_bisnp_t flit;
@@ -941,8 +954,27 @@ package dir_top_env_pkg;
       host = {2'(head), flit.host};
       snoops_seen++;
 
-      if (flit.opcode != BISNP_INV || flit.reserved != 1'b0 || flit.bi_tag[11:7] != '0)
+      if (flit.opcode != BISNP_INV || flit.reserved != 1'b0)
         fail($sformatf("head%0d BISnp 0x%016h is malformed", head, data));
+
+      // The tag's life counts the slices' reset releases, which the bench does not see one by one.
+      // Once a new life shows, only the two BISnp that a head's port queue held across the reset
+      // may still carry the one before.
+      if (bi_life < 0 || flit.bi_tag[11:7] == 5'(bi_life)) begin
+        bi_life = int'(flit.bi_tag[11:7]);
+      end else if (bi_life_before >= 0 && flit.bi_tag[11:7] == 5'(bi_life_before)) begin
+        if (earlier_life_left[head] == 0)
+          fail($sformatf("head%0d BISnp 0x%016h carries life %0d after life %0d began", head, data,
+                         flit.bi_tag[11:7], bi_life));
+        else
+          earlier_life_left[head]--;
+        earlier_life_snoops++;
+      end else begin
+        bi_life_before = bi_life;
+        bi_life = int'(flit.bi_tag[11:7]);
+        foreach (earlier_life_left[index])
+          earlier_life_left[index] = 2;
+      end
       if (flit.bi_tag[6:5] != slice_of(flit.line))
         fail($sformatf("head%0d BISnp for line 0x%012h names slice %0d", head, flit.line, flit.bi_tag[6:5]));
       if (!is_shared(flit.line) && slice_mode[slice_of(flit.line)] == SLICE_OPEN)

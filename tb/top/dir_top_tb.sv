@@ -1134,6 +1134,7 @@ module dir_top_tb;
     #(period_ns * 0.37);
     rst_n = 1'b0;
     env.abandon_all();
+    env.forget_lives();
     for (int slice = 0; slice < SLICES; slice++) begin
       env.forget_slice(slice);
       env.slice_mode[slice] = SLICE_CLOSED;
