@@ -123,6 +123,7 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory checks" \
   "$(MAKE) --no-print-directory check-scan check-scan-fails" \
   "$(MAKE) --no-print-directory checks-extra" \
+  "$(MAKE) --no-print-directory slvt-final slvt-fails" \
   "$(MAKE) --no-print-directory pictures-ir" \
   "$(MAKE) --no-print-directory handoff" \
   "$(MAKE) --no-print-directory check-handoff check-handoff-fails" \
@@ -131,6 +132,7 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory spares-slice spares-top spares-fails spares-checks-fails" \
   "$(MAKE) --no-print-directory timing-correlation timing-correlation-fails" \
   "$(MAKE) --no-print-directory eco-slice eco-top eco-refuses eco-proof-fails eco-bench-slice eco-bench-top" \
+  "$(MAKE) --no-print-directory slvt-eco" \
   "signoff run signoff/eco_slice.toml --only logic,timing,layout,decks -j $(SIGNOFF_THREADS)" \
   "signoff run signoff/eco_top.toml --only logic,timing,layout,decks -j $(SIGNOFF_THREADS)"
 
