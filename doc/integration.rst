@@ -496,7 +496,12 @@ slices are signed off.
 
 To recover, software clears ``CTRL.shared_en`` and ``IRQ_STATUS[4]``, waits for power-good and
 follows the power-up sequence from step 2, since ``rail_on`` is still 1. The slices' directories
-are cleared, so every host must release the shared region before ``iso`` is cleared.
+are cleared, so every host must release the shared region before ``iso`` is cleared. A host
+releases the shared region by dropping its clean copies and writing its dirty lines back with MemWr
+once ``shared_en`` is 0, when the writes are pooled. It sends again any write-back that got the
+error NDR. Up to two BISnpInv per head from before the failure can still reach hosts after the
+recovery, and hosts may answer them, or any BISnpInv received before the failure, at any time. The
+block tells these answers apart by the life in their BI tag and discards them.
 
 
 Power intent
@@ -648,8 +653,10 @@ included, also an estimate.
 Write data
 ----------
 
-The block carries no line data. The DRAM controller pairs the write data on the device's data path
-with each MemWr command by host and tag. A MemWr that gets an error NDR sends no memory command, so
+The block carries no line data. The DRAM controller must pair the write data on the device's data
+path with each MemWr command by host, tag and line. A host may reuse a tag once its request is
+complete, and a shared MemWr's command can leave after its Cmp, so host and tag alone can give one
+write's data to another line. A MemWr that gets an error NDR sends no memory command, so
 your data path must drop its write data by the NDR. When the error NDR of a MemWr leaves
 ``head<n>_rsp``, discard the write data of that host and tag before any later command of the same
 host and tag is paired. Otherwise the next write with that tag can take the stale data. The same

@@ -198,7 +198,7 @@ Head flits
      - host behind the head
    * - [17:6]
      - BI tag
-     - ``{5'b0, slice[1:0], entry[4:0]}``
+     - ``{life[4:0], slice[1:0], entry[4:0]}``
    * - [62:18]
      - line
      - 45-bit line address
@@ -226,11 +226,15 @@ Head flits
      - reserved
      -
 
+The life in the BI tag counts the releases of the slice reset since ``rst_n``, modulo 32, so it
+tells a BISnp of the slices' present life from one sent before their last reset (section Slice
+reset).
+
 ``head<n>_birsp_ready`` depends on BIRsp traffic alone and never on requests, so a back-invalidate
-completes once its hosts answer. A BIRsp is discarded when its opcode is not BIRspI, when BI tag
-bits [11:7] are not zero, when the traffic clamps of the slice it names are closed, or when the
-entry it names is not waiting for that host. An entry waits for a host from the moment its BISnpInv
-to that host is sent until the first BIRspI from it.
+completes once its hosts answer. A BIRsp is discarded when its opcode is not BIRspI, when its life
+is not the slices' present life, when the traffic clamps of the slice it names are closed, or when
+the entry it names is not waiting for that host. An entry waits for a host from the moment its
+BISnpInv to that host is sent until the first BIRspI from it that carries the present life.
 
 .. list-table:: ``mem<c>_req_data`` (64 bits)
    :header-rows: 1
@@ -256,7 +260,11 @@ to that host is sent until the first BIRspI from it.
      - 45-bit line address
 
 Line data moves on the device's data path beside this block. The DRAM controller pairs write data
-with its command by host and tag, and returns read data to that host and tag.
+with its command by host, tag and line, and returns read data to that host and tag. A host may
+reuse a tag once its request is complete. A shared MemWr's command can leave after its Cmp, so a
+pooled MemWr that reuses the tag on the same channel can reach memory first, and only the line then
+tells the two writes apart. Commands for one line reach the channel in order, because a line is
+never both shared and pooled while a host holds it.
 
 A MemWr that gets an error NDR sends no memory command, so the DRAM controller never pairs its
 write data. The device's data path must therefore drop that data by the NDR. When the error NDR of
@@ -444,7 +452,7 @@ The top converts between the two sets of flits.
 
 - A head Req or RwD becomes a slice flit with host ``{n, host}`` and line ``a[44:2]``.
 - A slice response goes to head ``host[3:2]``, with the slice field set to the slice's number.
-- A slice BISnp goes to head ``host[3:2]``, with BI tag ``{5'b0, slice, entry}``.
+- A slice BISnp goes to head ``host[3:2]``, with BI tag ``{life, slice, entry}``.
 - A head BIRsp goes to slice ``bi_tag[6:5]``, with host ``{n, host}`` and entry ``bi_tag[4:0]``.
 
 The top holds ``req_valid``, ``rwd_valid`` and ``birsp_valid`` of a slice low while that slice's
@@ -817,6 +825,16 @@ A request that a slice had accepted when its reset was asserted gets no answer. 
 sequence none is left, because software waits for every ``idle`` bit. After a power failure, the
 hosts' own time-outs cover such requests, and the interrupt tells software.
 
+The top counts the releases of the slice reset and puts the count, as the life, in every BI tag
+that it sends. While the slices are in reset, the top drops the BISnp that wait in the queues above
+them. A head's ``bisnp`` port queue keeps its two places, because ``head<n>_bisnp_valid`` never
+falls before its transfer, so up to two BISnpInv per head from before the reset can reach hosts
+after it. The top discards every BIRspI whose life is not the present one. Neither these BISnpInv
+nor late answers to any BISnpInv sent before the reset can therefore complete a back-invalidate of
+the slices' new life. A host may answer a BISnpInv from before a power failure after the recovery,
+and handles it like any other BISnpInv. Because the life has five bits, the answer must come before
+31 more releases of the slice reset.
+
 
 Power sequence
 --------------
@@ -866,7 +884,8 @@ Setting ``iso`` and clearing it again with the rail on therefore resets and clea
 
 If power-good falls in on, the controller goes to off, which closes every clamp and asserts the
 slice reset at one edge. It also makes a power-failure pulse exactly two ``clk_core`` cycles long,
-so exactly one ``clk_cfg`` edge sees it. That edge sets ``PWR_CTRL.iso``, over any register write
+so exactly one ``clk_cfg`` edge sees it. The pulse is high in the two ``clk_core`` cycles after the
+edge at which the controller enters off. That edge sets ``PWR_CTRL.iso``, over any register write
 in the same cycle, and the pulse sets ``IRQ_STATUS[4]``. ``rail_on`` keeps its value, so
 ``pwr_dir_en`` stays high. When power-good returns, the controller passes hold and clear again, and
 the traffic clamps stay closed because ``iso`` is set. A loss of power-good in hold or clear
@@ -895,7 +914,9 @@ To power them up, follow these steps.
 To recover from a power failure, clear ``CTRL.shared_en`` and ``IRQ_STATUS[4]``, wait for
 power-good, and follow the power-up sequence from step 2, since ``rail_on`` is still 1. The slices'
 directories are cleared, so no host's copy of a shared line is tracked any more. Have every host
-release the shared region before you clear ``iso``.
+release the shared region before you clear ``iso``. A host releases the shared region by dropping
+its clean copies and writing its dirty lines back with MemWr once ``shared_en`` is 0, when the
+writes are pooled. It sends again any write-back that got the error NDR.
 
 While the traffic clamps are closed, every shared Req and RwD bound for the slices is accepted and
 gets an error NDR from the top, and every BIRsp is discarded, so pooled traffic keeps moving.

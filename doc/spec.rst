@@ -583,7 +583,8 @@ Back-invalidate unit
 An entry that needs a back-invalidate loads its pending vector: the other hosts of its line, the
 victim's hosts, or all 16 hosts in a set with a poisoned way. The unit picks one entry and host per
 cycle with a BISnpInv still to send, into a send register that waits for room in the ``bisnp``
-FIFO. The order is free at the ports. The BISnp carries the slice and entry number as its BI tag.
+FIFO. The order is free at the ports. The BISnp carries the entry number, and the top adds the
+slice and the slices' life to form the BI tag.
 
 BIRsp is always accepted, so a back-invalidate depends only on the hosts answering and never on
 M2S Req progress. A BIRspI counts only when its entry is back-invalidating and the BISnpInv to its
@@ -622,14 +623,18 @@ prefers the heads whose response queue from that slice holds fewer than two answ
 round-robin among those, or among all heads when none is preferred. A slice's answers then spread
 over the heads, so that no response queue fills and holds the slice while other heads' ports idle.
 For each
-channel, a round-robin over the heads' Req and RwD queue heads takes pooled requests into a launch
-register in the north band. A pooled command crosses the slice row on M7 into a three-entry queue
+channel, an arbiter over the heads' Req and RwD queue heads takes pooled requests into a launch
+register in the north band. It grants the least recently granted request, which is round-robin
+order while all of them request. A head's Req and RwD share its answer place and rise together when
+it frees, and reads and MemWr rise together with a returning credit, so a plain round-robin that
+other grants had moved on would favour the lower of them every time. With this order every wait is
+bounded by seven other grants. A pooled command crosses the slice row on M7 into a three-entry queue
 in the south strip, which the launch side fills against credits. It then meets the slice's
 ``mem_req`` in a 2:1 round-robin in front of the channel's port register. A slice command that
 loses the round-robin or meets a full port waits in a register there.
 
 The top makes the pooled answers (Cmp for MemWr and MemClnEvct, Cmp-E for MemInv, BIConflictAck,
-and error NDRs) when the launch round-robin grants the request, which for a MemWr is the moment it
+and error NDRs) when the launch arbiter grants the request, which for a MemWr is the moment it
 enters the channel's in-order path. Each channel keeps one answer place per head, and a request
 that needs an answer waits until its place is free.
 
@@ -643,11 +648,13 @@ from the four channels' pooled answers into a two-entry queue whose oldest entry
 first, by a round-robin of their own, so that no slice stops for one nearly full queue while its
 other queues drain. The plain round-robin of the other cycles bounds every wait. ``bisnp`` passes
 its clamp into a two-entry queue above the slice, and a per-head 4:1 round-robin takes from these
-into a two-entry queue that drives ``head<n>_bisnp``.
+into a two-entry queue that drives ``head<n>_bisnp``. The queue above the slice is emptied while
+the slice reset is asserted. The power controller counts the releases of the slice reset in five
+bits, and a BISnp takes that count, the life, into its BI tag as it enters the head's queue.
 
-Each head's BIRsp enters a two-entry queue. A BIRsp whose opcode is not BIRspI or whose BI tag bits
-[11:7] are not zero is dropped as it arrives. The rest go to the slice that their BI tag names,
-through a 4:1 round-robin and a register per slice.
+Each head's BIRsp enters a two-entry queue. A BIRsp whose opcode is not BIRspI is dropped as it
+arrives. The rest go to the slice that their BI tag names, through a 4:1 round-robin and a register
+per slice, which discards a BIRsp whose life is not the present one.
 
 Every slice output enters top logic through a clamp in one of two groups. The status clamps cover
 ``clear_done``, ``idle`` and the ECC outputs. The traffic clamps cover all other outputs, the scan
@@ -847,9 +854,14 @@ traffic.
 
 The sustained workload therefore sends part of its Req as MemRdI, which get a memory command and no
 NDR, so that the NDRs stay below the capacity of the head ports. Every lookup still hits a line
-shared by all 16 hosts, so the workload is also the peak case for power. It chooses hosts and
-slices at random. ``lookups_per_kcycle`` is the directory's lookup rate, the lookups that each
-slice accepts over the sustained window, taken for the least of the four slices.
+shared by all 16 hosts, so the workload is also the peak case for power. It picks each line at
+random from 1,024 a slice (two in every set of every bank), which every host has read beforehand,
+so two lookups can meet on one line and then wait in the conflict queue. Each head offers a Req in
+every cycle from a random host behind it, 45% of them MemRdI and the rest MemRdS, and skips the
+cycle when four picks all name a line for which that host already has a request open. In half of
+the cycles each head also offers a MemWr to one of 64 lines a slice that no host holds.
+``lookups_per_kcycle`` is the directory's lookup rate, the lookups that each slice accepts over
+12,000 cycles after 2,000 cycles to settle, taken for the least of the four slices.
 
 Because every request picks its slice at random and the heads take requests no faster than the
 slices serve them, the backlog of one slice wanders up and down with nothing that restores it. A
