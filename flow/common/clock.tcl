@@ -197,16 +197,15 @@ proc mean_register_arrival {clock_name} {
 
 # Delay a clock at its port by a chain of cells until its registers' mean arrival meets that of
 # a reference clock, shifted by an offset, for two clocks that are timed together but have trees
-# of their own. Coarse
-# cells go in while a whole stage of them still fits (the first by its expected delay), then fine
-# ones to within half a fine stage.
-proc delay_clock_to {clock_name reference_name offset coarse_cell coarse_stage fine_cell} {
+# of their own. Coarse cells go in while a whole stage of them still fits, then fine ones while
+# more than half a fine stage is missing, each first judged by its expected delay.
+proc delay_clock_to {clock_name reference_name offset coarse_cell coarse_stage fine_cell fine_stage} {
   set block [ord::get_db_block]
   set port_name [get_full_name [lindex [get_property [get_clocks $clock_name] sources] 0]]
   set target [expr {[mean_register_arrival $reference_name] + $offset}]
   set mean [mean_register_arrival $clock_name]
   set cells {}
-  foreach {cell_name stage share} [list $coarse_cell $coarse_stage 1.0 $fine_cell 0.0 0.5] {
+  foreach {cell_name stage share} [list $coarse_cell $coarse_stage 1.0 $fine_cell $fine_stage 0.5] {
     while {$target - $mean > $share * $stage} {
       if {[llength $cells] >= 60} {
         error "clock: 60 cells did not bring $clock_name to $reference_name"

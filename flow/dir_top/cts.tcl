@@ -38,7 +38,8 @@ attach_clock_pins $macro_clocks $macro_clock_buffer $macro_clock_levels
 # would cost every path between them.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-delay_clock_to $delayed_clock $reference_clock $clock_delay_offset $clock_delay_cell $clock_delay_stage $clock_trim_cell
+delay_clock_to $delayed_clock $reference_clock $clock_delay_offset $clock_delay_cell $clock_delay_stage $clock_trim_cell \
+  $clock_trim_stage
 detailed_placement
 freeze_clock_tree
 

@@ -149,6 +149,10 @@ set clock_delay_cell BUFx4_ASAP7_75t_L
 set clock_delay_stage 18
 set clock_trim_cell BUFx2_ASAP7_75t_L
 
+# A trim cell's expected delay in the chain at SS, in ps. A trim cell goes in only while more than
+# half of it is missing.
+set clock_trim_stage 12
+
 # The chain's cells lose more of their delay from SS to FF than the trees, whose long wires do not
 # scale, so clk_cfg aimed at clk_core's mean at SS came 10 ps early at FF on the builder's estimate
 # and 20 ps early once routed. It is aimed 4 ps late at SS, which splits the difference.
