@@ -10,9 +10,12 @@ synth = "build/synth/dir_slice/dir_slice.v"
 def = "$slice_build/8_final.def"
 gds = "$slice_build/views/dir_slice.gds"
 
-# Peak activity: a lookup a cycle on hits spread over the four banks
+# Peak activity: a lookup a cycle from random hosts on lines shared by all 16 hosts, every way of every
+# set valid. The window leaves out the install and the probes after it.
 [power]
-workload = "test=throughput,seed=10"
+workload = "test=peak,seed=12"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 
 [[mode]]
 name = "slices_on"

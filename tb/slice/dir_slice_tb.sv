@@ -1756,6 +1756,160 @@ module dir_slice_tb;
     drain("throughput");
   endtask
 
+  // Peak load: every way of every set holds a line shared by all 16 hosts
+  localparam int PEAK_LINES = BANKS * SETS * WAYS;
+  localparam int PEAK_SETTLE_CYCLES = 200;
+  localparam int PEAK_WINDOW_CYCLES = 4000;
+  localparam int PEAK_PROBES = 32;
+
+  // Least lookups per 1,000 cycles in the window, the throughput limit
+  localparam int PEAK_MIN_PER_KCYCLE = 990;
+
+  slice_line_t peak_lines[PEAK_LINES];
+  slice_line_t peak_recent[$];
+
+  // Queue a Req only while fewer than four wait. The per-cycle checks walk every open request, so
+  // queueing the whole install at once would slow the run many times over.
+  task automatic offer(input int host, input logic [3:0] opcode, input slice_line_t line, output txn_c txn);
+    while (req_queue.size() >= 4)
+      wait_cycles(1);
+    txn = ask(host, opcode, line, 0);
+  endtask
+
+  // Check every line for S with all 16 hosts, in the model and at the hosts
+  task automatic check_all_shared(input string phase);
+    int wrong;
+    wrong = 0;
+    foreach (peak_lines[index]) begin
+      ref_line_t entry;
+      entry = model.get(wide_line(peak_lines[index]));
+      if (entry.state != DIR_S || entry.sharers != '1) begin
+        if (wrong < 8)
+          error($sformatf("%s: line %h is %s, not shared by all 16 hosts", phase, peak_lines[index], line_text(entry)));
+        wrong++;
+      end
+      for (int host = 0; host < HOSTS; host++)
+        if (lines[peak_lines[index]].state[host] != SHARED) begin
+          if (wrong < 8)
+            error($sformatf("%s: host %0d holds line %h in %s", phase, host, peak_lines[index],
+                            lines[peak_lines[index]].state[host].name()));
+          wrong++;
+        end
+    end
+    $display("cycle %0d: %s: %0d lines checked, %0d not shared by all 16 hosts", cycle, phase, PEAK_LINES, wrong);
+  endtask
+
+  // Offer a MemRdS from a random host on a random line. A line of the last 16 lookups is skipped, since
+  // it would wait in the conflict queue and its replay would take an S0 cycle from the port.
+  task automatic offer_peak_hit(output txn_c txn);
+    int host;
+    slice_line_t line;
+    for (int tries = 0; tries < 64; tries++) begin
+      host = int'(random_below(HOSTS));
+      line = peak_lines[random_below(PEAK_LINES)];
+      if (lines[line].busy[host] == 0 && !(line inside {peak_recent}))
+        break;
+    end
+    peak_recent.push_back(line);
+    if (peak_recent.size() > 16)
+      void'(peak_recent.pop_front());
+    offer(host, OP_MEMRDS, line, txn);
+  endtask
+
+  task automatic run_peak();
+    txn_c window_txns[$];
+    txn_c probes[$];
+    txn_c txn;
+    longint unsigned start_cycle;
+    longint unsigned start_count;
+    longint unsigned snoops_before;
+    realtime start_ns;
+    realtime end_ns;
+    int per_kcycle;
+    int wrong;
+    issue_per_mille = 0;
+
+    // Put line n in bank n mod 4 and way n / 512, so that consecutive lookups change banks
+    for (int index = 0; index < PEAK_LINES; index++)
+      peak_lines[index] = line_in(index % BANKS, (index / BANKS) % SETS,
+                                  {random64()}[TAG_W-1:0] & ~TAG_W'(WAYS - 1) | TAG_W'(index / (BANKS * SETS)));
+
+    // Install, one host per round over every line, so that no line is asked twice within 2,048 lookups
+    $display("cycle %0d: peak: %0d lines, each read by all 16 hosts in turn", cycle, PEAK_LINES);
+    start_cycle = cycle;
+    start_count = accepted_requests;
+    for (int host = 0; host < HOSTS; host++)
+      for (int index = 0; index < PEAK_LINES; index++)
+        offer(host, OP_MEMRDS, peak_lines[index], txn);
+    wait_drained(2000, "peak install");
+    $display("cycle %0d: peak install took %0d lookups in %0d cycles", cycle, accepted_requests - start_count,
+             cycle - start_cycle);
+    if (snoops_seen != 0 || errors_seen != 0)
+      error($sformatf("peak install sent %0d BISnps and %0d error NDRs: a way was evicted or lost", snoops_seen,
+                      errors_seen));
+    check_all_shared("after the install");
+
+    // Send MemRdS from hosts that already share the line. It changes no word, so no write competes with
+    // the bank reads, and every lookup reads four words with all 16 sharers. A MemRdA or MemInv would
+    // back-invalidate the other hosts and empty the vector.
+    $display("cycle %0d: peak window of %0d cycles, MemRdS from random sharers on random lines", cycle,
+             PEAK_WINDOW_CYCLES);
+    start_cycle = cycle + PEAK_SETTLE_CYCLES;
+    while (cycle < start_cycle)
+      offer_peak_hit(txn);
+    start_ns = $realtime;
+    start_count = accepted_requests;
+    while (cycle < start_cycle + PEAK_WINDOW_CYCLES) begin
+      offer_peak_hit(txn);
+      window_txns.push_back(txn);
+    end
+    end_ns = $realtime;
+    per_kcycle = int'((accepted_requests - start_count) * 1000 / (cycle - start_cycle));
+    $display("cycle %0d: peak window took %0d lookups in %0d cycles", cycle, accepted_requests - start_count,
+             cycle - start_cycle);
+    $display("FIGURE peak_start_ns %0d", longint'(start_ns));
+    $display("FIGURE peak_end_ns %0d", longint'(end_ns));
+    $display("FIGURE peak_lookups_per_kcycle %0d", per_kcycle);
+    if (per_kcycle < PEAK_MIN_PER_KCYCLE)
+      error($sformatf("peak window ran at %0d lookups per 1,000 cycles, below %0d", per_kcycle, PEAK_MIN_PER_KCYCLE));
+    wait_drained(2000, "peak window");
+
+    // Check that every hit of the window got Cmp-S and a shared memory read
+    wrong = 0;
+    foreach (window_txns[index])
+      if (!window_txns[index].applied || window_txns[index].response != RSP_CMP_S || !window_txns[index].memory_seen ||
+          window_txns[index].memory.grant != GRANT_S)
+        wrong++;
+    $display("cycle %0d: %0d hits of the window, %0d not answered Cmp-S with a shared read", cycle,
+             window_txns.size(), wrong);
+    if (wrong != 0)
+      error($sformatf("peak window: %0d of %0d hits not answered Cmp-S with a shared read", wrong, window_txns.size()));
+    if (snoops_seen != 0)
+      error($sformatf("peak window sent %0d BISnps", snoops_seen));
+    check_all_shared("after the window");
+
+    // Read the vectors at the ports. A MemRdA must invalidate the 15 other hosts, and the requesters
+    // run from 0 to 15 twice, so every sharer bit is seen.
+    $display("cycle %0d: %0d MemRdA, each on a line shared by all 16 hosts", cycle, PEAK_PROBES);
+    snoops_before = snoops_seen;
+    for (int probe = 0; probe < PEAK_PROBES; probe++)
+      probes.push_back(ask(probe % HOSTS, OP_MEMRDA, peak_lines[(probe * 67 + 5) % PEAK_LINES], 0));
+    wait_drained(5000, "peak probes");
+    foreach (probes[index]) begin
+      logic [HOSTS-1:0] snooped;
+      snooped = snooped_hosts_since(probes[index].line, probes[index].accept_cycle);
+      if (snooped != ~host_bit(probes[index].host) || probes[index].response != RSP_CMP_E)
+        error($sformatf("MemRdA of host %0d on line %h: %s, BISnpInv to hosts %04h, expected Cmp-E and %04h",
+                        probes[index].host, probes[index].line, rsp_name(probes[index].response), snooped,
+                        ~host_bit(probes[index].host)));
+    end
+    $display("cycle %0d: probes sent %0d BISnpInv", cycle, snoops_seen - snoops_before);
+    if (snoops_seen - snoops_before != PEAK_PROBES * (HOSTS - 1))
+      error($sformatf("probes sent %0d BISnpInv, expected %0d", snoops_seen - snoops_before,
+                      PEAK_PROBES * (HOSTS - 1)));
+    drain("peak");
+  endtask
+
   // Slice resets at the minimum length in mid-traffic, each followed by an access in the first cycle
   task automatic run_reset(input int resets);
     make_pool(2, 6, 6);
@@ -1834,6 +1988,10 @@ module dir_slice_tb;
       "ways": begin
         cycle_limit = 20000;
         run_ways();
+      end
+      "peak": begin
+        cycle_limit = 60000;
+        run_peak();
       end
       "reset", "reset_random_start": begin
         cycle_limit = 100000;
