@@ -26,7 +26,8 @@ BENCH_SLICE_RUNS := test=random+seed=1 \
                     test=reset+seed=8 \
                     test=reset_random_start+seed=9+verilator+rand+reset+2 \
                     test=throughput+seed=10 \
-                    test=ways+seed=11
+                    test=ways+seed=11 \
+                    test=peak+seed=12
 BENCH_SLICE_PERIOD := +period_ns=1.0
 
 BENCH_SLICE_BINARY := $(BENCH_SLICE_OUT)/verilator/Vdir_slice_tb
