@@ -17,7 +17,9 @@ start = "$slice_build/8_final.def"
 keep = ["base_layers", "pins", "outline"]
 
 [power]
-workload = "test=throughput,seed=10"
+workload = "test=peak,seed=12"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 
 [[mode]]
 name = "slices_on"
