@@ -210,22 +210,21 @@ package dir_ref_pkg;
       poisoned_ways.delete();
     endfunction
 
-    // Forget one slice, after its reset and clear
+    // Forget one slice, after its reset and clear. The keys are collected first, because a simulator
+    // may end the walk at a key that was deleted under it.
     function void clear_slice(input logic [1:0] slice);
-      logic [LINE_W-1:0] line;
-      set_key_t key;
-      if (lines.first(line) != 0) begin
-        do begin
-          if (slice_of(line) == slice)
-            lines.delete(line);
-        end while (lines.next(line) != 0);
-      end
-      if (poisoned_ways.first(key) != 0) begin
-        do begin
-          if (key[10:9] == slice)
-            poisoned_ways.delete(key);
-        end while (poisoned_ways.next(key) != 0);
-      end
+      logic [LINE_W-1:0] gone_lines[$];
+      set_key_t gone_keys[$];
+      foreach (lines[line])
+        if (slice_of(line) == slice)
+          gone_lines.push_back(line);
+      foreach (gone_lines[index])
+        lines.delete(gone_lines[index]);
+      foreach (poisoned_ways[key])
+        if (key[10:9] == slice)
+          gone_keys.push_back(key);
+      foreach (gone_keys[index])
+        poisoned_ways.delete(gone_keys[index]);
     endfunction
 
     function ref_line_t get(input logic [LINE_W-1:0] line);
