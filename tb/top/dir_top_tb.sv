@@ -380,6 +380,44 @@ module dir_top_tb;
     cfg_outputs_before = cfg_outputs;
   end
 
+  // An output keeps valid and data until its transfer. Only rst_n may drop them, up to a few edges after it
+  // rises, since its synchronizer delays the reset.
+  bit rsp_waiting [HEADS];
+  logic [63:0] rsp_waiting_data [HEADS];
+  bit bisnp_waiting [HEADS];
+  logic [63:0] bisnp_waiting_data [HEADS];
+  bit mem_waiting [SLICES];
+  logic [63:0] mem_waiting_data [SLICES];
+  int reset_recent = 0;
+
+  always @(posedge clk_core) begin
+    reset_recent = rst_n !== 1'b1 ? 6 : reset_recent > 0 ? reset_recent - 1 : 0;
+    if (ports_checked && reset_recent == 0 && !scan_mode) begin
+      for (int head = 0; head < HEADS; head++) begin
+        if (rsp_waiting[head] && (rsp_valid[head] !== 1'b1 || rsp_data[head] !== rsp_waiting_data[head]))
+          fail($sformatf("head%0d rsp changed before its transfer: valid %b data 0x%016h, was 0x%016h", head,
+                         rsp_valid[head], rsp_data[head], rsp_waiting_data[head]));
+        if (bisnp_waiting[head] && (bisnp_valid[head] !== 1'b1 || bisnp_data[head] !== bisnp_waiting_data[head]))
+          fail($sformatf("head%0d bisnp changed before its transfer: valid %b data 0x%016h, was 0x%016h", head,
+                         bisnp_valid[head], bisnp_data[head], bisnp_waiting_data[head]));
+      end
+      for (int channel = 0; channel < SLICES; channel++)
+        if (mem_waiting[channel] && (mem_valid[channel] !== 1'b1 || mem_data[channel] !== mem_waiting_data[channel]))
+          fail($sformatf("mem%0d command changed before its transfer: valid %b data 0x%016h, was 0x%016h", channel,
+                         mem_valid[channel], mem_data[channel], mem_waiting_data[channel]));
+    end
+    for (int head = 0; head < HEADS; head++) begin
+      rsp_waiting[head] = rsp_valid[head] === 1'b1 && rsp_ready[head] !== 1'b1;
+      rsp_waiting_data[head] = rsp_data[head];
+      bisnp_waiting[head] = bisnp_valid[head] === 1'b1 && bisnp_ready[head] !== 1'b1;
+      bisnp_waiting_data[head] = bisnp_data[head];
+    end
+    for (int channel = 0; channel < SLICES; channel++) begin
+      mem_waiting[channel] = mem_valid[channel] === 1'b1 && mem_ready[channel] !== 1'b1;
+      mem_waiting_data[channel] = mem_data[channel];
+    end
+  end
+
   // Waits
   task automatic wait_cycles(input int cycles);
     repeat (cycles) @(posedge clk_core);
