@@ -98,6 +98,7 @@ package dir_top_env_pkg;
     int drop_pct;
     int snoop_delay_min;
     int snoop_delay_max;
+    int bisnp_gap[HEADS];
     logic [HOSTS-1:0] slow_hosts;
     int slow_delay;
     int host_delay[logic [3:0]];
@@ -134,6 +135,20 @@ package dir_top_env_pkg;
     logic [HOSTS-1:0] recent_holders[line_t];
     snoop_t snoops[$];
     snoop_seen_t snoop_log[$];
+
+    // Pooled writes that carry a version, and the newest one per line that got its Cmp
+    bit check_pooled_data;
+    int unsigned pooled_done[line_t];
+
+    // Hosts that may still get a BISnp sent before a slice reset, and how many came
+    bit stale_pairs[logic [LINE_W+3:0]];
+    int unsigned stale_snoops;
+
+    // Hosts that drop a clean copy as a BISnp arrives and answer it late
+    bit late_answers;
+    int late_min;
+    int late_max;
+    int unsigned late_snoops;
 
     // Shared requests whose NDR came before their memory command, in NDR order
     int ndr_first[$];
@@ -280,7 +295,7 @@ package dir_top_env_pkg;
       return $sformatf("%s host %0d tag 0x%03h line 0x%012h (slice %0d bank %0d set %0d)%s",
                        op_name(request.rwd, request.opcode), request.host, request.tag, request.line,
                        slice_of(request.line), bank_of(request.line), set_of(request.line),
-                       request.shared_line ? "" : " pooled");
+                       request.shared_line ? string'("") : string'(" pooled"));
     endfunction
 
     // Shared-region decode of the registers
@@ -524,8 +539,9 @@ package dir_top_env_pkg;
       end
     endfunction
 
-    // Drop the requests and snoops of one slice's shared lines
-    function void abandon_slice(input int slice);
+    // Drop the requests and snoops of one slice's shared lines. Hosts that keep their snoops still
+    // answer them.
+    function void abandon_slice(input int slice, input bit keep_snoops = 1'b0);
       int ids[$];
       foreach (requests[id])
         if (requests[id].shared_line && slice_of(requests[id].line) == slice && requests[id].accepted)
@@ -534,6 +550,8 @@ package dir_top_env_pkg;
         abandoned_key[key_of(requests[ids[index]].host, requests[ids[index]].tag)] = 1'b1;
         remove_request(ids[index]);
       end
+      if (keep_snoops)
+        return;
       for (int index = snoops.size() - 1; index >= 0; index--)
         if (slice_of(snoops[index].line) == slice) begin
           index_snoop(snoops[index], -1);
@@ -558,6 +576,28 @@ package dir_top_env_pkg;
         if (slice_of(line_key) == slice)
           recent_holders[line_key] = '0;
       model.clear_slice(2'(slice));
+    endfunction
+
+    // Forget the directory of one slice but not the hosts' copies, which the hosts release themselves
+    function void clear_directory(input int slice);
+      foreach (recent_holders[line_key])
+        if (slice_of(line_key) == slice)
+          recent_holders[line_key] = '0;
+      model.clear_slice(2'(slice));
+    endfunction
+
+    // Note every host that a BISnp sent before a slice reset may still reach
+    function void note_stale_snoops();
+      foreach (model.lines[line_key])
+        for (int host = 0; host < HOSTS; host++)
+          if (holders(model.lines[line_key])[host])
+            stale_pairs[{line_key, 4'(host)}] = 1'b1;
+      foreach (recent_holders[line_key])
+        for (int host = 0; host < HOSTS; host++)
+          if (recent_holders[line_key][host])
+            stale_pairs[{line_key, 4'(host)}] = 1'b1;
+      foreach (host_line_req_id[pair])
+        stale_pairs[pair] = 1'b1;
     endfunction
 
     // Host-side effects of a finished request
@@ -782,6 +822,17 @@ package dir_top_env_pkg;
         if (!pooled.mem_valid || command.write != pooled.mem_write || command.grant != GRANT_UNTRACKED)
           fail($sformatf("pooled %s gave memory command write %0d grant %0d", describe(request), command.write,
                          command.grant));
+
+        // A pooled write lands in order, and a read reaches memory behind every write completed before it
+        if (check_pooled_data && request.rwd && request.opcode == OP_MEMWR && request.version != 0) begin
+          if (request.version < memory_of(request.line))
+            fail($sformatf("%s writes version %0d over newer %0d", describe(request), request.version,
+                           memory_of(request.line)));
+          memory[request.line] = request.version;
+        end
+        if (check_pooled_data && !request.rwd && memory_of(request.line) < request.version)
+          fail($sformatf("%s reaches memory at version %0d ahead of version %0d, whose Cmp came before it was accepted",
+                         describe(request), memory_of(request.line), request.version));
         if (!request.rwd || request.rsp_seen)
           finish(id);
         return;
@@ -879,6 +930,9 @@ package dir_top_env_pkg;
         if (outcome.completion != flit.opcode)
           fail($sformatf("pooled %s completed with %s, expected %s", describe(request), rsp_name(flit.opcode),
                          rsp_name(outcome.completion)));
+        if (check_pooled_data && request.rwd && request.opcode == OP_MEMWR && flit.opcode == RSP_CMP &&
+            request.version > (pooled_done.exists(request.line) ? pooled_done[request.line] : 0))
+          pooled_done[request.line] = request.version;
         if (!outcome.mem_valid || request.mem_seen)
           finish(id);
         return;
@@ -949,6 +1003,7 @@ package dir_top_env_pkg;
       snoop_seen_t seen;
       logic [3:0] host;
       bit line_requested;
+      bit stale;
       int conflict_id;
       flit = head_bisnp_t'(data);
       host = {2'(head), flit.host};
@@ -981,7 +1036,10 @@ package dir_top_env_pkg;
         fail($sformatf("head%0d BISnp for line 0x%012h outside the shared region", head, flit.line));
       if (slice_mode[slice_of(flit.line)] == SLICE_CLOSED)
         fail($sformatf("head%0d BISnp from closed slice %0d", head, slice_of(flit.line)));
-      if (!snoop_justified(host, flit.line))
+      stale = !snoop_justified(host, flit.line) && stale_pairs.exists({flit.line, host});
+      if (stale)
+        stale_snoops++;
+      else if (!snoop_justified(host, flit.line))
         fail($sformatf("BISnp to host %0d for line 0x%012h, which the directory never gave it", host, flit.line));
 
       if (log_snoops) begin
@@ -994,7 +1052,7 @@ package dir_top_env_pkg;
 
       // A snoop with no request for its line is an eviction
       line_requested = count_of(line_accepted_reqs, flit.line) != 0;
-      if (!line_requested && model.poisoned(flit.line) == 0 && holders(model.get(flit.line)) != '0) begin
+      if (!stale && !line_requested && model.poisoned(flit.line) == 0 && holders(model.get(flit.line)) != '0) begin
         void'(model.evict(flit.line));
         evictions_seen++;
       end
@@ -1012,6 +1070,11 @@ package dir_top_env_pkg;
         snoop.due = cycle;
         snoop.conflict_id = issue(1'b1, OP_BICONFLICT, host, flit.line, 1'b1);
         conflicts_sent++;
+      end else if (late_answers && !copies_of(flit.line).dirty[host]) begin
+        set_copy(host, flit.line, 0, 1'b0, 0, "BISnp answered late");
+        snoop.phase = SNOOP_WAIT;
+        snoop.due = cycle + late_min + below(late_max - late_min + 1);
+        late_snoops++;
       end else begin
         snoop.phase = SNOOP_WAIT;
         snoop.due = cycle + snoop_delay(host);
@@ -1173,6 +1236,8 @@ package dir_top_env_pkg;
       requests[id].accept_cycle = cycle;
       watch(id, "accepted");
       line_accepted_reqs[requests[id].line] = count_of(line_accepted_reqs, requests[id].line) + 1;
+      if (check_pooled_data && !requests[id].shared_line && pooled_done.exists(requests[id].line))
+        requests[id].version = pooled_done[requests[id].line];
       if (count_window && requests[id].shared_line)
         lookups[slice_of(requests[id].line)]++;
     endfunction
@@ -1275,7 +1340,13 @@ package dir_top_env_pkg;
             recent_holders[pending.line][pending.host] = 1'b0;
         end
         rsp_ready[head] = chance(rsp_ready_pct);
-        bisnp_ready[head] = chance(bisnp_ready_pct);
+        // A negative gap holds the BISnp port, a positive one takes a BISnp in that many cycles
+        if (bisnp_gap[head] < 0)
+          bisnp_ready[head] = 1'b0;
+        else if (bisnp_gap[head] > 0)
+          bisnp_ready[head] = cycle % bisnp_gap[head] == 0;
+        else
+          bisnp_ready[head] = chance(bisnp_ready_pct);
       end
       for (int channel = 0; channel < SLICES; channel++)
         mem_ready[channel] = chance(mem_ready_pct);

@@ -2065,6 +2065,278 @@ module dir_top_tb;
     random_traffic(1000);
   endtask
 
+  // Pooled launch order: one head's pooled Req and RwD against another head's stream, all on one channel.
+  // The launch arbiter lets at most seven other grants pass a waiting queue head, and with every rsp port
+  // ready a head's one answer place frees within three cycles, so a queue head waits at most 8 x 3 cycles.
+  // A MemWr has at most three RwD of its head ahead of it, which gives 4 x 8 x 3 = 96 cycles. The bound
+  // doubles that and is a tenth of the stream.
+  localparam int FAIR_STREAM_CYCLES = 2000;
+  localparam int FAIR_ANSWER_CYCLES = 200;
+
+  task automatic fair_stream(input int channel, input int head, input logic [3:0] req_opcode, input bit conflicts,
+                             input int other, input bit other_rwd, input int reader);
+    line_t written [8];
+    int watched [$];
+    bit late [int];
+    int count;
+    int accepted;
+    int answered;
+    int late_count;
+    longint longest;
+    int id;
+    logic [3:0] host;
+
+    $display("bench: channel %0d, head %0d streams pooled %s and MemWr%s, head %0d streams %s, head %0d reads", channel,
+             head, env.op_name(1'b0, req_opcode), conflicts ? string'(" with BIConflict") : string'(""), other,
+             env.op_name(other_rwd, other_rwd ? OP_MEMWR : OP_MEMCLNEVCT), reader);
+    foreach (written[index])
+      written[index] = env.pooled_line_at(env.random(), channel);
+    count = 0;
+    longest = 0;
+    for (int cycle = 0; cycle < FAIR_STREAM_CYCLES; cycle++) begin
+      // Keep every streaming port offered
+      host = 4'({2'(head), 2'(count)});
+      if (env.req_queue[head].size() < 2)
+        void'(env.issue(1'b0, req_opcode, host, env.pooled_line_at(env.random(), channel)));
+      if (env.rwd_queue[head].size() < 2) begin
+        if (conflicts && count % 4 == 3)
+          id = env.issue(1'b1, OP_BICONFLICT, host, written[count % 8]);
+        else
+          id = env.write_untracked(host, written[count % 8]);
+        watched.push_back(id);
+      end
+      host = 4'({2'(other), 2'(count)});
+      if (other_rwd && env.rwd_queue[other].size() < 2)
+        void'(env.write_untracked(host, env.pooled_line_at(env.random(), channel)));
+      if (!other_rwd && env.req_queue[other].size() < 2)
+        void'(env.issue(1'b0, OP_MEMCLNEVCT, host, env.pooled_line_at(env.random(), channel)));
+      if (env.req_queue[reader].size() < 2 && env.chance(30))
+        void'(env.issue(1'b0, OP_MEMRDS, 4'({2'(reader), 2'(count)}), written[env.below(8)]));
+      count++;
+      @(posedge clk_core);
+
+      // Each RwD of the head is answered in bounded time while the stream lasts
+      foreach (watched[index]) begin
+        id = watched[index];
+        if (!env.requests.exists(id) || !env.requests[id].accepted || env.requests[id].rsp_seen || late.exists(id))
+          continue;
+        if (env.cycle - env.requests[id].accept_cycle > longest)
+          longest = env.cycle - env.requests[id].accept_cycle;
+        if (env.cycle - env.requests[id].accept_cycle > FAIR_ANSWER_CYCLES) begin
+          late[id] = 1'b1;
+          fail($sformatf("%s of head %0d not answered within %0d cycles of its acceptance at cycle %0d, while the stream lasts",
+                         env.describe(env.requests[id]), head, FAIR_ANSWER_CYCLES, env.requests[id].accept_cycle));
+        end
+      end
+    end
+
+    // Count what the head's RwD port got through during the stream
+    accepted = 0;
+    answered = 0;
+    foreach (watched[index]) begin
+      id = watched[index];
+      if (!env.requests.exists(id)) begin
+        accepted++;
+        answered++;
+      end else if (env.requests[id].accepted) begin
+        accepted++;
+        answered += env.requests[id].rsp_seen;
+      end
+    end
+    late_count = late.num();
+    $display("bench: head %0d had %0d RwD accepted and %0d answered in %0d cycles, %0d late, longest wait %0d cycles",
+             head, accepted, answered, FAIR_STREAM_CYCLES, late_count, longest);
+    if (answered < FAIR_STREAM_CYCLES / FAIR_ANSWER_CYCLES)
+      fail($sformatf("head %0d got %0d RwD answered in a stream of %0d cycles, expected at least %0d", head, answered,
+                     FAIR_STREAM_CYCLES, FAIR_STREAM_CYCLES / FAIR_ANSWER_CYCLES));
+    drain(4000);
+
+    // Read every written line again once all is done
+    foreach (written[index])
+      void'(env.issue(1'b0, OP_MEMRDS, 4'({2'(reader), 2'(index)}), written[index]));
+    drain(1000);
+  endtask
+
+  task automatic run_pooled_fair();
+    env.check_pooled_data = 1'b1;
+    fair_stream(2, 1, OP_MEMCLNEVCT, 1'b0, 3, 1'b1, 0);
+    fair_stream(1, 2, OP_MEMINV, 1'b1, 0, 1'b0, 3);
+    check_versions();
+    env.report();
+  endtask
+
+  // BISnp and BIRsp from before a power failure, after the recovery. Each slice's lines are
+  // held by the host of BI_HEAD with the slice's number, so a BI tag names the same host before and
+  // after the slice reset.
+  localparam logic [1:0] BI_HEAD = 2'd3;
+
+  function automatic logic [3:0] bi_owner(input line_t line);
+    return {BI_HEAD, slice_of(line)};
+  endfunction
+
+  // Lines of every slice, each in a set of its own
+  task automatic pick_lines(input int per_slice, input int first_set, ref line_t lines [$]);
+    lines.delete();
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int index = 0; index < per_slice; index++)
+        lines.push_back(env.shared_line_at(env.random(), slice, index % BANKS, first_set + index));
+  endtask
+
+  // The owners take the lines
+  task automatic own_lines(input logic [3:0] opcode, input bit dirty, const ref line_t lines [$]);
+    int ids [$];
+    foreach (lines[index]) begin
+      ids.push_back(env.issue(1'b0, opcode, bi_owner(lines[index]), lines[index]));
+      env.requests[ids[$]].keep = 1'b1;
+    end
+    foreach (ids[index]) begin
+      wait_done(ids[index], 2000);
+      if (env.finished.exists(ids[index]) &&
+          env.finished[ids[index]].completion != (opcode == OP_MEMRDS ? RSP_CMP_S : RSP_CMP_E))
+        fail($sformatf("owner's %s got %s", env.describe(env.finished[ids[index]]),
+                       env.rsp_name(env.finished[ids[index]].completion)));
+    end
+    if (dirty)
+      foreach (lines[index])
+        if (!env.copies_of(lines[index]).dirty[bi_owner(lines[index])])
+          env.make_dirty(bi_owner(lines[index]), lines[index]);
+  endtask
+
+  // Hosts of the other heads ask for the lines, so every slice back-invalidates the owners
+  task automatic others_request(input logic [3:0] opcode, const ref line_t lines [$]);
+    foreach (lines[index])
+      void'(env.issue(1'b0, opcode, 4'({2'(index % 3), 2'(index / 3)}), lines[index]));
+  endtask
+
+  // The rail fails: the slices' requests are lost, and every host keeps its copies and snoops
+  task automatic lose_power();
+    for (int slice = 0; slice < SLICES; slice++)
+      env.slice_mode[slice] = SLICE_CHANGING;
+    env.note_stale_snoops();
+    #(period_ns * 0.43);
+    regulator_fault = 1'b1;
+    $display("bench: power-good lost at cycle %0d with %0d requests outstanding", env.cycle, env.outstanding());
+    wait_cycles(40);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      env.abandon_slice(slice, 1'b1);
+      env.clear_directory(slice);
+      env.slice_mode[slice] = SLICE_CLOSED;
+    end
+  endtask
+
+  // Recover step by step and without pauses: sharing off, interrupt cleared, power-good back, slices
+  // cleared, hosts released, iso cleared, sharing on
+  task automatic recover_power();
+    int cycles;
+    reg_write(REG_CTRL, 32'h0);
+    env.shared_enabled = 1'b0;
+    reg_write(REG_IRQ_STATUS, 32'h10);
+    regulator_fault = 1'b0;
+    poll(REG_PWR_STATUS, 32'h0000_00F1, 32'h0000_00F1, 400, "clear_done after the power failure");
+
+    // Every host releases the shared region, its write-backs now pooled
+    env.release_all();
+    cycles = 0;
+    while (env.outstanding() != 0 && cycles < 2000) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (env.outstanding() != 0)
+      fail($sformatf("%0d requests left after the hosts released the shared region", env.outstanding()));
+    reg_write(REG_PWR_CTRL, 32'h1);
+    poll(REG_PWR_STATUS, 32'h0000_0008, 32'h0000_0008, 50, "traffic clamps open after the recovery");
+    for (int slice = 0; slice < SLICES; slice++)
+      env.slice_mode[slice] = SLICE_OPEN;
+    enable_shared();
+    $display("bench: recovered at cycle %0d, %0d snoops still to answer", env.cycle, env.snoops.size());
+  endtask
+
+  task automatic run_bi_reset();
+    line_t old_lines [$];
+    line_t new_lines [$];
+    int cycles;
+    int old_snoops;
+
+    reg_write(REG_IRQ_ENABLE, 32'h10);
+    env.check_pooled_data = 1'b1;
+    build_random_pool(4, 16);
+    env.req_rate_pct = 50;
+    env.rwd_rate_pct = 20;
+    env.drop_pct = 5;
+    random_traffic(1000);
+
+    // BISnps held in the top by a stalled head across the failure
+    $display("bench: BISnps for head %0d held across a power failure", BI_HEAD);
+    pick_lines(6, 20, old_lines);
+    own_lines(OP_MEMRDA, 1'b0, old_lines);
+    env.bisnp_gap[BI_HEAD] = -1;
+    others_request(OP_MEMRDA, old_lines);
+    wait_cycles(100);
+    if (bisnp_valid[BI_HEAD] !== 1'b1)
+      fail($sformatf("no BISnp waits at head %0d before the failure", BI_HEAD));
+    lose_power();
+    recover_power();
+
+    // New lines owned dirty and read by others, their BISnps held until the old ones have left. The
+    // owners take the old lines again, so a BISnp from before the failure meets a dirty copy.
+    env.log_snoops = 1'b1;
+    env.snoop_log.delete();
+    pick_lines(10, 40, new_lines);
+    own_lines(OP_MEMRDA, 1'b1, new_lines);
+    own_lines(OP_MEMRDA, 1'b1, old_lines);
+    others_request(OP_MEMRDS, new_lines);
+    wait_cycles(60);
+    env.bisnp_gap[BI_HEAD] = 40;
+    drain(6000);
+    env.bisnp_gap[BI_HEAD] = 0;
+    env.stale_pairs.delete();
+    old_snoops = 0;
+    foreach (env.snoop_log[entry])
+      foreach (old_lines[index])
+        old_snoops += env.snoop_log[entry].line == old_lines[index];
+    env.log_snoops = 1'b0;
+    $display("bench: %0d BISnps from before the failure reached their hosts", old_snoops);
+    expect_register(REG_IRQ_STATUS, 32'h0000_001F, 32'h0, "IRQ_STATUS after the BISnps from before the failure");
+
+    // BIRsp sent late for BISnps taken just before the failure
+    $display("bench: BIRsp for head %0d sent late across a power failure", BI_HEAD);
+    pick_lines(6, 70, old_lines);
+    own_lines(OP_MEMRDS, 1'b0, old_lines);
+    env.late_answers = 1'b1;
+    env.late_min = 250;
+    env.late_max = 450;
+    env.late_snoops = 0;
+    others_request(OP_MEMRDA, old_lines);
+    cycles = 0;
+    while (env.late_snoops < old_lines.size() && cycles < 300) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    env.late_answers = 1'b0;
+    if (env.late_snoops < old_lines.size())
+      fail($sformatf("%0d of %0d BISnps reached the owners before the failure", env.late_snoops, old_lines.size()));
+    lose_power();
+    recover_power();
+    if (env.snoops.size() == 0)
+      fail("every late BIRsp left before the recovery");
+
+    // The owners take their time with the new BISnps, so the late answers meet new back-invalidates
+    for (int slice = 0; slice < SLICES; slice++)
+      env.host_delay[{BI_HEAD, 2'(slice)}] = 400;
+    pick_lines(6, 90, new_lines);
+    own_lines(OP_MEMRDA, 1'b1, new_lines);
+    others_request(OP_MEMRDS, new_lines);
+    $display("bench: new back-invalidates from cycle %0d", env.cycle);
+    drain(6000);
+    env.host_delay.delete();
+    env.stale_pairs.delete();
+    expect_register(REG_IRQ_STATUS, 32'h0000_001F, 32'h0, "IRQ_STATUS after the late BIRsp");
+
+    // The directory works on as before
+    random_traffic(1000);
+    check_versions();
+  endtask
+
   // Watchdog
   initial begin
     real limit_ns;
@@ -2093,6 +2365,8 @@ module dir_top_tb;
       reset_only();
     else
       bring_up();
+    // Sign-off takes twelve runs at most, so the pooled launch order and the BI tag's life across a power
+    // failure follow the runs of their kind. Each also runs alone.
     case (test)
       "workload": run_workload();
       "random": run_random();
@@ -2102,10 +2376,18 @@ module dir_top_tb;
       "reset_core": run_reset_core();
       "power_cycle": run_power_cycle();
       "reset_min": run_reset_min();
-      "power_fail": run_power_fail();
+      "power_fail": begin
+        run_power_fail();
+        run_bi_reset();
+      end
       "power_sequence": run_power_sequence();
       "axi": run_axi();
-      "directed": run_directed();
+      "directed": begin
+        run_directed();
+        run_pooled_fair();
+      end
+      "pooled_fair": run_pooled_fair();
+      "bi_reset": run_bi_reset();
       default: fail($sformatf("no run named %s", test));
     endcase
     wait_cycles(10);
