@@ -1,4 +1,7 @@
 name,figure,value
+dir_slice,bench_peak_end_ns,37114
+dir_slice,bench_peak_lookups_per_kcycle,1000
+dir_slice,bench_peak_start_ns,33114
 dir_slice,bench_slice_lookups_per_kcycle,1000
 dir_slice,bench_stream_lookups_per_kcycle,500
 dir_slice,cell_area_um2,5569.68
@@ -8,7 +11,7 @@ dir_slice,excepted_endpoints,0
 dir_slice,exceptions,4
 dir_slice,hold_slack_ns,0.0125
 dir_slice,period_ns,1
-dir_slice,power_mw,106.619
+dir_slice,power_mw,109.212
 dir_slice,setup_slack_ns,0.028561
 dir_slice,synth_cells,29202
 dir_slice,timed_endpoints,44514
