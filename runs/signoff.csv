@@ -23,16 +23,16 @@ dir_top,bench_stride_changing_lookups_per_kcycle,500
 dir_top,bench_stride_unchanged_lookups_per_kcycle,1000
 dir_top,bench_workload_end_ns,56066
 dir_top,bench_workload_start_ns,44066
-dir_top,cell_area_um2,9610.13
+dir_top,cell_area_um2,9773.48
 dir_top,core_area_um2,128899
 dir_top,die_area_um2,130734
 dir_top,excepted_endpoints,12
 dir_top,exceptions,13
-dir_top,hold_slack_ns,0.011889
+dir_top,hold_slack_ns,0.011817
 dir_top,max_delays_ns,1
 dir_top,period_ns,1
-dir_top,power_mw,487.557
-dir_top,setup_slack_ns,0.030586
+dir_top,power_mw,498.961
+dir_top,setup_slack_ns,0.030555
 dir_top,synth_cells,39353
 dir_top,timed_endpoints,78058
-dir_top,wire_length_um,738720
+dir_top,wire_length_um,752379
