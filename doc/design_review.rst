@@ -3,7 +3,7 @@ Design review
 
 The specification was reviewed twice before design work, by working concrete cases through it.
 Rows DR-1 to DR-11 come from the first review and SR-1 to SR-6 from the second. Rows MF-1 to MF-3
-come from the protocol models, RN-1 from the runs of the finished design, CR-1 to CR-6 from
+come from the protocol models, RN-1 to RN-5 from the runs of the finished design, CR-1 to CR-6 from
 the review of the changed clock plan, and ER-1 to ER-14 from the review of the spare cells and
 the ECO stage. Every fault in the
 first table held for the specification as first written and is fixed in the current one, except
@@ -289,8 +289,10 @@ stood then. A slice bench case that is still being added is marked planned.
 Findings from the runs
 ----------------------
 
-The runs of the finished design showed one more case against the plan's budgets. It was worked
-through in the same way, with its figures from the top bench and a model of the head queues.
+The runs of the finished design showed one more case against the plan's budgets, RN-1. It was
+worked through in the same way, with its figures from the top bench and a model of the head
+queues. Rows RN-2 to RN-5 were found on release 1.2 with its benches passing, and are mended in
+release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -316,6 +318,45 @@ through in the same way, with its figures from the top bench and a model of the 
        stays open.
      - top bench, workload run at seeds 1 to 32, and ``model/head_queues.py`` (record "Workload
        throughput")
+   * - RN-2
+     - One head streams pooled MemClnEvct or MemInv on its ``req`` port and pooled MemWr on its
+       ``rwd`` port to one channel while another head sends pooled MemWr there. The head's Req and
+       RwD share its answer place and rise together when it frees, after other heads' grants have
+       moved the round-robin past both, so the Req wins every time. The head's MemWr and
+       BIConflict get no answer for as long as the stream lasts, its RwD queue fills, and its
+       shared write-backs cannot enter, which stalls back-invalidates of other heads.
+     - high
+     - The pooled launch grants the least recently granted request, so a waiting request has at
+       most seven other grants ahead of it. The other arbiters of the top gate all their
+       requesters together and needed no change.
+     - top bench, ``pooled_fair`` in the ``directed`` run (record "Pooled launch order and BI tag
+       life, release 1.3")
+   * - RN-3
+     - BISnpInv wait in the top when a head's ``bisnp`` port stalls, and ``pwr_dir_good`` falls.
+       After the recovery they are sent, and a host's BIRspI, or a late BIRspI to a BISnpInv sent
+       just before the failure, carries the same ``{slice, entry}`` as a back-invalidate of the new
+       life and completes it. The reader is granted a line whose owner still holds it dirty.
+     - high
+     - The BI tag carries the count of slice reset releases, the life, and the top discards a BIRsp
+       of another life. The BISnp queues above the slices are emptied while the slices are in
+       reset; the two places of each head's port queue still send theirs.
+     - top bench, ``bi_reset`` in the ``power_fail`` run (same record)
+   * - RN-4
+     - The slice's power workload was the throughput run: 64 lines, each in a set of its own, read
+       by host 0 alone, so every lookup read one valid word and every sharer vector held one bit,
+       well below the specified peak.
+     - medium
+     - The slice bench's ``peak`` run fills every way of every set with lines shared by all 16
+       hosts and then sends one MemRdS per cycle from random sharers over all banks. It is the
+       slice's power workload, and the top's VDD_DIR takes the slices' power from it.
+     - sign-off ``power`` and ``ir`` at both levels (same record)
+   * - RN-5
+     - The SLVT limit of 28% was judged on the synthesized netlists only, while repair after the
+       clock tree and routing raises the share to about 20% in the slice.
+     - low
+     - ``make signoff`` judges each level's routed netlist and each ECO netlist
+       (``make slvt-final``, ``make slvt-eco``), and ``make slvt-fails`` shows the check failing.
+     - ``make signoff``
 
 Review of the clock plan
 ------------------------

@@ -1207,7 +1207,10 @@ takes 1.6% (11.2 mV) and each slice's own grid 0.8% (5.6 mV). VDD feeds the top 
 to the top's 1.6% as well.
 
 Peak is four slices at one lookup per cycle with every line shared by 16 hosts, so the power
-workload of each level is that case. The estimate counts 3 mW for each directory macro and each
+workload of each level is that case. The slice's power run fills every way of every set with lines
+shared by all 16 hosts and then takes one MemRdS per cycle from random sharers over all banks. The
+top's power run is the sustained workload (section Throughput), and the top takes each slice's
+power from the slice's own run. The estimate counts 3 mW for each directory macro and each
 head buffer. The logic counts about 0.4 uW per cell at the cell counts of the first synthesis,
 which is about 0.8 fF switched per cell and cycle at 0.7 V and 1.0 GHz.
 
