@@ -491,3 +491,33 @@ count. Area is the cell area without macros. The last column names the run's rec
      - 0
      - not read
      - ECO trials, release 1.2
+   * - repaired top RTL (pooled launch order, BI tag life), slice netlist unchanged
+     - both
+     - final
+     - +31.5 / +29.8
+     - 0
+     - +12.5 / +11.4 (FF)
+     - not read
+     - 0
+     - 5,570 / 9,881
+     - Pooled launch order and BI tag life, release 1.3
+   * - the same, ``clk_cfg``'s trim cell judged by its expected delay
+     - both
+     - final
+     - +31.5 / +30.5
+     - 0
+     - +12.5 / +11.8 (FF)
+     - not read
+     - 0
+     - 5,570 / 9,773
+     - Pooled launch order and BI tag life, release 1.3
+   * - record renewed: whole slice run at the peak workload, top's bench, slack, power, placement and routing
+     - both
+     - signoff
+     - +28.6 / +30.6
+     - 0
+     - +12.5 / +11.8 (FF)
+     - not read
+     - 0
+     - 5,570 / 9,773
+     - Pooled launch order and BI tag life, release 1.3
