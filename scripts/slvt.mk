@@ -24,11 +24,16 @@ slvt-final:
 slvt-eco:
 	$(call judge_slvt,$(SLVT_ECO),slvt-eco)
 
-# The share must fail a netlist over the limit
+# The share must fail a netlist over the limit, also when fill and tap cells would dilute it
+SLVT_CASES := tests/cases/slvt_over.v:slvt_over tests/cases/slvt_filled.v:slvt_filled
+
 slvt-fails:
 	@mkdir -p $(SLVT_DIR)
-	@if python3 scripts/slvt_share.py tests/cases/slvt_over.v > $(SLVT_DIR)/slvt_over.log 2>&1; then \
-	  cat $(SLVT_DIR)/slvt_over.log; echo "slvt-fails: the case passed, so the check is broken"; exit 1; fi
-	@grep -q '^slvt_share: FAIL, slvt_over has' $(SLVT_DIR)/slvt_over.log || \
-	  { cat $(SLVT_DIR)/slvt_over.log; echo "slvt-fails: the case failed without its verdict"; exit 1; }
-	@echo "slvt-fails: tests/cases/slvt_over.v failed, as it must: $$(grep -m 1 '^slvt_share: FAIL' $(SLVT_DIR)/slvt_over.log)"
+	@for entry in $(SLVT_CASES); do \
+	  case=$${entry%%:*}; top=$${entry##*:}; log=$(SLVT_DIR)/$$top.log; \
+	  if python3 scripts/slvt_share.py --top $$top $$case > $$log 2>&1; then \
+	    cat $$log; echo "slvt-fails: $$case passed, so the check is broken"; exit 1; fi; \
+	  grep -q "^slvt_share: FAIL, $$top has" $$log || \
+	    { cat $$log; echo "slvt-fails: $$case failed without its verdict"; exit 1; }; \
+	  echo "slvt-fails: $$case failed, as it must: $$(grep -m 1 '^slvt_share: FAIL' $$log)"; \
+	done

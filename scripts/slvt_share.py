@@ -11,6 +11,7 @@ CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 MODULE = re.compile(r"^\s*module\s+(\\\S+|\w+)")
 INSTANCE = re.compile(r"^\s*(\\\S+|[A-Za-z_]\w*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\(")
 SPARE = re.compile(r"^spare_g\d{3}_")
+PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "logic", "assign", "endmodule", "supply0", "supply1"}
 
 
@@ -75,7 +76,10 @@ def main():
     others = Counter()
     for master, number in masters.items():
         match = CELL.search(master)
-        if match:
+        # Fill, tap and decap cells of a routed netlist hold no logic and are not counted
+        if match and PHYSICAL.match(master):
+            others[master] += number
+        elif match:
             flavours[FLAVOURS[match.group(1)]] += number
         else:
             others[master] += number
