@@ -97,10 +97,9 @@ reason = "bits 63:20 of an NDR flit are reserved and driven 0"
 what = "constant_output"
 names = [
   "head*_bisnp_data[0]", "head*_bisnp_data[1]", "head*_bisnp_data[2]", "head*_bisnp_data[3]",
-  "head*_bisnp_data[13]", "head*_bisnp_data[14]", "head*_bisnp_data[15]", "head*_bisnp_data[16]",
-  "head*_bisnp_data[17]", "head*_bisnp_data[63]"
+  "head*_bisnp_data[63]"
 ]
-reason = "BISnpInv is the only BISnp opcode, the upper five bits of a BI tag are 0, and bit 63 is reserved"
+reason = "BISnpInv is the only BISnp opcode, and bit 63 is reserved"
 
 [[allow]]
 what = "unread_input"

@@ -12,83 +12,77 @@ AXI4-Lite registers and power controller on VDD.
 ![dir_top after routing: the four slices in a row under the north band](doc/layout_top.png)
 
 The picture is drawn by `make picture-top` (`scripts/layout_picture.tcl`) from the routed top of
-the release 1.2 layout.
+the release 1.3 layout.
 
-## Release 1.2
+## Release 1.3
 
-**Release 1.2 is commit 48de212.** The ninth `make signoff`, run with `SIGNOFF_FLAGS=--release` on a
-clean clone of commit 453adac, gave SIGNOFF PASS for `dir_slice` (28 passed) and for `dir_top` (29
-passed, the slice by its views), both with the release bars, `goals` and `record` passing. The
-top's power row of the record (commit 5a68b31) was copied into the clone before the top's sign-off
-began. Every project step passed but the two flat timing steps, which stopped on the slices' spare
-flops and on unread input ports that the new SPEF leaves out; commit 48de212 fixes both scripts,
-and on the same build both steps then passed (flat setup +29.8 ps, hold +11.9 ps; `scan_en` hold
-+34.7 ps at FF). The layout is the same: the fix changes no stage's result. The hand-off package
-read back within 1 ps, the spare reports, the timing correlation and the ECO trials passed, and the
-slice trial's sign-off passed every check of its four groups; so did the top trial's (setup +30.9 ps, hold +11.9 ps) (record "make
-signoff, ninth run from a clean clone"). `make signoff` has not yet run in one piece on commit
-48de212.
+**Release 1.3 is commit @REL@.** The tenth `make signoff`, run with `SIGNOFF_FLAGS=--release` on a
+clean clone of commit 548e9a6, gave @VERDICTS@ (record "make signoff, tenth run from a clean
+clone"). The top's rows of the record (commit ecf1027) were copied into the clone before the top's
+sign-off ended. @STEPS@
 
-Release 1.2 is the tapeout base. RTL, outlines, die areas, floorplan regions, port sides and the
-testbench are those of release 1.1. It adds three things:
+Release 1.3 mends two faults of the top's RTL that release 1.2's benches did not catch, and adds
+no feature (record "Pooled launch order and BI tag life, release 1.3"; review rows RN-2 to RN-5):
 
-- Spare groups at both levels, about 2% of each level's logic cells, every register within 30 um
-  of a spare flop and every logic cell within 30 um of a spare gate (specification, Spare cells;
-  record "Spare cells, first layout").
-- A metal-only ECO stage that maps a changed RTL onto the spares and reroutes only the nets it
-  touches, proven on a trial change at each level and judged by sign-off with a `[frozen]` table
-  (integration notes, Metal-only ECO; record "ECO trials, release 1.2").
-- Timing on sign-off's own parasitics: the routed repair, the final reports and the slices'
-  timing views use OpenROAD's extraction with the kit's rules, which gives sign-off's SPEF line for
-  line, in place of the router's extraction and its fixed 25 ps margin (specification, Timing
-  closure; record "Flow timing on sign-off's parasitics").
+- A head that streamed pooled MemClnEvct or MemInv to a channel starved its own pooled MemWr and
+  BIConflict there. The pooled launch now grants the least recently granted request, so every
+  wait is bounded by seven other grants (specification, Top).
+- A BISnpInv held in the top over a power failure, or a late answer to one sent before it, could
+  complete a back-invalidate of the slices' next life. The BI tag now carries the slices' life,
+  the count of slice reset releases, and the top discards an answer of another life (interface,
+  Slice reset and Head flits).
+- The slice's power and IR runs now use the specified peak: every way of every set holds a line
+  shared by all 16 hosts, and one MemRdS a cycle comes from random sharers over all banks. The
+  top's VDD_DIR takes the slices' power from this run.
+- `make signoff` judges the SLVT share of each level's routed netlist and of each ECO netlist.
 
-| figure | release 1.1 | release 1.2 | target |
+The slice's netlist and layout are release 1.2's. The top's new registers (185) gave a clock tree
+about 50 ps later than release 1.2's, and `clk_cfg`'s delay chain now stops within half a trim
+cell of its aim. The two top benches' new tests fail on release 1.2's RTL and pass on this one;
+they run inside the `directed` and `power_fail` runs, since sign-off takes at most twelve.
+
+| figure | release 1.2 | release 1.3 | target |
 |---|---|---|---|
-| setup at SS, every mode, sign-off: top / slice | +13.0 / +27.3 ps | +30.6 / +28.6 ps | at least +25 ps |
-| hold at FF, sign-off: top / slice | +11.6 / +9.7 ps | +11.9 / +12.5 ps | positive |
-| `clk_core` top registers, mean at SS / TT / FF, sign-off `clocks` | 577.6 / 437.9 / 357.6 ps | 520.6 / 397.7 / 328.2 ps | flow's mean at SS at most 600 ps (520.5) |
-| `clk_cfg` against `clk_core` at SS / TT / FF | -3.9 / -21.7 / -29.1 ps | +14.2 / +4.0 / -5.4 ps | within 15 ps |
-| slice registers from its pin at SS / TT / FF, sign-off | 235.5 / 173.6 / 138.7 ps | 248.4 / 182.8 / 146.1 ps | flow's mean at SS at most 300 ps (248.4) |
-| head buffers' eight clock pins at SS, flow | 592.0 to 597.8 ps | 535.4 to 549.3 ps | within 30 ps |
-| spares: share of logic cells, register to flop, logic cell to gate | none | slice 2.02%, 13.5 um, 13.0 um; top 2.29%, 19.7 um, 20.0 um | about 2%, 30 um |
-| peak power, sign-off: top / slice | 486.0 / 106.4 mW | 487.6 / 106.6 mW | no higher than release 1.1 plus the spares' leakage (0.1 uW at TT) |
-| static IR drop: VDD, VDD_DIR, VSS / slice | 1.43, 1.17, 1.37% / 0.51% | 1.44, 1.17, 1.38% / 0.53% | 1.6% / 0.8% |
-| cells, cell area: top / slice | 65,791, 9,574.0 um2 / 34,649, 5,436.7 um2 | 65,577, 9,610.1 um2 / 35,705, 5,569.7 um2 | |
-| utilization, routed: top / slice | 67.2% / 61.6% | 67.2% / 62.4% (56.0% at floorplan) | slice 56% at floorplan |
-| SLVT share, routed: top / slice | 7.9% / 21.2% | 13.5% / 20.1% | at most 28% |
-| flow against sign-off, 20 worst setup (SS) and hold (FF) endpoints | up to 15.5 ps optimistic, other worst path | within 3.1 ps, same worst paths | within 5 ps, same worst path |
-| ECO trials, sign-off groups logic, timing, layout, decks | none | slice: 1 spare, every check passes; top: 25 spares, every check passes, setup +30.9 ps | every check passes |
+| setup at SS, every mode, sign-off: top / slice | +30.6 / +28.6 ps | @SETUP@ | at least +25 ps |
+| hold at FF, sign-off: top / slice | +11.9 / +12.5 ps | @HOLD@ | positive |
+| `clk_core` top registers, mean at SS / TT / FF, sign-off `clocks` | 520.6 / 397.7 / 328.2 ps | @CLKCORE@ | flow's mean at SS at most 600 ps (570.5) |
+| `clk_cfg` against `clk_core` at SS / TT / FF | +14.2 / +4.0 / -5.4 ps | @CFG@ | within 15 ps |
+| slice registers from its pin at SS / TT / FF, sign-off | 248.4 / 182.8 / 146.1 ps | 248.4 / 182.8 / 146.1 ps | flow's mean at SS at most 300 ps (248.4) |
+| head buffers' eight clock pins at SS, flow | 535.4 to 549.3 ps | 586.4 to 598.1 ps | within 30 ps |
+| peak power, sign-off: top / slice | 487.6 / 106.6 mW (slice on the throughput run) | @POWER@ | see below |
+| static IR drop: VDD, VDD_DIR, VSS / slice | 1.44, 1.17, 1.38% / 0.53% | @IR@ | 1.6% / 0.8% |
+| cells, cell area: top / slice | 65,577, 9,610.1 um2 / 35,705, 5,569.7 um2 | 66,054, 9,773.5 um2 / 35,705, 5,569.7 um2 | |
+| SLVT share, routed: top / slice | 13.5% / 20.1% (flow report) | 13.2% / 20.5% of logic cells, spares apart (`make slvt-final`) | at most 28% |
+| spares: share of logic cells, register to flop, logic cell to gate | slice 2.02%, 13.5 um, 13.0 um; top 2.29%, 19.7 um, 20.0 um | slice 2.02%, 13.5 um, 13.0 um; top 2.27%, 17.4 um, 20.0 um | about 2%, 30 um |
+| flow against sign-off, 20 worst setup (SS) and hold (FF) endpoints | within 3.1 ps, same worst paths | @CORR@ | within 5 ps, same worst path |
+| ECO trials, sign-off groups logic, timing, layout, decks | slice: 1 spare; top: 25 spares; every check passes | @ECO@ | every check passes |
 
-Sign-off figures are from the ninth run, flow figures from the final reports of the same layout
-(record "make signoff, ninth run from a clean clone").
-
-Release 1.1 was commit b7727ab (record "make signoff, eighth run from a clean clone"), and release
-1.0 commit 4163f77 (record "make signoff, fifth run from a clean clone").
+Sign-off figures are from the tenth run, flow figures from the final reports of the same layout.
+Release 1.2 was commit 48de212 (record "make signoff, ninth run from a clean clone"), release 1.1
+commit b7727ab and release 1.0 commit 4163f77.
 
 Still open, each with its best figure and cause:
 
-- Peak power is 1.6 mW over release 1.1 at the top (487.6 against 486.0 mW, of it 1.0 mW from
-  the four slices) and 0.24 mW over in each slice (106.6 against 106.4 mW); the spares themselves
-  leak 0.1 uW at TT. The top's repair after global routing added about 1,200 hold buffers where
-  release 1.1's added 167, and the slice has about 300 more cells besides its spares; the cause
-  was not traced, since the slices' views, the spares and `clk_cfg`'s chain changed at once. A
-  power recovery pass on the routed slice (`repair_timing -recover_power`) gave nothing back and
-  was dropped.
-- Eight paths through slice pins keep the top's side over its 600 ps budget, by 2 to 31 ps, all
-  ready outputs and one response bit (review row CR-2). Each slice's ready reaches all four heads,
-  up to 470 um away.
+- Peak power. Release 1.2 missed its bar of release 1.1 plus the spares' leakage (486.0 and
+  106.4 mW) by 1.6 and 0.24 mW. Release 1.3 measures the slice at the specified peak, which adds
+  2.6 mW a slice and 10.4 mW at the top, so its figures (@POWERSHORT@) no longer compare with
+  that bar; on release 1.2's workload the slice is unchanged and the top's own logic adds about
+  1.0 mW for the new registers and the later tree. The cause of release 1.2's extra hold buffers
+  at the top (about 1,200 after global routing, release 1.1: 167) was not traced.
+- The top's power workload reads two lines of each four-way set, so half of the directory words
+  that each lookup reads are cleared; only the slice's run fills every way.
+- Eleven paths through slice pins keep the top's side over its 600 ps budget, by 2 to 62 ps, all
+  ready and valid outputs and one response bit (release 1.2: eight, by 2 to 31 ps; review row
+  CR-2). Each slice's ready reaches all four heads, up to 470 um away.
 - `workload_seeds`: `lookups_per_kcycle` is 995 at seed 1, the run that sign-off takes, but under
-  990 at 20 of 32 seeds (least 971, mean 986.1). The fixed 32-entry slice queues of each head let
-  a slice's backlog wander until it runs out; a shared pool of 128 entries a head would raise the
-  least of 24 seeds from 968 to 986 for about 3,800 more flops, and is not in the frozen RTL
-  (record "Workload throughput", review row RN-1).
+  990 at 20 of 32 seeds (least 971, mean 986.1) (record "Workload throughput", review row RN-1).
+- A BIRspI answered after 31 or more further releases of the slice reset would be taken as one of
+  the present life, since the life has five bits (interface, Slice reset).
 - Sign-off's modes hold `scan_en` constant, so sign-off does not time it; the project's own flat
   timing run does (`make flat-timing-scan-enable`), a step of `make signoff`.
-- The ECO stage's open review rows: no trial crosses the slice row, the hold delay spares are not
-  used by the stage, the clamp, UPF and scan checks do not run on an ECO netlist, a slice ECO writes
-  no views for the top, a port edit can leave loads undriven (rows ER-4 to ER-8, ER-10, ER-12,
-  ER-13).
+- The ECO stage's open review rows ER-4 to ER-8, ER-10, ER-12 and ER-13: no trial crosses the
+  slice row, the hold delay spares are not used, the clamp, UPF and scan checks do not run on an
+  ECO netlist, a slice ECO writes no views for the top, and a port edit can leave loads undriven.
 - Four surviving mutants, within the bars: three of all at the slice (90.0% caught against 85%)
   and one of control at the top (95.0% against 70%) (record "Surviving mutants, sharper benches").
 - Estimates: every SRAM path rests on the macros' typical-only timing views, and all power and IR
@@ -137,8 +131,9 @@ exactly as many NDRs as the slices make; with an NDR for every lookup the same r
 
 ## Status
 
-The RTL is frozen at commit 40103de. From then on an RTL change needs a reason from a report, a
-review or a failing test, written in its commit message.
+The RTL was frozen at commit 40103de. From then on an RTL change needs a reason from a report, a
+review or a failing test, written in its commit message; commit f513296 changes the top's RTL for
+review rows RN-2 and RN-3.
 
 Closed:
 
@@ -186,9 +181,9 @@ Closed:
   sign-off on both levels' worst endpoints; `clk_cfg` within 15 ps of `clk_core` at every corner
   (review row CR-1).
 
-Open: the items listed under Release 1.2 above.
+Open: the items listed under Release 1.3 above.
 
-On size: the top's own logic is 39,353 cells at synthesis against the requirements' estimate of
+On size: the top's own logic is 39,392 cells at synthesis against the requirements' estimate of
 16,000. The cause is the plan's register queues and ASAP7's inverted-output scan flops; the
 specification gives the corrected planned size (about 39,400, and about 29,200 for a slice), and
 sign-off's size check passes at both levels.
@@ -204,6 +199,7 @@ sign-off's size check passes at both levels.
 | `make model`, `make model-queues` | the Murphi protocol models (outside CI; needs `rumur`, see Installing), and the head queue throughput model |
 | `make flat-timing`, `make flat-timing-scan-enable`, `make checks-extra` | flat timing of both levels; the same with `scan_en` timed as data in scan shift; the UPF, channel, bump feed, IR map, prerequisite, clock power and hand-off reference checks |
 | `make clock-power` | the clock network's power at each level from the last sign-off power reports |
+| `make slvt-final`, `make slvt-eco`, `make slvt-fails` | the SLVT share of each level's routed netlist and of each ECO netlist, at most 28%; the check failing on a netlist over it |
 | `make pictures-ir`, `make handoff`, `make check-handoff` | the IR maps from the last sign-off runs; the hand-off package in `build/handoff`; its read-back against the sign-off figures |
 | `make spares-slice`, `make spares-top`, `make spare-maps` | the spare report of each routed level (share, reach, every spare free); the spare maps of the integration notes |
 | `make timing-correlation` | the flow's 20 worst setup and hold endpoints against sign-off's, after a sign-off run of each level |
