@@ -383,9 +383,10 @@ checks passed. The faults below were found.
        met ``clk_core`` within 7 ps at SS but came 44 ps early at TT and 63 ps early at FF.
      - medium
      - The delay cells are LVT like the trees. LVT hold buffers still left ``clk_cfg`` 21.7 ps
-       early at TT and 29.1 ps at FF in release 1.1. Release 1.2 builds the chain of BUFx4 cells,
-       the trees' own kind, aimed 4 ps late at SS: +14.2, +4.0 and -5.4 ps at SS, TT and FF.
-     - sign-off ``clocks`` (record "make signoff, ninth run from a clean clone")
+       early at TT and 29.1 ps at FF in release 1.1. Since release 1.2 the chain is built of BUFx4
+       cells, the trees' own kind, aimed 4 ps late at SS, and a trim cell goes in only while more
+       than half of it is missing: +5.5, -1.4 and -8.4 ps at SS, TT and FF in release 1.3.
+     - sign-off ``clocks`` (record "make signoff, tenth run from a clean clone")
    * - CR-2
      - The top's side of ``u_slice0/req_ready`` to ``g_channel[0].u_link.slice_req_data`` takes
        about 697 ps of the 600 ps that the top's side of a slice path is allowed (clamp, logic
@@ -395,12 +396,11 @@ checks passed. The faults below were found.
      - None in release 1.1, since the RTL is frozen. The split of 600 and 400 ps is a planning
        budget, and sign-off times every path whole with the slices' views. A slice change that
        used its whole budget on ``req_ready`` would fail at the top, so the slice's views must be
-       timed with the top before any such change. In release 1.2 the top's final report lists the
-       top's side of the worst path through every slice pin (the data's delay from the pin to the
-       capturing register). Eight paths stay over 600 ps, all ready outputs and one response bit,
-       by 2 to 31 ps (``u_slice3/rwd_ready`` to head 2, 631.1 ps; ``u_slice0/req_ready``, 607.8 ps,
-       was 658.1 ps on the release 1.1 layout by the same measure). Each slice's ready reaches all
-       four heads, up to 470 um away, so wire and the ingress logic set the figure.
+       timed with the top before any such change. The top's final report lists the top's side of
+       the worst path through every slice pin (the data's delay from the pin to the capturing
+       register). In release 1.3 eleven paths stay over 600 ps, ready and valid outputs and one
+       response bit, by 2 to 62 ps (release 1.2: eight, by 2 to 31 ps). Each slice's ready reaches
+       all four heads, up to 470 um away, so wire and the ingress logic set the figure.
      - sign-off ``slack`` at both levels and flat timing
    * - CR-3
      - The specification said that the top's registers are balanced to the slice's insertion delay

@@ -8,8 +8,8 @@ clocks, an asynchronous reset, a regulator for VDD_DIR with a power-good signal,
 grid and a tester for its 20 scan chains. This document gives what you need to build those and to
 check the block in its place from the hand-off package alone.
 
-Figures marked "eighth make signoff" come from the eighth ``make signoff``, the release 1.1 run on
-commit b7727ab, which the README cites. Every timing figure of a path through an SRAM rests on the kit's
+Figures marked "tenth make signoff" come from the tenth ``make signoff``, the release 1.3 run,
+which the README cites. Every timing figure of a path through an SRAM rests on the kit's
 ``fakeram7_128x64`` and ``fakeregfile_128x64`` models, which have typical-only timing, and every IR
 figure rests on an estimated 3 mW per macro. Both kinds are estimates and are marked so below.
 
@@ -288,10 +288,10 @@ again.
 In scan shift your tester drives both clocks at 100 MHz, in phase.
 
 Balance your tree to the block's clock insertion delay, the mean clock arrival at its registers
-from the clock port (eighth make signoff, sign-off ``clocks``). Balance both clocks to
+from the clock port (tenth make signoff, sign-off ``clocks``). Balance both clocks to
 ``clk_core``'s figure and deliver them aligned at the ports, since the block times the paths
 between them with the ports aligned. ``clk_cfg``'s own figure is given for reference. Inside the
-block the two meet within 4 ps at SS, and at FF ``clk_cfg``'s registers sit 29 ps before ``clk_core``'s.
+block ``clk_cfg``'s registers sit 5.5 ps after ``clk_core``'s at SS and 8.4 ps before them at FF.
 
 .. list-table::
    :header-rows: 1
@@ -302,22 +302,22 @@ block the two meet within 4 ps at SS, and at FF ``clk_cfg``'s registers sit 29 p
      - TT
      - FF
    * - ``clk_core``, ``dir_top``
-     - 577.6 ps
-     - 437.9 ps
-     - 357.6 ps
+     - 570.6 ps
+     - 434.7 ps
+     - 356.8 ps
    * - ``clk_cfg``, ``dir_top``
-     - 573.7 ps
-     - 416.2 ps
-     - 328.5 ps
+     - 576.1 ps
+     - 433.3 ps
+     - 348.4 ps
    * - ``clk_core``, ``dir_slice`` alone
-     - 235.5 ps
-     - 173.6 ps
-     - 138.7 ps
+     - 248.4 ps
+     - 182.8 ps
+     - 146.1 ps
 
-The same run gives a clock skew of 49.9 ps over the top's registers and 29.4 ps over its port
+The same run gives a clock skew of 41.2 ps over the top's registers and 28.9 ps over its port
 registers, at SS. Both clock ports stay on the west edge. Inside the top, the four slices are
 clocked from a trunk of their own along the north edge of the slice row, and the top's registers
-are balanced against it (specification, Clock trees). Release 1.0 had 809.5 ps at SS for
+are balanced against it (specification, Clock trees). Release 1.2 had 520.6 ps at SS for
 ``clk_core``, so a tree balanced to that figure must be balanced again.
 
 
@@ -620,7 +620,7 @@ layout), so a smaller pad gives a higher drop than the one reported.
 
 The static drop limit is 3% at 1.25 times peak power, which is 2.4% at peak. Of that, the top's
 grid from bump to slice pin takes 1.6% and each slice's own grid 0.8%. Peak is four slices at one
-lookup per cycle with every line shared by 16 hosts. The eighth make signoff gives the following
+lookup per cycle with every line shared by 16 hosts. The tenth make signoff gives the following
 drops at peak, all estimates. The slice's figures are its own grid, fed at its M6 pins.
 
 .. list-table::
@@ -631,22 +631,22 @@ drops at peak, all estimates. The slice's figures are its own grid, fed at its M
      - Drop
      - Where
    * - VDD, top
-     - 1.43%
+     - 1.47%
      - at head buffer 2
    * - VDD_DIR, top
-     - 1.17%
+     - 1.20%
      - at ``u_slice0``
    * - VSS, top
-     - 1.37%
+     - 1.41%
      - at ``u_slice3``
    * - VDD_DIR, slice's own grid
-     - 0.51%
+     - 0.58%
      - at the slice's VDD pins
    * - VSS, slice's own grid
-     - 0.48%
+     - 0.60%
      - at the slice's VSS pins
 
-The power run of the same sign-off gives 486.0 mW for the block at peak, the slices' 106.4 mW each
+The power run of the same sign-off gives 499.0 mW for the block at peak, the slices' 109.2 mW each
 included, also an estimate.
 
 
