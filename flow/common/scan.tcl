@@ -320,7 +320,7 @@ proc port_tree_loads {port} {
 # with the scan ports' budgets. With its case analysis lifted, each pin that it reaches with hold
 # slack under the margin gets delay cells in front of it, one at a time, until it meets the margin.
 # In the functional modes the cells sit on a constant net. The constraints are read again after.
-proc repair_enable_hold {port constraint_files margin cell {limit 6}} {
+proc repair_enable_hold {port constraint_files margin cell {block_extra 0} {limit 6}} {
   unset_case_analysis [get_ports $port]
   estimate_parasitics -placement
   set inserted {}
@@ -329,7 +329,11 @@ proc repair_enable_hold {port constraint_files margin cell {limit 6}} {
     set pin [get_pins $name]
     set slack [get_property $pin slack_min]
     set cells 0
-    while {$slack < $margin} {
+    set target $margin
+    if {[[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
+      set target [expr {$margin + $block_extra}]
+    }
+    while {$slack < $target} {
       if {$cells >= $limit} {
         error "scan: $limit cells did not bring $name to the hold margin ($slack ps)"
       }
