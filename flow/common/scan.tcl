@@ -320,7 +320,7 @@ proc port_tree_loads {port} {
 # with the scan ports' budgets. With its case analysis lifted, each pin that it reaches with hold
 # slack under the margin gets delay cells in front of it, one at a time, until it meets the margin.
 # In the functional modes the cells sit on a constant net. The constraints are read again after.
-proc repair_enable_hold {port constraint_files margin cell {block_extra 0} {limit 6}} {
+proc repair_enable_hold {port constraint_files margin cell {block_cells 0} {limit 6}} {
   unset_case_analysis [get_ports $port]
   estimate_parasitics -placement
   set inserted {}
@@ -329,11 +329,22 @@ proc repair_enable_hold {port constraint_files margin cell {block_extra 0} {limi
     set pin [get_pins $name]
     set slack [get_property $pin slack_min]
     set cells 0
-    set target $margin
-    if {[[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
-      set target [expr {$margin + $block_extra}]
+
+    # A hardened block's timing view holds no check on this pin, since every mode holds the enable
+    # constant, so the block gets a fixed number of delay cells in front of it
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock]} {
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      for {set count 0} {$count < $block_cells} {incr count} {
+        lappend inserted [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name ${port}_hold \
+          -net_name ${port}_hold]
+      }
+      $inst setDoNotTouch $kept
+      puts "scan: $name, a hardened block's pin, gets $block_cells delay cells (hold slack seen: $slack)"
+      continue
     }
-    while {$slack < $target} {
+    while {$slack < $margin} {
       if {$cells >= $limit} {
         error "scan: $limit cells did not bring $name to the hold margin ($slack ps)"
       }

@@ -55,7 +55,7 @@ repair_design_with_test_ports $test_ports $env(SDC_FILES)
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-repair_enable_hold $scan_enable_port $env(SDC_FILES) $hold_margin $enable_hold_cell $enable_block_hold_extra
+repair_enable_hold $scan_enable_port $env(SDC_FILES) $hold_margin $enable_hold_cell $enable_block_hold_cells
 set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose

@@ -102,9 +102,10 @@ set scan_enable_port scan_en
 # Delay cell in front of a test enable that scan_en reaches too early for hold (review row CR-6)
 set enable_hold_cell HB4xp67_ASAP7_75t_L
 
-# Extra hold margin on the scan enable at the slices' pins, in ps. Flat timing reads the enable's
-# hold into the slices' scan flops more than 10 ps worse than the slices' views do.
-set enable_block_hold_extra 20
+# Delay cells in front of each slice's scan enable pin. The slices' views carry no hold check on
+# it, and without one flat timing read the enable's hold into a slice's scan flops 0.3 ps short
+# at FF.
+set enable_block_hold_cells 1
 
 # Ports that the functional constraints hold by case analysis; repairs lift it to buffer their trees
 set test_ports {scan_en scan_mode}
