@@ -17,9 +17,8 @@ start = "$slice_build/8_final.def"
 keep = ["base_layers", "pins", "outline"]
 
 [power]
-workload = "test=peak,seed=12"
-from_ns = "peak_start_ns"
-to_ns = "peak_end_ns"
+# The trial's bench lists the slice bench's runs up to the throughput run
+workload = "test=throughput,seed=10"
 
 [[mode]]
 name = "slices_on"
