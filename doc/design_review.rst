@@ -385,7 +385,7 @@ checks passed. The faults below were found.
      - The delay cells are LVT like the trees. LVT hold buffers still left ``clk_cfg`` 21.7 ps
        early at TT and 29.1 ps at FF in release 1.1. Since release 1.2 the chain is built of BUFx4
        cells, the trees' own kind, aimed 4 ps late at SS, and a trim cell goes in only while more
-       than half of it is missing: +5.5, -1.4 and -8.4 ps at SS, TT and FF in release 1.3.
+       than half of it is missing: +5.7, -1.1 and -8.0 ps at SS, TT and FF in release 1.3.
      - sign-off ``clocks`` (record "make signoff, tenth run from a clean clone")
    * - CR-2
      - The top's side of ``u_slice0/req_ready`` to ``g_channel[0].u_link.slice_req_data`` takes
@@ -398,8 +398,8 @@ checks passed. The faults below were found.
        used its whole budget on ``req_ready`` would fail at the top, so the slice's views must be
        timed with the top before any such change. The top's final report lists the top's side of
        the worst path through every slice pin (the data's delay from the pin to the capturing
-       register). In release 1.3 eleven paths stay over 600 ps, ready and valid outputs and one
-       response bit, by 2 to 62 ps (release 1.2: eight, by 2 to 31 ps). Each slice's ready reaches
+       register). In release 1.3 eleven paths stay over 600 ps, ready and valid outputs and two
+       response bits, by 0.2 to 71 ps (release 1.2: eight, by 2 to 31 ps). Each slice's ready reaches
        all four heads, up to 470 um away, so wire and the ingress logic set the figure.
      - sign-off ``slack`` at both levels and flat timing
    * - CR-3

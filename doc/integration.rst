@@ -128,8 +128,8 @@ registers of nearly equal arrival its pick can differ: in ``scan_shift`` the sli
 other registers and read setup back 1.29 ps off at TT until the step took sign-off's. The
 ``slices_on`` and ``slices_off`` files are written in OpenROAD, the timer that sign-off uses; the
 ``scan_shift`` files in the layout tool, because OpenROAD passes no clock through a clock gate
-whose scan enable is held at 1. The package of the eighth ``make signoff`` (commit b7727ab) read
-back as follows, in ps; SRAM paths are estimates.
+whose scan enable is held at 1. The package of the tenth ``make signoff`` read back as follows,
+in ps; SRAM paths are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -145,132 +145,132 @@ back as follows, in ps; SRAM paths are estimates.
    * - ``dir_top``
      - ``slices_on``
      - SS
-     - 12.148
-     - 13.048
-     - 29.708
-     - 29.707
-   * - ``dir_top``
-     - ``slices_off``
-     - SS
-     - 19.882
-     - 20.722
-     - 29.708
-     - 29.707
-   * - ``dir_top``
-     - ``scan_shift``
-     - SS
-     - 832.588
-     - 832.552
-     - 29.708
-     - 29.707
+     - 39.004
+     - 39.157
+     - 25.012
+     - 25.014
    * - ``dir_top``
      - ``slices_on``
      - TT
-     - 171.084
-     - 171.620
-     - 18.423
-     - 18.423
-   * - ``dir_top``
-     - ``slices_off``
-     - TT
-     - 171.084
-     - 171.620
-     - 18.423
-     - 18.423
-   * - ``dir_top``
-     - ``scan_shift``
-     - TT
-     - 891.311
-     - 891.254
-     - 18.423
-     - 18.423
+     - 166.528
+     - 166.597
+     - 15.748
+     - 15.748
    * - ``dir_top``
      - ``slices_on``
      - FF
-     - 248.887
-     - 248.888
-     - 11.568
-     - 11.569
+     - 231.559
+     - 231.567
+     - 11.510
+     - 11.510
+   * - ``dir_top``
+     - ``slices_off``
+     - SS
+     - 39.004
+     - 39.157
+     - 25.012
+     - 25.014
+   * - ``dir_top``
+     - ``slices_off``
+     - TT
+     - 166.528
+     - 166.597
+     - 15.748
+     - 15.748
    * - ``dir_top``
      - ``slices_off``
      - FF
-     - 248.887
-     - 248.888
-     - 11.568
-     - 11.569
+     - 231.559
+     - 231.567
+     - 11.510
+     - 11.510
+   * - ``dir_top``
+     - ``scan_shift``
+     - SS
+     - 681.596
+     - 681.498
+     - 25.012
+     - 25.014
+   * - ``dir_top``
+     - ``scan_shift``
+     - TT
+     - 791.056
+     - 790.904
+     - 15.748
+     - 15.748
    * - ``dir_top``
      - ``scan_shift``
      - FF
-     - 920.576
-     - 920.560
-     - 11.568
-     - 11.569
+     - 850.661
+     - 850.577
+     - 11.510
+     - 11.510
    * - ``dir_slice``
      - ``slices_on``
      - SS
-     - 26.884
-     - 27.302
-     - 23.507
-     - 23.456
-   * - ``dir_slice``
-     - ``slices_off``
-     - SS
-     - 27.379
-     - 27.302
-     - 23.507
-     - 23.456
-   * - ``dir_slice``
-     - ``scan_shift``
-     - SS
-     - 3,626.884
-     - 3,627.441
-     - 23.507
-     - 23.456
+     - 28.545
+     - 28.561
+     - 31.204
+     - 31.194
    * - ``dir_slice``
      - ``slices_on``
      - TT
-     - 129.515
-     - 129.523
-     - 14.839
-     - 14.780
-   * - ``dir_slice``
-     - ``slices_off``
-     - TT
-     - 129.515
-     - 129.523
-     - 14.839
-     - 14.780
-   * - ``dir_slice``
-     - ``scan_shift``
-     - TT
-     - 3,729.515
-     - 3,729.524
-     - 14.839
-     - 14.780
+     - 130.703
+     - 130.863
+     - 18.750
+     - 18.750
    * - ``dir_slice``
      - ``slices_on``
      - FF
-     - 178.576
-     - 178.640
-     - 9.696
-     - 9.693
+     - 177.947
+     - 177.976
+     - 12.499
+     - 12.500
+   * - ``dir_slice``
+     - ``slices_off``
+     - SS
+     - 28.545
+     - 28.561
+     - 31.204
+     - 31.194
+   * - ``dir_slice``
+     - ``slices_off``
+     - TT
+     - 130.703
+     - 130.863
+     - 18.750
+     - 18.750
    * - ``dir_slice``
      - ``slices_off``
      - FF
-     - 178.576
-     - 178.640
-     - 9.696
-     - 9.693
+     - 177.947
+     - 177.976
+     - 12.499
+     - 12.500
+   * - ``dir_slice``
+     - ``scan_shift``
+     - SS
+     - 3,628.545
+     - 3,628.561
+     - 31.204
+     - 31.194
+   * - ``dir_slice``
+     - ``scan_shift``
+     - TT
+     - 3,730.704
+     - 3,730.864
+     - 18.750
+     - 18.750
    * - ``dir_slice``
      - ``scan_shift``
      - FF
-     - 3,778.576
-     - 3,778.641
-     - 9.696
-     - 9.693
+     - 3,777.948
+     - 3,777.976
+     - 12.499
+     - 12.500
 
-Every figure lies within 1 ps of sign-off's; the largest difference is 0.90 ps, the top's setup in
-``slices_on`` at SS.
+Every figure lies within 1 ps of sign-off's; the largest difference is 0.16 ps, the slice's setup
+at TT.
 
 
 Clocks
@@ -291,7 +291,7 @@ Balance your tree to the block's clock insertion delay, the mean clock arrival a
 from the clock port (tenth make signoff, sign-off ``clocks``). Balance both clocks to
 ``clk_core``'s figure and deliver them aligned at the ports, since the block times the paths
 between them with the ports aligned. ``clk_cfg``'s own figure is given for reference. Inside the
-block ``clk_cfg``'s registers sit 5.5 ps after ``clk_core``'s at SS and 8.4 ps before them at FF.
+block ``clk_cfg``'s registers sit 5.7 ps after ``clk_core``'s at SS and 8.0 ps before them at FF.
 
 .. list-table::
    :header-rows: 1
@@ -302,19 +302,19 @@ block ``clk_cfg``'s registers sit 5.5 ps after ``clk_core``'s at SS and 8.4 ps b
      - TT
      - FF
    * - ``clk_core``, ``dir_top``
-     - 570.6 ps
-     - 434.7 ps
-     - 356.8 ps
+     - 570.4 ps
+     - 434.5 ps
+     - 356.6 ps
    * - ``clk_cfg``, ``dir_top``
      - 576.1 ps
-     - 433.3 ps
-     - 348.4 ps
+     - 433.4 ps
+     - 348.5 ps
    * - ``clk_core``, ``dir_slice`` alone
      - 248.4 ps
      - 182.8 ps
      - 146.1 ps
 
-The same run gives a clock skew of 41.2 ps over the top's registers and 28.9 ps over its port
+The same run gives a clock skew of 37.6 ps over the top's registers and 26.3 ps over its port
 registers, at SS. Both clock ports stay on the west edge. Inside the top, the four slices are
 clocked from a trunk of their own along the north edge of the slice row, and the top's registers
 are balanced against it (specification, Clock trees). Release 1.2 had 520.6 ps at SS for
@@ -718,8 +718,9 @@ No mode of the constraints times ``scan_en`` itself, since each holds it constan
 ``clk_core`` within the scan ports' budgets of the ``scan_shift`` constraints (at most 2,000 ps
 and at least 0 ps outside, from ``clk_core``'s mean register arrival). Its paths into every scan
 enable and clock gate test enable of both levels meet those budgets in flat timing at SS and FF,
-with +30.1 ps of hold at FF and 5.9 ns of setup at SS (eighth make signoff; record "Scan enable
-timing, first run").
+with +8.9 ps of hold at FF and 5.8 ns of setup at SS (tenth make signoff). The top puts a delay
+cell in front of each slice's ``scan_en`` pin for that hold, since the slice's timing views carry
+no check on the pin.
 
 
 Spare cells

@@ -521,3 +521,23 @@ count. Area is the cell area without macros. The last column names the run's rec
      - 0
      - 5,570 / 9,773
      - Pooled launch order and BI tag life, release 1.3
+   * - tenth make signoff, clean clone, release bars, first pass (top: stale allow entries, ``scan_en`` flat hold -0.3 ps)
+     - both
+     - signoff
+     - +28.6 / +30.6
+     - 0
+     - +12.5 / +11.8 (FF)
+     - not read
+     - 0
+     - 5,570 / 9,773
+     - make signoff, tenth run from a clean clone
+   * - the same, second pass: delay cells at the slices' ``scan_en`` pins, top laid out and signed off again: release 1.3
+     - both
+     - signoff
+     - +28.6 / +39.2
+     - 0
+     - +12.5 / +11.5 (FF)
+     - not read
+     - 0
+     - 5,570 / 9,766
+     - make signoff, tenth run from a clean clone

@@ -80,19 +80,29 @@ goes in only while more than half of it is missing.
      - release 1.2
      - first run
      - with the trim fix
+     - with the scan enable's delay cells
    * - top cells, cell area (um2)
      - 65,577, 9,610.1
      - 67,621, 9,880.6
      - 66,054, 9,773.5
+     - 65,841, 9,766.0
    * - top setup at SS, hold at FF (ps)
      - +30.6 (sign-off), +11.9
      - +29.8, +11.4
      - +30.5, +11.8
+     - +38.9, +11.5
    * - ``clk_core`` registers, mean at SS (ps)
      - 520.5
      - 573.3
      - 570.5
+     - 570.3
    * - ``clk_cfg`` registers at SS, FF against ``clk_core`` (ps)
      - +14.2, -5.4 (sign-off)
      - +19.0, -1.1
      - +5.6, -8.4
+     - +5.8, -8.0
+
+The last column is the released layout. The tenth ``make signoff`` found ``scan_en``, timed as data
+in flat timing, 0.3 ps short of its hold budget at FF into a slice's scan flops; the slices' views
+carry no check on that pin, so the top's flow now puts one delay cell in front of each slice's
+``scan_en`` pin (record "make signoff, tenth run from a clean clone").
