@@ -66,7 +66,7 @@ sign-off of the first pass stands.
    free port timing: PASS, scan_en timed at SS FF with no negative slack
    timing correlation of dir_top: FAIL: 5 items over 5.0 ps or apart
    SIGNOFF PARTIAL eco_slice (not signed off): 22 passed; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
-   signoff run signoff/eco_top.toml: killed for memory, run again, not finished in this session
+   signoff run signoff/eco_top.toml: killed for memory; run again, 14 checks passed, stopped before drc, ir and the audits
 
 Every other step passed, each failing case of the project's checks included. The ``lock`` check
 reads the specification's limits beside the checkout and is not applicable in a clone.
@@ -74,7 +74,10 @@ reads the specification's limits beside the checkout and is not applicable in a 
 The slice's ECO trial sign-off first failed ``power`` and ``ir``: its configuration had been given
 the peak run as workload, which the trial's own bench list does not hold. Commit 8fdf240 gives it
 the throughput run again, and the rerun passed. The top's ECO trial sign-off was killed once by
-the kernel for memory, beside the top's sign-off and CI, and was run again alone.
+the kernel for memory, beside the top's sign-off and CI. Run again alone, it passed ``size``,
+``structure``, ``equiv``, ``placement``, ``crossings``, ``frozen``, ``rtl``, ``parasitics``,
+``electrical``, ``slack``, ``corners``, ``power``, ``grid`` and ``lvs``, and was stopped to end the
+session before ``drc``, ``ir``, ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` ran.
 
 The timing correlation fails on three of the top's 20 worst setup endpoints, data registers of
 slice 0's RwD crossbar (``g_channel[0].u_link.slice_rwd_data[13]``, ``[15]`` and ``[33]``), which

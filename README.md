@@ -65,7 +65,7 @@ twelve runs.
 | SLVT share, routed: top / slice | 13.5% / 20.1% (flow report) | 13.9% / 20.5% of logic cells, spares apart (`make slvt-final`) | at most 28% |
 | spares: share of logic cells, register to flop, logic cell to gate | slice 2.02%, 13.5 um, 13.0 um; top 2.29%, 19.7 um, 20.0 um | slice 2.02%, 13.5 um, 13.0 um; top 2.28%, 17.4 um, 19.9 um | about 2%, 30 um |
 | flow against sign-off, 20 worst setup (SS) and hold (FF) endpoints | within 3.1 ps, same worst paths | slice within 3.1 ps; top: three endpoints 5.9 to 10.6 ps pessimistic, the rest within 5 ps; same worst paths | within 5 ps, same worst path |
-| ECO trials, sign-off groups logic, timing, layout, decks | slice: 1 spare; top: 25 spares; every check passes | slice: 1 spare, every check passes; top: 27 spares, the stage's own checks and benches pass, its sign-off run did not finish in this session | every check passes |
+| ECO trials, sign-off groups logic, timing, layout, decks | slice: 1 spare; top: 25 spares; every check passes | slice: 1 spare, every check passes; top: 27 spares, the stage's own checks and benches pass, its sign-off run stopped before `drc`, `ir` and the audits (14 checks passed) | every check passes |
 
 Sign-off figures are from the tenth run, flow figures from the final reports of the same layout.
 Release 1.2 was commit 48de212 (record "make signoff, ninth run from a clean clone"), release 1.1
@@ -97,8 +97,11 @@ Still open, each with its best figure and cause:
   timing-correlation` fails); the flow is the pessimistic side, and the worst paths of both are
   the same. Not traced.
 - The top's ECO trial on the release 1.3 layout passed the stage's own timing, proof and bench
-  checks (27 spares, setup +55.2 ps by the stage's timing), but its sign-off run (logic, timing,
-  layout, decks) was killed once for memory and did not finish again within this session.
+  checks (27 spares, setup +55.2 ps by the stage's timing). Its sign-off run (logic, timing,
+  layout, decks) was killed once for memory; run again, it had passed 14 checks (`frozen`,
+  `equiv`, `rtl`, `slack`, `corners`, `power`, `grid`, `lvs` among them) when it was stopped to
+  end the session, and `drc`, `ir` and the timing audits (`clocks`, `sdc`, `constrained`) did
+  not run.
 - The ECO stage's open review rows ER-4 to ER-8, ER-10, ER-12 and ER-13: no trial crosses the
   slice row, the hold delay spares are not used, the clamp, UPF and scan checks do not run on an
   ECO netlist, a slice ECO writes no views for the top, and a port edit can leave loads undriven.
