@@ -8,7 +8,7 @@ SLICE_BUILD := $(BUILD)/dir_slice
 SLICE_NETLIST ?= $(BUILD)/synth/dir_slice/dir_slice.v
 SLICE_SDC ?= constraints/dir_slice/slices_on.sdc
 SLICE_ENV := NETLIST=$(SLICE_NETLIST) SDC_FILES="$(SLICE_SDC)" BLOCK_BUILD=$(SLICE_BUILD)
-COMMON_TCL := flow/common/setup.tcl flow/common/checks.tcl tools/pnr.mk
+COMMON_TCL := flow/common/setup.tcl flow/common/checks.tcl tools/pnr.mk $(PNR_TIMING_HOOK)
 
 # Refresh an input list only when the content of its files changes, so a touched file restarts no stage
 define hash_inputs
@@ -224,7 +224,7 @@ $(TOP_BUILD)/4_place.def $(TOP_BUILD)/4_place.v: $(TOP_BUILD)/4_place.odb
 
 # Clock tree with the head buffers' clock pins on the register tree, the slices balanced by
 # their views' latency, then setup and hold repair at both corners
-$(TOP_BUILD)/cts.inputs: flow/common/clock.tcl flow/dir_top/cts.tcl FORCE
+$(TOP_BUILD)/cts.inputs: flow/common/clock.tcl flow/dir_top/cts.tcl flow/common/block_paths.tcl FORCE
 	$(hash_inputs)
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/cts.inputs
@@ -232,7 +232,7 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/cts.inputs
 	@$(TOP_ENV) $(call pnr_run,flow/dir_top/cts.tcl,$(TOP_BUILD)/logs/5_cts.log)
 	@cat $(TOP_BUILD)/reports/cts_clock.txt $(TOP_BUILD)/reports/cts_figures.txt
 
-$(TOP_BUILD)/grt.inputs: flow/dir_top/grt.tcl FORCE
+$(TOP_BUILD)/grt.inputs: flow/dir_top/grt.tcl flow/common/block_paths.tcl FORCE
 	$(hash_inputs)
 
 $(TOP_BUILD)/6_grt.odb: $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/grt.inputs
@@ -240,7 +240,7 @@ $(TOP_BUILD)/6_grt.odb: $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/grt.inputs
 	@$(TOP_ENV) $(call pnr_run,flow/dir_top/grt.tcl,$(TOP_BUILD)/logs/6_grt.log)
 	@cat $(TOP_BUILD)/reports/grt_figures.txt
 
-$(TOP_BUILD)/route.inputs: flow/dir_top/route.tcl flow/common/routed_repair.tcl flow/common/extract.tcl $(PNR_ROUTE_HOOK) FORCE
+$(TOP_BUILD)/route.inputs: flow/dir_top/route.tcl flow/common/routed_repair.tcl flow/common/extract.tcl $(PNR_ROUTE_HOOK) flow/common/block_paths.tcl FORCE
 	$(hash_inputs)
 
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_grt.odb $(TOP_BUILD)/route.inputs
@@ -248,7 +248,7 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_grt.odb $(TOP_BUILD)/route.inputs
 	@$(TOP_ENV) $(call pnr_run,flow/dir_top/route.tcl,$(TOP_BUILD)/logs/7_route.log)
 	@grep -E 'Number of violations' $(TOP_BUILD)/logs/7_route.log | tail -n 1
 
-$(TOP_BUILD)/final.inputs: flow/dir_top/final.tcl flow/common/routed_repair.tcl flow/common/extract.tcl flow/common/clock_report.tcl FORCE
+$(TOP_BUILD)/final.inputs: flow/dir_top/final.tcl flow/common/routed_repair.tcl flow/common/extract.tcl flow/common/clock_report.tcl flow/common/block_paths.tcl FORCE
 	$(hash_inputs)
 
 $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v $(TOP_BUILD)/8_final.spef &: \

@@ -51,3 +51,9 @@ foreach corner $timing_corners {
     read_liberty {*}$corner_option ${view}_${tag}.lib
   }
 }
+
+# The make include names the timer settings that every layout session takes, so that the flow
+# times gates as sign-off does
+if {[info exists env(TIMING_HOOK)] && $env(TIMING_HOOK) ne ""} {
+  source $env(TIMING_HOOK)
+}

@@ -7,6 +7,7 @@ source flow/common/checks.tcl
 source flow/common/scan.tcl
 source flow/common/clock.tcl
 source flow/common/reports.tcl
+source flow/common/block_paths.tcl
 
 read_db $env(BLOCK_BUILD)/4_place.odb
 read_checked_constraints $env(SDC_FILES)
@@ -47,6 +48,7 @@ freeze_clock_tree
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_checked_constraints $env(SDC_FILES)
+budget_block_outputs slow $block_path_budget $block_ready_pattern $block_ready_budget $setup_margin
 
 # Repair slew and load, then setup and hold at both corners. The margins leave room for
 # the wires that routing adds and for the hold that flat timing reads worse.

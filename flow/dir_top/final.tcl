@@ -8,6 +8,7 @@ source flow/common/clock.tcl
 source flow/common/clock_report.tcl
 source flow/common/reports.tcl
 source flow/common/routed_repair.tcl
+source flow/common/block_paths.tcl
 
 read_db $env(BLOCK_BUILD)/7_route.odb
 set ::clock_tree_built 1

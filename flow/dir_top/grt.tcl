@@ -6,6 +6,7 @@ source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
 source flow/common/reports.tcl
+source flow/common/block_paths.tcl
 
 read_db $env(BLOCK_BUILD)/5_cts.odb
 set ::clock_tree_built 1
@@ -13,6 +14,7 @@ read_checked_constraints $env(SDC_FILES)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_rc_layer
+budget_block_outputs slow $block_path_budget $block_ready_pattern $block_ready_budget $setup_margin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

@@ -5,12 +5,14 @@ source flow/dir_top/settings.tcl
 source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/common/routed_repair.tcl
+source flow/common/block_paths.tcl
 
 read_db $env(BLOCK_BUILD)/6_grt.odb
 set ::clock_tree_built 1
 read_checked_constraints $env(SDC_FILES)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+budget_block_outputs slow $block_path_budget $block_ready_pattern $block_ready_budget $extracted_setup_margin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

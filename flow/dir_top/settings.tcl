@@ -178,8 +178,12 @@ set extracted_setup_margin 30
 set extracted_repair_rounds 3
 
 # The top's side of a path through a slice's pins is planned at 600 ps of the cycle, the slice's
-# at 400 ps; the final report lists each path by its top side against this budget
+# at 400 ps; the final report lists each path by its top side against this budget. The ready
+# outputs, which the specification excuses from it, are held to release 1.2's worst figure
+# (631.1 ps) in the stages' repair, rounded down.
 set block_path_budget 600
+set block_ready_pattern {*_ready}
+set block_ready_budget 630
 
 # Routing: capacity kept back on every signal layer for the detailed router
 set routing_adjustment 0.25
