@@ -17,8 +17,10 @@ start = "$slice_build/8_final.def"
 keep = ["base_layers", "pins", "outline"]
 
 [power]
-# The trial's bench lists the slice bench's runs up to the throughput run
-workload = "test=throughput,seed=10"
+# The slice's power workload: the peak run of the trial's bench, as in the slice's own sign-off
+workload = "test=peak,seed=12"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 
 [[mode]]
 name = "slices_on"

@@ -58,7 +58,8 @@
       "+test=reset +seed=8",
       "+test=reset_random_start +seed=9 +verilator+rand+reset+2",
       "+test=throughput +seed=10",
-      "+test=ways +seed=11"
+      "+test=ways +seed=11",
+      "+test=peak +seed=12"
     ]
   },
   "spec": "doc/spec.rst",
