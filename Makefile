@@ -106,41 +106,58 @@ ci-report:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off from a clean checkout: both levels to GDS, the sign-off command on each, then the
-# project's own checks. Every step runs, and the target fails if any of them failed. A missing
-# program or Python module stops the run before its first step.
+# Sign-off from a clean checkout: both levels to GDS, then two lanes side by side. The release
+# lane runs the sign-off command on each level, one after the other, and then the project's own
+# checks; the trial lane makes the ECO trials on the same layout and runs their sign-off. Every
+# step runs, and the target fails if any of them failed. A missing program or Python module stops
+# the run before its first step. Make steps of the two lanes take turns on one lock, since each
+# make call refreshes the stages' input lists; the sign-off runs go side by side.
 SIGNOFF_THREADS ?= 6
 # SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv, and --release adds the
 # release bars. They don't go together: a release run compares the figures with that file, so the
 # figures are recorded in a run of their own first.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := \
+SIGNOFF_MAKE = flock $(BUILD)/.signoff-make.lock $(MAKE) --no-print-directory
+SIGNOFF_LAYOUT_STEPS := \
   "$(MAKE) --no-print-directory synth" \
-  "$(MAKE) --no-print-directory layout" \
+  "$(MAKE) --no-print-directory layout"
+SIGNOFF_RELEASE_STEPS := \
   "signoff run signoff/dir_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)" \
   "signoff run signoff/dir_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)" \
-  "$(MAKE) --no-print-directory check-floorplan-slice check-floorplan-top" \
-  "$(MAKE) --no-print-directory checks" \
-  "$(MAKE) --no-print-directory check-scan check-scan-fails" \
-  "$(MAKE) --no-print-directory checks-extra" \
-  "$(MAKE) --no-print-directory slvt-final slvt-fails" \
-  "$(MAKE) --no-print-directory pictures-ir" \
-  "$(MAKE) --no-print-directory handoff" \
-  "$(MAKE) --no-print-directory check-handoff check-handoff-fails" \
-  "$(MAKE) --no-print-directory flat-timing flat-timing-fails" \
-  "$(MAKE) --no-print-directory flat-timing-scan-enable flat-timing-scan-enable-fails" \
-  "$(MAKE) --no-print-directory spares-slice spares-top spares-fails spares-checks-fails" \
-  "$(MAKE) --no-print-directory timing-correlation timing-correlation-fails" \
-  "$(MAKE) --no-print-directory eco-slice eco-top eco-refuses eco-proof-fails eco-bench-slice eco-bench-top" \
-  "$(MAKE) --no-print-directory slvt-eco" \
+  "$(SIGNOFF_MAKE) check-floorplan-slice check-floorplan-top" \
+  "$(SIGNOFF_MAKE) checks" \
+  "$(SIGNOFF_MAKE) check-scan check-scan-fails" \
+  "$(SIGNOFF_MAKE) checks-extra" \
+  "$(SIGNOFF_MAKE) slvt-final slvt-fails" \
+  "$(SIGNOFF_MAKE) pictures-ir" \
+  "$(SIGNOFF_MAKE) handoff" \
+  "$(SIGNOFF_MAKE) check-handoff check-handoff-fails" \
+  "$(SIGNOFF_MAKE) flat-timing flat-timing-fails" \
+  "$(SIGNOFF_MAKE) flat-timing-scan-enable flat-timing-scan-enable-fails" \
+  "$(SIGNOFF_MAKE) spares-slice spares-top spares-fails spares-checks-fails" \
+  "$(SIGNOFF_MAKE) timing-correlation timing-correlation-fails"
+SIGNOFF_TRIAL_STEPS := \
+  "$(SIGNOFF_MAKE) eco-slice eco-top eco-refuses eco-proof-fails eco-bench-slice eco-bench-top" \
+  "$(SIGNOFF_MAKE) slvt-eco" \
   "signoff run signoff/eco_slice.toml --only logic,timing,layout,decks -j $(SIGNOFF_THREADS)" \
   "signoff run signoff/eco_top.toml --only logic,timing,layout,decks -j $(SIGNOFF_THREADS)"
 
 signoff: check-prerequisites
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  if sh -c "$$step"; then echo "signoff: PASS $$step"; else echo "signoff: FAIL $$step"; failed=$$((failed + 1)); fi; \
+	@mkdir -p $(BUILD) && rm -f $(BUILD)/.signoff-*.failed
+	@lane() { name=$$1; shift; failed=0; \
+	  for step in "$$@"; do \
+	    echo "signoff: $$name: $$step"; \
+	    if sh -c "$$step"; then echo "signoff: $$name: PASS $$step"; \
+	    else echo "signoff: $$name: FAIL $$step"; failed=$$((failed + 1)); fi; \
+	  done; echo $$failed > $(BUILD)/.signoff-$$name.failed; }; \
+	lane layout $(SIGNOFF_LAYOUT_STEPS); \
+	lane trials $(SIGNOFF_TRIAL_STEPS) > $(BUILD)/signoff-trials.log 2>&1 & \
+	lane release $(SIGNOFF_RELEASE_STEPS); \
+	wait; \
+	echo "signoff: the trial lane's output follows"; cat $(BUILD)/signoff-trials.log; \
+	failed=0; for name in layout release trials; do \
+	  if [ -f $(BUILD)/.signoff-$$name.failed ]; then failed=$$((failed + $$(cat $(BUILD)/.signoff-$$name.failed))); \
+	  else echo "signoff: the $$name lane ended without its count"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "signoff: $$failed step(s) failed"; \
 	[ $$failed -eq 0 ]

@@ -93,7 +93,7 @@ ir-map-fails:
 # Programs and Python modules that the steps of make signoff call: the installed tools from tools/,
 # the sign-off command and what its run logs show it starting, and OpenROAD for the hand-off
 # constraints. Debian's essential utilities (sed, grep, cmp, sha256sum and the like) are left out.
-PREREQUISITE_PROGRAMS := signoff openroad klayout yosys yosys-abc verilator cc patch
+PREREQUISITE_PROGRAMS := signoff openroad klayout yosys yosys-abc verilator cc patch flock
 PREREQUISITE_PYTHON := python3
 PREREQUISITE_MODULES := tkinter tomllib numpy matplotlib
 PREREQUISITE_CHECK = sh scripts/check_prerequisites.sh --python $(PREREQUISITE_PYTHON) \
