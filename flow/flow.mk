@@ -90,6 +90,21 @@ $(SLICE_BUILD)/8_final.odb $(SLICE_BUILD)/8_final.def $(SLICE_BUILD)/8_final.v $
 	@$(SLICE_ENV) $(call pnr_run,flow/dir_slice/final.tcl,$(SLICE_BUILD)/logs/8_final.log)
 	@cat $(SLICE_BUILD)/reports/final_clock.txt $(SLICE_BUILD)/reports/final_figures.txt
 
+# Every endpoint's slack as sign-off reads it, for make timing-correlation: setup at SS and hold
+# at FF, one corner a session. $(1) level build, $(2) its settings, $(3) its environment
+define endpoint_slacks
+	@for run in "slow setup" "fast hold"; do set -- $$run; \
+	  ENDPOINT_CORNER=$$1 ENDPOINT_CHECK=$$2 ENDPOINT_OUT=$(1)/reports/endpoints_$$2.tsv LEVEL_SETTINGS=$(2) $(3) \
+	    $(call pnr_run,flow/common/endpoints.tcl,$(1)/logs/8_endpoints_$$2.log) || exit 1; \
+	done
+	@{ printf 'check\tendpoint\tstartpoint\tslack_ps\n'; cat $(1)/reports/endpoints_setup.tsv $(1)/reports/endpoints_hold.tsv; } > $@.part
+	@mv $@.part $@
+endef
+
+$(SLICE_BUILD)/reports/final_endpoints.tsv: $(SLICE_BUILD)/8_final.odb $(SLICE_BUILD)/8_final.spef flow/common/endpoints.tcl
+	@echo "slice endpoint slacks"
+	$(call endpoint_slacks,$(SLICE_BUILD),flow/dir_slice/settings.tcl,$(SLICE_ENV))
+
 # The constraints that the timing views are written from, without the driving cells, which
 # the views would otherwise count into every arc from the clock port
 $(SLICE_BUILD)/views/views.sdc: $(SLICE_SDC)
@@ -257,6 +272,10 @@ $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v $(TOP_B
 	@$(TOP_ENV) $(call pnr_run,flow/dir_top/final.tcl,$(TOP_BUILD)/logs/8_final.log)
 	@cat $(TOP_BUILD)/reports/final_clock.txt $(TOP_BUILD)/reports/final_figures.txt
 
+$(TOP_BUILD)/reports/final_endpoints.tsv: $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.spef flow/common/endpoints.tcl
+	@echo "top endpoint slacks"
+	$(call endpoint_slacks,$(TOP_BUILD),flow/dir_top/settings.tcl,$(TOP_ENV))
+
 # GDS: the kit's cells and the slices' own GDS merged, the SRAMs and head buffers as black boxes
 $(TOP_BUILD)/dir_top.gds: $(TOP_BUILD)/8_final.odb $(SLICE_BUILD)/views/dir_slice.gds tools/gds.tcl
 	@echo "top GDS"
@@ -312,7 +331,7 @@ route-top: $(TOP_BUILD)/8_final.odb
 gds-top: $(TOP_BUILD)/dir_top.gds
 
 # Both levels to GDS, with the slice's views for the top
-layout: gds-slice views-slice gds-top views-top
+layout: gds-slice views-slice gds-top views-top $(SLICE_BUILD)/reports/final_endpoints.tsv $(TOP_BUILD)/reports/final_endpoints.tsv
 
 # The ECO stage and its trials
 -include flow/eco.mk

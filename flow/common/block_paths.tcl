@@ -41,7 +41,7 @@ proc arrival_at_pin {path_end pin_name} {
 # the stage's setup margin. The launch and capture latencies then count for nothing, so the top's
 # registers, clocked up to some 200 ps after the slices' pins, can no longer lend these paths
 # time. Outputs whose worst path ends at a port keep their port budgets, and inputs are left to the clock's
-# own check: their top side is under 470 ps. The final stage, which times the layout as sign-off
+# own check: their top side is under 530 ps. The final stage, which times the layout as sign-off
 # does, reads the constraints without these bounds.
 proc budget_block_outputs {corner budget ready_pattern ready_budget margin} {
   set outputs {}
@@ -82,6 +82,22 @@ proc budget_block_outputs {corner budget ready_pattern ready_budget margin} {
   puts "budget: the top's side of [expr {[llength $bounds] / 2}] block outputs held within $budget ps, ready outputs within $ready_budget ps, margin $margin ps; [llength $to_ports] reach ports: $to_ports"
 }
 
+# The clock's arrival at the launching register's clock pin of a path, or the arrival at the
+# input port that starts it
+proc launch_clock_arrival {path_end} {
+  set start [get_full_name [get_property $path_end startpoint]]
+  set inst [[ord::get_db_block] findInst [join [lrange [split $start /] 0 end-1] /]]
+  if {$inst ne "NULL"} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "CLOCK"} {
+        return [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+      }
+    }
+    error "no clock pin on the launching register [$inst getName]"
+  }
+  return [get_property [lindex [get_property $path_end points] 0] arrival]
+}
+
 # Write the top's side of the longest path through each of a hardened block's pins at one
 # corner, in ps: the data's delay from an output pin to each capturing register, and from each
 # launching register's clock pin to an input pin. The worst-slack path alone would hide a longer
@@ -101,7 +117,7 @@ proc report_block_pin_paths {file corner budget} {
       if {$direction eq "OUTPUT"} {
         set top_side [expr {$last - [arrival_at_pin $path_end $pin_name]}]
       } else {
-        set top_side [expr {$last - [get_property [lindex $points 0] arrival]}]
+        set top_side [expr {$last - [launch_clock_arrival $path_end]}]
       }
       if {$longest eq "" || $top_side > [lindex $longest 0]} {
         set longest [list $top_side $path_end]

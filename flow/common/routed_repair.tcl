@@ -118,18 +118,3 @@ proc level_lefs {} {
   }
   return $lefs
 }
-
-# Write every endpoint's worst setup slack at one corner and hold slack at another, in ps, to
-# compare the flow's timing with sign-off's endpoint by endpoint
-proc report_endpoint_slacks {file setup_corner hold_corner} {
-  set channel [open $file w]
-  puts $channel "check\tendpoint\tstartpoint\tslack_ps"
-  foreach {check delay corner} [list setup max $setup_corner hold min $hold_corner] {
-    foreach path_end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1000000 \
-        -endpoint_path_count 1 -sort_by_slack] {
-      puts $channel [format "%s\t%s\t%s\t%.3f" $check [get_full_name [$path_end endpoint]] \
-        [get_full_name [$path_end startpoint]] [expr {[$path_end slack] * 1e12}]]
-    }
-  }
-  close $channel
-}

@@ -53,7 +53,6 @@ report_worst_paths $reports/final_worst_paths.txt 25
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $reports/final_setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $reports/final_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.txt
-report_endpoint_slacks $reports/final_endpoints.tsv slow fast
 report_block_pin_paths $reports/final_block_paths.tsv slow $block_path_budget
 report_figures $reports/final_figures.txt
 set figures [open $reports/final_figures.txt a]
