@@ -3,12 +3,12 @@
 .PHONY: timing-correlation timing-correlation-fails
 
 CORRELATION_DIR := $(BUILD)/correlation
-CORRELATION_CASES := over_tolerance missing_endpoint other_worst_path unreadable_line no_hold_in_signoff
+CORRELATION_CASES := over_tolerance missing_endpoint other_worst_path unreadable_line no_hold_in_signoff output_port_apart
 
 # Compare one level: $(1) level, $(2) the flow's table, $(3) sign-off's timing folder of the mode
 correlate = python3 scripts/timing_correlation.py --flow $(2) --setup $(3)/SS/sta.tsv --hold $(3)/FF/sta.tsv
 
-timing-correlation:
+timing-correlation: $(BUILD)/dir_slice/reports/final_endpoints.tsv $(BUILD)/dir_top/reports/final_endpoints.tsv
 	@mkdir -p $(CORRELATION_DIR)
 	@failed=0; for level in dir_slice dir_top; do \
 	  echo "timing correlation of $$level"; \

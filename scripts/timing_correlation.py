@@ -25,7 +25,8 @@ def read_signoff(path, check):
     with open(path) as handle:
         for number, line in enumerate(handle, start=1):
             fields = line.rstrip("\n").split("\t")
-            if fields[0] != "slack" or fields[2] != check:
+            # Paths that end at output ports are listed as "output setup" and "output hold"
+            if fields[0] != "slack" or fields[2] not in (check, f"output {check}"):
                 continue
             if len(fields) < 7:
                 raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
