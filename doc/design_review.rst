@@ -3,7 +3,7 @@ Design review
 
 The specification was reviewed twice before design work, by working concrete cases through it.
 Rows DR-1 to DR-11 come from the first review and SR-1 to SR-6 from the second. Rows MF-1 to MF-3
-come from the protocol models, RN-1 to RN-5 from the runs of the finished design, CR-1 to CR-6 from
+come from the protocol models, RN-1 to RN-8 from the runs of the finished design, CR-1 to CR-6 from
 the review of the changed clock plan, and ER-1 to ER-14 from the review of the spare cells and
 the ECO stage. Every fault in the
 first table held for the specification as first written and is fixed in the current one, except
@@ -292,7 +292,7 @@ Findings from the runs
 The runs of the finished design showed one more case against the plan's budgets, RN-1. It was
 worked through in the same way, with its figures from the top bench and a model of the head
 queues. Rows RN-2 to RN-5 were found on release 1.2 with its benches passing, and are mended in
-release 1.3.
+release 1.3. Rows RN-6 to RN-8 were found on release 1.3's runs, and are mended in release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -357,6 +357,30 @@ release 1.3.
      - ``make signoff`` judges each level's routed netlist and each ECO netlist
        (``make slvt-final``, ``make slvt-eco``), and ``make slvt-fails`` shows the check failing.
      - ``make signoff``
+   * - RN-6
+     - The flow's timing of the release 1.3 top read three RwD crossbar endpoints 5.9 to 10.6 ps
+       worse than sign-off: the layout tool's timer takes gate inputs that carry one signal as
+       switching together. Its output ports read 27 to 71 ps worse: it counts an output delay from
+       the other side of the reference register's clock arrival, and with two corners loaded picks
+       another reference register.
+     - medium
+     - Every layout session times such inputs one by one; the flow's endpoint slacks come from one
+       session a corner, with output delays counted as sign-off counts them, and the correlation
+       reads sign-off's output port rows (record "Timing correlation: inputs that switch
+       together").
+     - ``make timing-correlation``, ``make timing-correlation-fails``
+   * - RN-7
+     - The slice ECO trial's sign-off judged power and IR on the throughput run (64 lines, one
+       sharer each), lighter than the specified peak that the slice's own sign-off takes.
+     - low
+     - The trial's bench lists the peak run, and its sign-off takes it as the power workload.
+     - ``signoff/eco_slice.toml`` in ``make signoff``
+   * - RN-8
+     - ``make signoff`` took about five hours in one line of steps, more than a session, and
+       release 1.3's run was finished by hand.
+     - medium
+     - After the layout, the release lane and the ECO trial lane run side by side.
+     - ``make signoff`` (record "make signoff, eleventh run from a clean clone")
 
 Review of the clock plan
 ------------------------
@@ -393,15 +417,15 @@ checks passed. The faults below were found.
        and three hold buffers). It closes only because the slice delivers ``req_ready`` 223 ps
        after its registers, well inside its 370 ps.
      - medium
-     - None in release 1.1, since the RTL is frozen. The split of 600 and 400 ps is a planning
-       budget, and sign-off times every path whole with the slices' views. A slice change that
-       used its whole budget on ``req_ready`` would fail at the top, so the slice's views must be
-       timed with the top before any such change. The top's final report lists the top's side of
-       the worst path through every slice pin (the data's delay from the pin to the capturing
-       register). In release 1.3 eleven paths stay over 600 ps, ready and valid outputs and two
-       response bits, by 0.2 to 71 ps (release 1.2: eight, by 2 to 31 ps). Each slice's ready reaches
-       all four heads, up to 470 um away, so wire and the ingress logic set the figure.
-     - sign-off ``slack`` at both levels and flat timing
+     - The split of 600 and 400 ps is a planning budget, and sign-off times every path whole with
+       the slices' views. Since release 1.4 the layout's stages after the clock tree bound every
+       path from a slice output to a top register by the slice's own delay to its pin plus 600 ps
+       (630 ps for the ready outputs), and the final report lists the longest top side through
+       every slice pin. Release 1.4 has no path over 600 ps; the worst is ``u_slice3/birsp_ready``
+       at 594.1 ps, every valid and data output is under 553 ps (release 1.3: eleven over, by 0.2 to
+       71 ps; release 1.2: eight, by 2 to 31 ps).
+     - the top's final report of slice pin paths (record "Slice pin paths held to their budget"),
+       sign-off ``slack`` at both levels and flat timing
    * - CR-3
      - The specification said that the top's registers are balanced to the slice's insertion delay
        from its view. The view's shorter arc is set by the slice's SRAMs, not its registers, so

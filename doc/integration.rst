@@ -500,8 +500,9 @@ are cleared, so every host must release the shared region before ``iso`` is clea
 releases the shared region by dropping its clean copies and writing its dirty lines back with MemWr
 once ``shared_en`` is 0, when the writes are pooled. It sends again any write-back that got the
 error NDR. Up to two BISnpInv per head from before the failure can still reach hosts after the
-recovery, and hosts may answer them, or any BISnpInv received before the failure, at any time. The
-block tells these answers apart by the life in their BI tag and discards them.
+recovery, and hosts may answer them, or any BISnpInv received before the failure, before 31 more
+releases of the slice reset. The block tells these answers apart by the life in their BI tag and
+discards them.
 
 
 Power intent

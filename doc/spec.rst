@@ -1252,13 +1252,17 @@ delay of 600 ps on every slice output, against ``clk_core``, with minimum delays
 ``scan_shift`` the same split is 60% of the 10 ns period. Hold across the boundary is checked by
 flat timing of both levels.
 
-The top's final report lists, for the worst path through every slice pin, the top's side of it at
-SS (``reports/final_block_paths.tsv``): from the slice's output pin to the capturing register's data
-pin, or from the launching register to the slice's input pin. The ready outputs do not keep to the
-600 ps. Each slice's ready reaches the ingress of all four heads, and head 0 sits 470 um from slice
-3, so these paths carry the clamp, the ingress logic and up to 470 um of wire. They close because
-the slice delivers them early in its own 400 ps. The paths over the budget are listed in the run
-record of each release.
+The top's final report lists, for every slice pin, the longest top side over all its paths at SS
+(``reports/final_block_paths.tsv``): from the slice's output pin to the capturing register's data
+pin, or from the launching register's clock pin to the slice's input pin. The top's registers are
+clocked some 200 ps after the slices' pins, so a path from a slice output can take more than its
+600 ps and still meet setup. The layout's clock tree, global route and route stages therefore bound
+every path from a slice output to a top register by the slice's own delay to its pin plus 600 ps,
+and the repair aims under that (record "Slice pin paths held to their budget"). The ready outputs
+get 630 ps there: each slice's ready reaches the ingress of all four heads, and head 0 sits 470 um
+from slice 3, so these paths carry the clamp, the ingress logic and up to 470 um of wire. Every
+slice pin path of the released layout keeps to 600 ps; the run record of each release lists any
+path over it.
 
 
 Timing closure
@@ -1287,10 +1291,13 @@ written from it.
      - 10 ps
 
 The setup margin is the 25 ps that sign-off must show, plus 5 ps for the flow's remaining
-difference from sign-off, which comes from the register that each port budget counts from. The
-final report writes every endpoint's setup slack at SS and hold slack at FF, and ``make
-timing-correlation`` compares the 20 worst of each with sign-off's after a sign-off run. Each must
-lie within 5 ps, and both must name the same worst path.
+difference from sign-off. Every layout session times the inputs of a gate that carry one signal
+one by one, as sign-off's timer does. After the final stage, two sessions with one corner loaded
+each, as in sign-off, write every endpoint's setup slack at SS and hold slack at FF; there each
+output delay counts from its reference register's clock arrival of the check's own side, as
+sign-off's timer counts it (record "Timing correlation: inputs that switch together"). ``make
+timing-correlation`` compares the 20 worst of each with sign-off's after a sign-off run, paths to
+output ports included. Each must lie within 5 ps, and both must name the same worst path.
 
 
 Targets
