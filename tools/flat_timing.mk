@@ -18,7 +18,7 @@ FLAT_SDC_FILES = $(foreach mode,$(FLAT_MODES),$(call FLAT_SDC,$(mode),SS) $(call
 # One session a mode and corner, with its own thread count in place of the layout's
 # (optional third argument: the folder of its reports and logs)
 flat_exec = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(call FLAT_SDC,$(1),$(2)) FLAT_TOP_BUILD=$(FLAT_TOP_BUILD) FLAT_SLICE_BUILD=$(FLAT_SLICE_BUILD) \
-  FLAT_OUT=$(or $(3),$(FLAT_DIR)) $(PNR_TIMER) $(PNR) -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
+  FLAT_OUT=$(or $(3),$(FLAT_DIR)) TIMING_HOOK=$(PNR_TIMING_HOOK) $(PNR_TIMER) $(PNR) -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
   > $(or $(3),$(FLAT_DIR))/logs/$(1)_$(2).log 2>&1
 
 # Run the modes of one corner in turn, leaving a status file for each session
