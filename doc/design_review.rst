@@ -409,8 +409,8 @@ checks passed. The faults below were found.
      - The delay cells are LVT like the trees. LVT hold buffers still left ``clk_cfg`` 21.7 ps
        early at TT and 29.1 ps at FF in release 1.1. Since release 1.2 the chain is built of BUFx4
        cells, the trees' own kind, aimed 4 ps late at SS, and a trim cell goes in only while more
-       than half of it is missing: +5.7, -1.1 and -8.0 ps at SS, TT and FF in release 1.3.
-     - sign-off ``clocks`` (record "make signoff, tenth run from a clean clone")
+       than half of it is missing: +3.1, -2.4 and -8.8 ps at SS, TT and FF in release 1.4.
+     - sign-off ``clocks`` (record "make signoff, eleventh run from a clean clone")
    * - CR-2
      - The top's side of ``u_slice0/req_ready`` to ``g_channel[0].u_link.slice_req_data`` takes
        about 697 ps of the 600 ps that the top's side of a slice path is allowed (clamp, logic

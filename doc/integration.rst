@@ -8,8 +8,8 @@ clocks, an asynchronous reset, a regulator for VDD_DIR with a power-good signal,
 grid and a tester for its 20 scan chains. This document gives what you need to build those and to
 check the block in its place from the hand-off package alone.
 
-Figures marked "tenth make signoff" come from the tenth ``make signoff``, the release 1.3 run,
-which the README cites. Every timing figure of a path through an SRAM rests on the kit's
+Figures marked "eleventh make signoff" come from the eleventh ``make signoff``, the release 1.4
+run, which the README cites. Every timing figure of a path through an SRAM rests on the kit's
 ``fakeram7_128x64`` and ``fakeregfile_128x64`` models, which have typical-only timing, and every IR
 figure rests on an estimated 3 mW per macro. Both kinds are estimates and are marked so below.
 
@@ -19,8 +19,8 @@ Hand-off package
 
 ``make handoff`` gathers the package into ``build/handoff`` from the routed layouts of both levels,
 the constraints, the UPF and the IR maps of the last sign-off runs. It needs ``make layout`` and
-``make pictures-ir`` to have run, and it is the last step of ``make signoff``. The package holds
-the following files.
+``make pictures-ir`` to have run, and ``make signoff`` runs it after both levels' sign-off. The
+package holds the following files.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +128,7 @@ registers of nearly equal arrival its pick can differ: in ``scan_shift`` the sli
 other registers and read setup back 1.29 ps off at TT until the step took sign-off's. The
 ``slices_on`` and ``slices_off`` files are written in OpenROAD, the timer that sign-off uses; the
 ``scan_shift`` files in the layout tool, because OpenROAD passes no clock through a clock gate
-whose scan enable is held at 1. The package of the tenth ``make signoff`` read back as follows,
+whose scan enable is held at 1. The package of the eleventh ``make signoff`` read back as follows,
 in ps; SRAM paths are estimates.
 
 .. list-table::
@@ -145,132 +145,132 @@ in ps; SRAM paths are estimates.
    * - ``dir_top``
      - ``slices_on``
      - SS
-     - 39.004
-     - 39.157
-     - 25.012
-     - 25.014
+     - 29.636
+     - 29.889
+     - 27.984
+     - 27.990
    * - ``dir_top``
      - ``slices_on``
      - TT
-     - 166.528
-     - 166.597
-     - 15.748
-     - 15.748
+     - 173.063
+     - 173.027
+     - 17.278
+     - 17.278
    * - ``dir_top``
      - ``slices_on``
      - FF
-     - 231.559
-     - 231.567
-     - 11.510
-     - 11.510
+     - 247.752
+     - 247.764
+     - 11.120
+     - 11.135
    * - ``dir_top``
      - ``slices_off``
      - SS
-     - 39.004
-     - 39.157
-     - 25.012
-     - 25.014
+     - 29.636
+     - 29.889
+     - 27.984
+     - 27.990
    * - ``dir_top``
      - ``slices_off``
      - TT
-     - 166.528
-     - 166.597
-     - 15.748
-     - 15.748
+     - 173.063
+     - 173.027
+     - 17.278
+     - 17.278
    * - ``dir_top``
      - ``slices_off``
      - FF
-     - 231.559
-     - 231.567
-     - 11.510
-     - 11.510
+     - 247.753
+     - 247.764
+     - 11.120
+     - 11.135
    * - ``dir_top``
      - ``scan_shift``
      - SS
-     - 681.596
-     - 681.498
-     - 25.012
-     - 25.014
+     - 694.866
+     - 694.751
+     - 27.984
+     - 27.990
    * - ``dir_top``
      - ``scan_shift``
      - TT
-     - 791.056
-     - 790.904
-     - 15.748
-     - 15.748
+     - 795.902
+     - 795.851
+     - 17.278
+     - 17.278
    * - ``dir_top``
      - ``scan_shift``
      - FF
-     - 850.661
-     - 850.577
-     - 11.510
-     - 11.510
+     - 850.282
+     - 850.160
+     - 11.120
+     - 11.135
    * - ``dir_slice``
      - ``slices_on``
      - SS
-     - 28.545
-     - 28.561
-     - 31.204
-     - 31.194
+     - 29.108
+     - 29.280
+     - 34.420
+     - 34.420
    * - ``dir_slice``
      - ``slices_on``
      - TT
-     - 130.703
-     - 130.863
-     - 18.750
-     - 18.750
+     - 126.138
+     - 126.238
+     - 21.560
+     - 21.559
    * - ``dir_slice``
      - ``slices_on``
      - FF
-     - 177.947
-     - 177.976
-     - 12.499
-     - 12.500
+     - 178.578
+     - 178.558
+     - 14.246
+     - 14.250
    * - ``dir_slice``
      - ``slices_off``
      - SS
-     - 28.545
-     - 28.561
-     - 31.204
-     - 31.194
+     - 29.108
+     - 29.280
+     - 34.420
+     - 34.420
    * - ``dir_slice``
      - ``slices_off``
      - TT
-     - 130.703
-     - 130.863
-     - 18.750
-     - 18.750
+     - 126.138
+     - 126.238
+     - 21.560
+     - 21.559
    * - ``dir_slice``
      - ``slices_off``
      - FF
-     - 177.947
-     - 177.976
-     - 12.499
-     - 12.500
+     - 178.578
+     - 178.558
+     - 14.246
+     - 14.250
    * - ``dir_slice``
      - ``scan_shift``
      - SS
-     - 3,628.545
-     - 3,628.561
-     - 31.204
-     - 31.194
+     - 3629.108
+     - 3629.280
+     - 34.420
+     - 34.420
    * - ``dir_slice``
      - ``scan_shift``
      - TT
-     - 3,730.704
-     - 3,730.864
-     - 18.750
-     - 18.750
+     - 3726.137
+     - 3726.237
+     - 21.560
+     - 21.559
    * - ``dir_slice``
      - ``scan_shift``
      - FF
-     - 3,777.948
-     - 3,777.976
-     - 12.499
-     - 12.500
+     - 3778.579
+     - 3778.557
+     - 14.246
+     - 14.250
 
-Every figure lies within 1 ps of sign-off's; the largest difference is 0.16 ps, the slice's setup
-at TT.
+Every figure lies within 1 ps of sign-off's; the largest difference is 0.25 ps, the top's setup
+at SS.
 
 
 Clocks
@@ -288,10 +288,10 @@ again.
 In scan shift your tester drives both clocks at 100 MHz, in phase.
 
 Balance your tree to the block's clock insertion delay, the mean clock arrival at its registers
-from the clock port (tenth make signoff, sign-off ``clocks``). Balance both clocks to
+from the clock port (eleventh make signoff, sign-off ``clocks``). Balance both clocks to
 ``clk_core``'s figure and deliver them aligned at the ports, since the block times the paths
 between them with the ports aligned. ``clk_cfg``'s own figure is given for reference. Inside the
-block ``clk_cfg``'s registers sit 5.7 ps after ``clk_core``'s at SS and 8.0 ps before them at FF.
+block ``clk_cfg``'s registers sit 3.1 ps after ``clk_core``'s at SS and 8.8 ps before them at FF.
 
 .. list-table::
    :header-rows: 1
@@ -302,22 +302,22 @@ block ``clk_cfg``'s registers sit 5.7 ps after ``clk_core``'s at SS and 8.0 ps b
      - TT
      - FF
    * - ``clk_core``, ``dir_top``
-     - 570.4 ps
-     - 434.5 ps
-     - 356.6 ps
+     - 564.6 ps
+     - 427.8 ps
+     - 349.7 ps
    * - ``clk_cfg``, ``dir_top``
-     - 576.1 ps
-     - 433.4 ps
-     - 348.5 ps
+     - 567.7 ps
+     - 425.4 ps
+     - 340.9 ps
    * - ``clk_core``, ``dir_slice`` alone
-     - 248.4 ps
-     - 182.8 ps
-     - 146.1 ps
+     - 245.1 ps
+     - 181.3 ps
+     - 145.7 ps
 
-The same run gives a clock skew of 37.6 ps over the top's registers and 26.3 ps over its port
+The same run gives a clock skew of 41.4 ps over the top's registers and 23.7 ps over its port
 registers, at SS. Both clock ports stay on the west edge. Inside the top, the four slices are
 clocked from a trunk of their own along the north edge of the slice row, and the top's registers
-are balanced against it (specification, Clock trees). Release 1.2 had 520.6 ps at SS for
+are balanced against it (specification, Clock trees). Release 1.3 had 570.4 ps at SS for
 ``clk_core``, so a tree balanced to that figure must be balanced again.
 
 
@@ -621,7 +621,7 @@ layout), so a smaller pad gives a higher drop than the one reported.
 
 The static drop limit is 3% at 1.25 times peak power, which is 2.4% at peak. Of that, the top's
 grid from bump to slice pin takes 1.6% and each slice's own grid 0.8%. Peak is four slices at one
-lookup per cycle with every line shared by 16 hosts. The tenth make signoff gives the following
+lookup per cycle with every line shared by 16 hosts. The eleventh make signoff gives the following
 drops at peak, all estimates. The slice's figures are its own grid, fed at its M6 pins.
 
 .. list-table::
@@ -632,22 +632,22 @@ drops at peak, all estimates. The slice's figures are its own grid, fed at its M
      - Drop
      - Where
    * - VDD, top
-     - 1.47%
+     - 1.45%
      - at head buffer 2
    * - VDD_DIR, top
      - 1.20%
      - at ``u_slice0``
    * - VSS, top
-     - 1.41%
-     - at ``u_slice3``
+     - 1.46%
+     - in the north band beside head buffer 2
    * - VDD_DIR, slice's own grid
-     - 0.58%
-     - at the slice's VDD pins
+     - 0.64%
+     - in the slice's west half, 53 um from its west edge
    * - VSS, slice's own grid
-     - 0.60%
-     - at the slice's VSS pins
+     - 0.67%
+     - in the slice's west half, 53 um from its west edge
 
-The power run of the same sign-off gives 499.0 mW for the block at peak, the slices' 109.2 mW each
+The power run of the same sign-off gives 498.7 mW for the block at peak, the slices' 109.2 mW each
 included, also an estimate.
 
 
@@ -671,8 +671,8 @@ Every register is an ASAP7 ``SDFH`` scan flip-flop. The block has 20 chains, shi
 ``scan_en`` while ``scan_mode`` is high. While ``scan_mode`` is high every clamp is open, so the
 slice chains reach ``scan_out``, and ``pwr_dir_en`` is high whatever the registers hold. The slice
 chains need VDD_DIR, so start shifting only after your regulator shows power-good. The lengths
-below come from the scan check of the fifth make signoff, which shifted a pattern through every
-chain of the routed netlists.
+below come from the scan check of the eleventh make signoff, the release 1.4 run, which shifted a
+pattern through every chain of the routed netlists.
 
 .. list-table::
    :header-rows: 1
@@ -683,15 +683,15 @@ chain of the routed netlists.
      - Clock
      - Length
      - Output
-   * - 0
+   * - 0, 1
      - ``dir_top``
      - ``clk_core``
-     - 3,877
+     - 3,939 each
      - inverted
-   * - 1, 2
+   * - 2
      - ``dir_top``
      - ``clk_core``
-     - 3,878 each
+     - 3,940
      - not inverted
    * - 3
      - ``dir_top``
@@ -719,7 +719,7 @@ No mode of the constraints times ``scan_en`` itself, since each holds it constan
 ``clk_core`` within the scan ports' budgets of the ``scan_shift`` constraints (at most 2,000 ps
 and at least 0 ps outside, from ``clk_core``'s mean register arrival). Its paths into every scan
 enable and clock gate test enable of both levels meet those budgets in flat timing at SS and FF,
-with +8.9 ps of hold at FF and 5.8 ns of setup at SS (tenth make signoff). The top puts a delay
+with +8.8 ps of hold at FF and 5.9 ns of setup at SS (eleventh make signoff). The top puts a delay
 cell in front of each slice's ``scan_en`` pin for that hold, since the slice's timing views carry
 no check on the pin.
 
@@ -792,8 +792,8 @@ within 30 um of a spare gate.
      - 101
    * - Total
      - 40 groups in a slice, 101 in the top
-     - 680 (2.02%)
-     - 1,414 (2.29%)
+     - 680 (1.97%)
+     - 1,414 (2.22%)
 
 The share is of the level's logic cells, without fill, taps, tie cells, the clock tree and the
 spares. A spare is named ``spare_g<NNN>_<kind>_<i>``, for example ``spare_g007_flop_0``, and its

@@ -1162,13 +1162,13 @@ legalizer places its cells.
      - the core's rows, outside the macros' 1.08 um keep-outs
      - 20 um
      - 40
-     - 680, 2.02% of 33,601 logic cells
+     - 680, 1.97% of 34,466 logic cells
    * - ``dir_top``
      - the north band, the south strip and the west block, outside the slice row with its
        keep-out (which covers the slice channels) and the head buffers' keep-outs
      - 28 um
      - 101
-     - 1,414, 2.29% of 61,802 logic cells
+     - 1,414, 2.22% of 63,710 logic cells
 
 The groups are inserted at placement, after the scan chains are stitched, so no chain takes a spare
 flop, and before repair. Every input of a spare is on its group's tie net and every output is open.

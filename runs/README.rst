@@ -541,3 +541,53 @@ count. Area is the cell area without macros. The last column names the run's rec
      - 0
      - 5,570 / 9,766
      - make signoff, tenth run from a clean clone
+   * - bounds on slice output paths from placement on (working build)
+     - top
+     - global route
+     - -537.5
+     - -342,705.5
+     - +1.9 (FF)
+     - not read
+     - not run
+     - 9,606
+     - Slice pin paths held to their budget
+   * - bounds from the clock tree on, inputs of a gate one by one: the release 1.4 layout
+     - both
+     - final
+     - +30.0 / +30.0
+     - 0
+     - +14.2 / +11.1 (FF)
+     - 0
+     - 0
+     - 5,632 / 9,910
+     - Slice pin paths held to their budget
+   * - sign-off ``--only slack`` of that layout, and the flow's endpoints against it
+     - both
+     - signoff
+     - +29.3 / +29.9
+     - 0
+     - +14.3 / +11.1 (FF)
+     - not read
+     - 0
+     - 5,632 / 9,910
+     - Timing correlation: inputs that switch together
+   * - record renewed: whole slice run, top's bench, slack, power, placement and routing
+     - both
+     - signoff
+     - +29.3 / +29.9
+     - 0
+     - +14.3 / +11.1 (FF)
+     - not read
+     - 0
+     - 5,632 / 9,910
+     - make signoff, eleventh run from a clean clone
+   * - eleventh make signoff, clean clone, release bars, in one piece: release 1.4
+     - both
+     - signoff
+     - +29.3 / +29.9
+     - 0
+     - +14.3 / +11.1 (FF)
+     - not read
+     - 0
+     - 5,632 / 9,910
+     - make signoff, eleventh run from a clean clone
