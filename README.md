@@ -162,7 +162,8 @@ Closed:
   routed clamps, slice channels, the bump feed points, the IR map's input, the clock power sum,
   the hand-off constraints' reference registers and the hand-off read-back.
 - CI runs coverage at both levels and the mutants of both levels, and the spare report's and the
-  timing correlation's failing cases; it passed «CI».
+  timing correlation's failing cases; it passed 10 of 10 on commit 0d05e07, which holds the
+  release 1.4 flow, in 1,242 s with two steps of two threads.
 - Both outlines frozen in the flow settings (slice core 152.928 um wide, top core 648.648 by
   198.720 um), held by an outline check that fails on a wrong width.
 - The VDD drop at head buffer 2, the thinnest margin of the fourth run (1.53%), is 1.43% with
