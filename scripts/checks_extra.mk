@@ -95,7 +95,7 @@ ir-map-fails:
 # constraints. Debian's essential utilities (sed, grep, cmp, sha256sum and the like) are left out.
 PREREQUISITE_PROGRAMS := signoff openroad klayout yosys yosys-abc verilator cc patch flock
 PREREQUISITE_PYTHON := python3
-PREREQUISITE_MODULES := tkinter tomllib numpy matplotlib
+PREREQUISITE_MODULES := tkinter tomllib numpy
 PREREQUISITE_CHECK = sh scripts/check_prerequisites.sh --python $(PREREQUISITE_PYTHON) \
   $(addprefix --program ,$(PREREQUISITE_TOOLS) $(PREREQUISITE_PROGRAMS)) $(addprefix --module ,$(PREREQUISITE_MODULES))
 

@@ -9,11 +9,7 @@ import tomllib
 
 import numpy
 
-import matplotlib
-
-matplotlib.use("Agg")
-import matplotlib.pyplot as pyplot  # noqa: E402
-from matplotlib.patches import Rectangle  # noqa: E402
+import raster
 
 COLUMNS = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 
@@ -144,25 +140,46 @@ def main():
     worst = drop.max()
     print(f"ir_map: {options.net} worst drop {worst:.2f} mV, "
           f"{worst / ((supply if supply > 0 else 0.7) * 1000.0) * 100.0:.3f}% (limit {limit_mv:.2f} mV)")
-    width = die[2] - die[0]
-    height = die[3] - die[1]
-    figure, axes = pyplot.subplots(figsize=(10, 10 * height / width + 1.4), dpi=110)
-    image = axes.imshow(grid, origin="lower", extent=(die[0], die[2], die[1], die[3]), cmap="inferno_r",
-                        vmin=0.0, vmax=max(limit_mv, worst), interpolation="nearest")
-    for name, (x, y) in places.items():
-        slice_box = [value for index, value in zip(names, top) if index == name]
-        if slice_box:
-            axes.plot(slice_box[0][0], slice_box[0][1], marker="+", color="cyan")
-    axes.set_xlabel("x (um)")
-    axes.set_ylabel("y (um)")
-    axes.set_title(f"{options.title}\nworst {worst:.1f} mV, limit {limit_mv:.1f} mV")
-    colour_bar = figure.colorbar(image, ax=axes, orientation="horizontal", fraction=0.08, pad=0.15)
-    colour_bar.set_label("static drop (mV)")
-    if places:
-        axes.text(0.0, -0.16, "+ where the top's analysis takes each slice's current", transform=axes.transAxes,
-                  fontsize=8, color="teal")
-    figure.savefig(options.out, bbox_inches="tight")
+    try:
+        draw(options, grid, die, worst, limit_mv, names, top, places)
+    except (raster.DrawError, OSError) as error:
+        fail(f"cannot draw {options.out}: {error}")
     print(f"ir_map: wrote {options.out}")
+
+
+def draw(options, grid, die, worst, limit_mv, names, top, places):
+    """Draw the map of the drop with the slices' current points, a colour bar and the title"""
+    scale = 2
+    line = raster.LINE * scale
+    rows, columns = grid.shape
+    pixels = max(1, int(numpy.ceil(800 / columns)))
+    heat = numpy.kron(raster.scale_colours(grid[::-1], 0.0, max(limit_mv, worst)),
+                      numpy.ones((pixels, pixels, 1), dtype=numpy.uint8))
+    title = [options.title, f"worst {worst:.1f} mV, limit {limit_mv:.1f} mV"]
+    note = "+ where the top's analysis takes each slice's current" if places else ""
+    left = 90
+    top_edge = 10 + 2 * (line + 6) + line + 10
+    plot_width, plot_height = columns * pixels, rows * pixels
+    bar_top = top_edge + plot_height + 24 + 2 * line
+    bar_height = 16
+    height = bar_top + bar_height + 20 + 2 * line + (line + 8 if note else 0) + 10
+    width = max(left + plot_width + 30, max(raster.text_width(text, scale) for text in title + [note]) + 40)
+    canvas = raster.Canvas(width, height)
+    for index, text in enumerate(title):
+        canvas.text(width // 2, 10 + index * (line + 6), text, scale=scale, align="centre")
+    canvas.image(left, top_edge, heat)
+    axes = raster.Axes(canvas, left, top_edge, plot_width, plot_height, (die[0], die[2]), (die[1], die[3]))
+    for name in places:
+        terminals = [value for instance, value in zip(names, top) if instance == name]
+        if terminals:
+            canvas.cross(float(axes.x(terminals[0][0])), float(axes.y(terminals[0][1])), 6, "#00c8c8", width=2)
+    axes.decorate("x (um)", "y (um)", scale=scale)
+    bar_width = int(plot_width * 0.8)
+    raster.colour_bar(canvas, left + (plot_width - bar_width) // 2, bar_top, bar_width, bar_height,
+                      0.0, max(limit_mv, worst), "static drop (mV)", scale=scale)
+    if note:
+        canvas.text(left, bar_top + bar_height + 20 + 2 * line + 8, note, "#008080", scale)
+    canvas.write_png(options.out)
 
 
 if __name__ == "__main__":

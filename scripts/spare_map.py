@@ -5,12 +5,7 @@ import argparse
 import re
 import sys
 
-import matplotlib
-
-matplotlib.use("Agg")
-import matplotlib.pyplot as pyplot
-from matplotlib.patches import Rectangle
-
+import raster
 import spare_report
 
 
@@ -20,7 +15,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell, macro and block LEF files")
     parser.add_argument("--title", required=True)
     parser.add_argument("--out", required=True, help="PNG to write")
-    parser.add_argument("--width", type=float, default=10.0, help="picture width in inches")
+    parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
     arguments = parser.parse_args()
 
     # Read the layout
@@ -62,25 +57,44 @@ def main():
         target[1].append(centre[1])
 
     # Draw the outline, the blocks, the logic and the spares
-    figure, axes = pyplot.subplots(figsize=(arguments.width, arguments.width * die_height / die_width + 0.9))
-    axes.add_patch(Rectangle((0, 0), die_width, die_height, fill=False, linewidth=0.8, edgecolor="black"))
-    for x, y, width, height, master in blocks:
-        axes.add_patch(Rectangle((x, y), width, height, facecolor="#d9d9d9", edgecolor="#808080", linewidth=0.5))
-    axes.scatter(*logic, s=0.2, color="#9ecae1", linewidths=0, label=f"logic cells ({len(logic[0])})")
-    axes.scatter(*gates, s=4, color="#d95f02", linewidths=0, label=f"spare gates ({len(gates[0])})")
-    axes.scatter(*flops, s=10, marker="s", color="#1b1b1b", linewidths=0, label=f"spare flops ({len(flops[0])})")
-    axes.set_xlim(0, die_width)
-    axes.set_ylim(0, die_height)
-    axes.set_aspect("equal")
-    axes.set_xlabel("x (um)")
-    axes.set_ylabel("y (um)")
-    axes.set_title(arguments.title, fontsize=10)
-    axes.legend(loc="upper center", bbox_to_anchor=(0.5, -0.12 if die_height / die_width < 0.5 else -0.08),
-                ncol=3, fontsize=8, frameon=False, markerscale=3)
-    figure.tight_layout()
-    figure.savefig(arguments.out, dpi=150)
+    try:
+        draw(arguments, die_width, die_height, blocks, logic, gates, flops)
+    except (raster.DrawError, OSError) as error:
+        sys.exit(f"spare_map: FAIL cannot draw {arguments.out}: {error}")
     print(f"spare_map: wrote {arguments.out}")
     return 0
+
+
+def draw(arguments, die_width, die_height, blocks, logic, gates, flops):
+    """Draw the die with its blocks, the logic cells as dots and the spares over them, and a key"""
+    scale = 2
+    line = raster.LINE * scale
+    left = 90
+    plot_width = arguments.width - left - 30
+    plot_height = int(round(plot_width * die_height / die_width))
+    top = 10 + line + 10 + line + 10
+    key_top = top + plot_height + 24 + 2 * line
+    canvas = raster.Canvas(arguments.width, key_top + line + 16)
+    canvas.text(arguments.width // 2, 10, arguments.title, scale=scale, align="centre")
+    axes = raster.Axes(canvas, left, top, plot_width, plot_height, (0.0, die_width), (0.0, die_height))
+    for x, y, width, height, master in blocks:
+        axes.box(x, y, x + width, y + height, fill="#d9d9d9", outline="#808080")
+    axes.dots(*logic, 1, "#9ecae1")
+    axes.dots(*gates, 3, "#d95f02")
+    axes.dots(*flops, 5, "#1b1b1b")
+    axes.decorate("x (um)", "y (um)", scale=scale)
+
+    # The key, in one row under the axis label
+    entries = [("#9ecae1", 3, f"logic cells ({len(logic[0])})"),
+               ("#d95f02", 5, f"spare gates ({len(gates[0])})"),
+               ("#1b1b1b", 7, f"spare flops ({len(flops[0])})")]
+    widths = [14 + 8 + raster.text_width(text, scale) for _, _, text in entries]
+    x = (arguments.width - sum(widths) - 30 * (len(entries) - 1)) // 2
+    for (colour, size, text), width in zip(entries, widths):
+        canvas.dots([x + 7], [key_top + 7], size, colour)
+        canvas.text(x + 22, key_top + 7, text, scale=scale, anchor="middle")
+        x += width + 30
+    canvas.write_png(arguments.out)
 
 
 if __name__ == "__main__":

@@ -74,8 +74,8 @@ spare-maps:
 	  test -f $$file || { echo "spare_map: FAIL, no $$file"; exit 1; }; done
 	@python3 scripts/spare_map.py --def $(BUILD)/dir_slice/8_final.def \
 	  --lef $(SPARE_KIT_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef \
-	  --title "dir_slice: spare groups among the logic, macros in grey" --width 7 --out doc/spares_slice.png
+	  --title "dir_slice: spare groups among the logic, macros in grey" --width 1000 --out doc/spares_slice.png
 	@python3 scripts/spare_map.py --def $(BUILD)/dir_top/8_final.def \
 	  --lef $(SPARE_KIT_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(BUILD)/dir_slice/views/dir_slice.lef \
 	  --title "dir_top: spare groups in the north band, south strip and west block, slices and head buffers in grey" \
-	  --width 14 --out doc/spares_top.png
+	  --width 1800 --out doc/spares_top.png

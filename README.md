@@ -221,16 +221,15 @@ registers are in `doc/interface.rst`, the reviews in `doc/design_review.rst`, an
 
 The project needs the machine's `signoff` command, which is its sign-off, the four tools that
 `tools/README.rst` names for synthesis, place and route, simulation and equivalence, OpenROAD,
-Yosys, KLayout and Verilator, and OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`. A fresh
-machine has all of these, but its `python3`, the first on `PATH`, which runs every script of the
-project, lacks `matplotlib` for the IR maps, and Debian's `rumur` for the protocol models is not
-installed:
+Yosys, KLayout and Verilator, and OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`. Every
+script of the project runs in `python3`, the first on `PATH`, with its standard library and NumPy
+alone; the IR and spare maps are drawn by the project's own `scripts/raster.py`. A fresh machine
+has all of these. Only the protocol models need more, Debian's `rumur`:
 
 ```sh
-python3 -m pip install matplotlib
 apt-get update && apt-get install -y rumur
 ```
 
 `make signoff` first runs `make check-prerequisites`, which names every program and Python module
-that its steps need and cannot find, and stops. CI's steps need neither package, and `.ci/run`
+that its steps need and cannot find, and stops. CI's steps don't need `rumur`, and `.ci/run`
 installs the few that they do need when they are missing.
