@@ -156,7 +156,12 @@ def draw(options, grid, die, worst, limit_mv, names, top, places):
     heat = numpy.kron(raster.scale_colours(grid[::-1], 0.0, max(limit_mv, worst)),
                       numpy.ones((pixels, pixels, 1), dtype=numpy.uint8))
     title = [options.title, f"worst {worst:.1f} mV, limit {limit_mv:.1f} mV"]
-    note = "+ where the top's analysis takes each slice's current" if places else ""
+    marks = []
+    for name in places:
+        terminals = [value for instance, value in zip(names, top) if instance == name]
+        if terminals:
+            marks.append(terminals[0][:2])
+    note = "+ where the top's analysis takes each slice's current" if marks else ""
     left = 90
     top_edge = 10 + 2 * (line + 6) + line + 10
     plot_width, plot_height = columns * pixels, rows * pixels
@@ -169,10 +174,8 @@ def draw(options, grid, die, worst, limit_mv, names, top, places):
         canvas.text(width // 2, 10 + index * (line + 6), text, scale=scale, align="centre")
     canvas.image(left, top_edge, heat)
     axes = raster.Axes(canvas, left, top_edge, plot_width, plot_height, (die[0], die[2]), (die[1], die[3]))
-    for name in places:
-        terminals = [value for instance, value in zip(names, top) if instance == name]
-        if terminals:
-            canvas.cross(float(axes.x(terminals[0][0])), float(axes.y(terminals[0][1])), 6, "#00c8c8", width=2)
+    for x, y in marks:
+        canvas.cross(float(axes.x(x)), float(axes.y(y)), 6, "#00c8c8", width=2)
     axes.decorate("x (um)", "y (um)", scale=scale)
     bar_width = int(plot_width * 0.8)
     raster.colour_bar(canvas, left + (plot_width - bar_width) // 2, bar_top, bar_width, bar_height,
