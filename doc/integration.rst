@@ -8,10 +8,12 @@ clocks, an asynchronous reset, a regulator for VDD_DIR with a power-good signal,
 grid and a tester for its 20 scan chains. This document gives what you need to build those and to
 check the block in its place from the hand-off package alone.
 
-Figures marked "eleventh make signoff" come from the eleventh ``make signoff``, the release 1.4
-run, which the README cites. Every timing figure of a path through an SRAM rests on the kit's
-``fakeram7_128x64`` and ``fakeregfile_128x64`` models, which have typical-only timing, and every IR
-figure rests on an estimated 3 mW per macro. Both kinds are estimates and are marked so below.
+Figures marked "eleventh make signoff" come from the eleventh ``make signoff``, on commit 1b46f64.
+The twelfth and thirteenth runs, on commits 52bcc4e and cc7cc81 (release 1.4), which change no
+layout script, constraint or sign-off file, gave the same figures. Every timing figure of a path
+through an SRAM rests on the kit's ``fakeram7_128x64`` and ``fakeregfile_128x64`` models, which
+have typical-only timing, and every IR figure rests on an estimated 3 mW per macro. Both kinds are
+estimates and are marked so below.
 
 
 Hand-off package

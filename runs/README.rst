@@ -591,3 +591,23 @@ count. Area is the cell area without macros. The last column names the run's rec
      - 0
      - 5,632 / 9,910
      - make signoff, eleventh run from a clean clone
+   * - twelfth make signoff, clean clone, release bars, in one piece, no plotting package on the machine
+     - both
+     - signoff
+     - +29.3 / +29.9
+     - 0
+     - +14.3 / +11.1 (FF)
+     - not read
+     - 0
+     - 5,632 / 9,910
+     - make signoff, twelfth run from a clean clone, on a machine without a plotting package
+   * - thirteenth make signoff, clean clone, release bars, in one piece: release 1.4
+     - both
+     - signoff
+     - +29.3 / +29.9
+     - 0
+     - +14.3 / +11.1 (FF)
+     - not read
+     - 0
+     - 5,632 / 9,910
+     - make signoff, thirteenth run from a clean clone

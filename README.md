@@ -16,14 +16,19 @@ the release 1.4 layout.
 
 ## Release 1.4
 
-**Release 1.4 is commit 1b46f64.** The eleventh `make signoff`, run with `SIGNOFF_FLAGS=--release`
-on a clean clone of that commit, ran in one piece with every step passing: SIGNOFF PASS for
+**Release 1.4 is commit cc7cc81.** The thirteenth `make signoff`, run with
+`SIGNOFF_FLAGS=--release` on a clean clone of that commit with an empty `HOME`, on a machine whose
+`python3` has no plotting package, ran in one piece with every step passing: SIGNOFF PASS for
 `dir_slice` (28 passed) and `dir_top` (29 passed, the slice by its views), both with the release
 bars, `goals` and `record`; every project step, the timing correlation included; both ECO trials
-and their sign-off runs (22 checks each) (record "make signoff, eleventh run from a clean clone").
-The flat timing steps then ran again on the same build with commit 382b2bb, which gives them the
-layout's timer setting: flat setup +29.6 ps, where the release run's own step had read +21.8 ps
-(positive, so passing) with gate inputs taken as switching together.
+and their sign-off runs (22 checks each) (record "make signoff, thirteenth run from a clean
+clone"). Its layout scripts, constraints and sign-off files are those of commit 1b46f64, first
+released as 1.4 (record "make signoff, eleventh run from a clean clone"), and every sign-off
+figure below is the same in both runs. The commits since then change only two things: the
+flat timing sessions take the layout's timer setting (commit 382b2bb), and the IR and spare maps
+are drawn by the project's own `scripts/raster.py` with NumPy, so `make signoff` needs no Python
+package beyond NumPy (record "make signoff, twelfth run from a clean clone, on a machine without
+a plotting package").
 
 Release 1.4 keeps release 1.3's RTL, benches and slice netlist, and lays both levels out again
 with four mends to the flow and the sign-off runs:
@@ -45,7 +50,7 @@ with four mends to the flow and the sign-off runs:
 | slice pin paths: top side over 600 ps (final report) | eleven, up to 671.2 ps (worst-slack path per pin) | none; worst 594.1 ps (`u_slice3/birsp_ready`), every valid and data output under 553 ps | no valid output or response bit over 600 ps, none over 631.1 ps |
 | flow against sign-off, 20 worst setup (SS) and hold (FF) endpoints | slice within 3.1 ps; top: three endpoints 5.9 to 10.6 ps over | slice within 0.3 ps, top within 0.6 ps; every top endpoint within 2.0 ps; same worst paths | within 5 ps, same worst path |
 | ECO trials' sign-off (logic, timing, layout, decks) | slice 22 passed (throughput workload); top stopped after 14 checks | slice 22 passed (peak workload: 109.2 mW, IR 0.64 / 0.67%); top 22 passed | every check passes |
-| `make signoff` | finished by hand after a failed first pass | in one piece, 0 steps failed, 2 h 12 min | every step passes |
+| `make signoff` | finished by hand after a failed first pass | in one piece, 0 steps failed, 2 h 20 min, on a machine with no plotting package | every step passes |
 | `clk_core` top registers, mean at SS / TT / FF, sign-off `clocks` | 570.4 / 434.5 / 356.6 ps | 564.6 / 427.8 / 349.7 ps | flow's mean at SS at most 600 ps (564.5) |
 | `clk_cfg` against `clk_core` at SS / TT / FF | +5.7 / -1.1 / -8.0 ps | +3.1 / -2.4 / -8.8 ps | within 15 ps |
 | slice registers from its pin at SS / TT / FF, sign-off | 248.4 / 182.8 / 146.1 ps | 245.1 / 181.3 / 145.7 ps | flow's mean at SS at most 300 ps (245.2) |
@@ -56,8 +61,8 @@ with four mends to the flow and the sign-off runs:
 | SLVT share, routed, of logic cells: top / slice | 13.9% / 20.5% | 14.0% / 15.9% | at most 28% |
 | spares: share of logic cells, register to flop, logic cell to gate | slice 2.02%, 13.5 um, 13.0 um; top 2.28%, 17.4 um, 19.9 um | slice 1.97%, 14.8 um, 14.9 um; top 2.22%, 18.2 um, 21.0 um | about 2%, 30 um |
 
-Sign-off figures are from the eleventh run, flow figures from the final reports of the same
-layout. Release 1.3 was commit 8fdf240 (record "make signoff, tenth run from a clean clone"),
+Sign-off figures are from the thirteenth run (the eleventh and twelfth gave the same), flow
+figures from the final reports of the same layout. Release 1.3 was commit 8fdf240 (record "make signoff, tenth run from a clean clone"),
 release 1.2 commit 48de212, release 1.1 commit b7727ab and release 1.0 commit 4163f77.
 
 Still open, each with its best figure and cause:
@@ -83,19 +88,20 @@ Still open, each with its best figure and cause:
   and one of control at the top (95.0% against 70%) (record "Surviving mutants, sharper benches").
 - Estimates: every SRAM path rests on the macros' typical-only timing views, and all power and IR
   figures on an estimated 3 mW a macro. DRC is judged on a sample of windows of each die.
-- `make signoff`'s two lanes peaked at 41.1 GB of the machine's 47 GB (the top's sign-off beside
+- `make signoff`'s two lanes peaked at 41.6 GB of the machine's 47 GB (the top's sign-off beside
   the top ECO trial's); with less memory, give it fewer sign-off threads (`SIGNOFF_THREADS`).
 - The clone's sign-off runs compared no lock, since the specification's locked files lie outside
   a clone; `signoff lock` passes in the working repository at the release commit.
 
 ## Targets and results
 
-Figures come from the eleventh `make signoff`, the release 1.4 run, and the flow's final reports of
-the same layout; flat timing from its second run with commit 382b2bb. The records are in `runs/`.
+Figures come from the thirteenth `make signoff`, the release 1.4 run (the eleventh and twelfth,
+on commits 1b46f64 and 52bcc4e, gave the same), and the flow's final reports of the same layout.
+The records are in `runs/`.
 
 | target | limit | dir_slice | dir_top | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | make signoff, eleventh run |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | make signoff, thirteenth run |
 | die area | goals of 19,000 and 131,000 um2 | 18,926.9 um2 | 130,734.3 um2 | sign-off `goals` |
 | clock | 1.0 ns (`clk_cfg` 2.0 ns) | setup +29.3 ps (SS), hold +14.3 ps (FF), every mode | setup +29.9 ps (SS), hold +11.1 ps (FF), every mode at SS, TT and FF; TNS 0 | sign-off `slack` |
 | flat timing, both levels | no negative slack | | setup +29.6 ps (SS), hold +11.1 ps (FF) in every functional mode; into the slices +162.4 ps setup and +41.9 ps hold, out of them +33.6 and +60.8 ps | `make flat-timing` |
@@ -122,7 +128,8 @@ the same layout; flat timing from its second run with commit 382b2bb. The record
 ![Static IR drop of VDD at the top](doc/ir_VDD.png)
 ![Static IR drop of VDD_DIR, the top's drop at each slice added to the slice's own map](doc/ir_VDD_DIR.png)
 
-The IR maps are drawn by `make pictures-ir` (`scripts/ir_map.py`) from the eleventh `make signoff`.
+The IR maps are drawn by `make pictures-ir` (`scripts/ir_map.py`, `scripts/raster.py`) at commit
+e547c2e from the twelfth `make signoff`'s sign-off runs; the thirteenth run drew the same files.
 Every SRAM path rests on the macros' typical-only timing views, and
 all power and IR figures on the estimated 3 mW a macro, so they are estimates. DRC is judged on a
 sample of windows of each die. The throughput figure comes from a workload in which a quarter of
@@ -148,8 +155,8 @@ Closed:
   UPF, and `make handoff`, which gathers the hand-off package.
 - SIGNOFF PASS at both levels with the release bars and the die-area goals, every mode at SS, TT
   and FF, on releases 1.0, 1.1, 1.2, 1.3 and 1.4; flat timing across the hierarchy.
-- `make signoff` from a clean clone (eleven runs; the release 1.4 run in one piece, 2 h 12 min,
-  with the ECO trial lane beside the release lane and six sign-off threads each). It checks every
+- `make signoff` from a clean clone (thirteen runs; the release 1.4 run in one piece, 2 h 20 min,
+  on a machine whose `python3` has NumPy but no plotting package, with the ECO trial lane beside the release lane and six sign-off threads each). It checks every
   program and Python module that its steps need before its first step (`make
   check-prerequisites`), and `check-prerequisites-fails` shows it stopping on a missing module.
 - Clock trees with the insertion delay cut to 576.7 ps at the top and 237.7 ps in the slice (SS),
@@ -162,8 +169,8 @@ Closed:
   routed clamps, slice channels, the bump feed points, the IR map's input, the clock power sum,
   the hand-off constraints' reference registers and the hand-off read-back.
 - CI runs coverage at both levels and the mutants of both levels, and the spare report's and the
-  timing correlation's failing cases; it passed 10 of 10 on commit 0d05e07, which holds the
-  release 1.4 flow, in 1,242 s with two steps of two threads.
+  timing correlation's failing cases; it passed 10 of 10 on commit cc7cc81, release 1.4, in
+  1,338 s with two steps of two threads.
 - Both outlines frozen in the flow settings (slice core 152.928 um wide, top core 648.648 by
   198.720 um), held by an outline check that fails on a wrong width.
 - The VDD drop at head buffer 2, the thinnest margin of the fourth run (1.53%), is 1.43% with
